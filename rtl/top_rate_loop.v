@@ -1,0 +1,83 @@
+// Rate level of every destination and the broadcast register to the partitions.
+// A destination's level is halved, down to CUT_FLOOR, on the first cycle of congestion and again every
+// CUT_PERIOD cycles while it lasts. Once congestion clears, the level rises by one every
+// RESTORE_PERIOD cycles up to 15. The level sent is the lower of this level and the lane cap.
+module top_rate_loop (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire [63:0]  congested,
+  input  wire [255:0] level_cap,
+  input  wire [3:0]   cut_floor,
+  input  wire [7:0]   cut_period,
+  input  wire [7:0]   restore_period,
+  output reg  [255:0] rate_level
+);
+
+  function [3:0] lower;
+    input [3:0] a;
+    input [3:0] b;
+    lower = (a < b) ? a : b;
+  endfunction
+
+  // A period of 0 acts as 1
+  wire [7:0] cut_limit = (cut_period == 8'd0) ? 8'd1 : cut_period;
+  wire [7:0] restore_limit = (restore_period == 8'd0) ? 8'd1 : restore_period;
+
+  genvar d;
+  generate
+    for (d = 0; d < 64; d = d + 1) begin : gen_level
+      reg  [3:0] level;
+      reg        was_congested;
+      reg  [7:0] elapsed;
+
+      wire       now = congested[d];
+      wire       first = now & ~was_congested;
+      wire       cleared = ~now & was_congested;
+      wire [7:0] limit = now ? cut_limit : restore_limit;
+      wire       period_done = (elapsed >= limit);
+      wire [3:0] halved = {1'b0, level[3:1]};
+      wire [3:0] cut = (halved > cut_floor) ? halved : cut_floor;
+      wire [3:0] raised = (level == 4'd15) ? level : level + 4'd1;
+      wire [3:0] cap = level_cap[4 * d +: 4];
+      wire [3:0] capped = lower(cap, level);
+
+      // Cycle 2: level update
+      // The timer counts cycles since the last cut, restore step or change of state.
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          level <= 4'd15;
+          was_congested <= 1'b0;
+          elapsed <= 8'd0;
+        end else begin
+          was_congested <= now;
+          if (first | cleared | period_done) begin
+            elapsed <= 8'd1;
+          end else begin
+            elapsed <= elapsed + 8'd1;
+          end
+          if (first | (now & period_done)) begin
+            level <= cut;
+          end else if (~now & ~cleared & period_done) begin
+            level <= raised;
+          end
+        end
+      end
+
+      // Cycle 3: broadcast register
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          rate_level[4 * d +: 4] <= 4'd15;
+        end else begin
+          rate_level[4 * d +: 4] <= capped;
+        end
+      end
+
+      // The first cycle of congestion cuts the level in cycle 2 and sends it in cycle 3. With the
+      // partition's pin register, a change of cong_vec reaches every throttle within 6 cycles.
+      assert property (@(posedge clk) disable iff (!rst_n)
+        ($past(rst_n, 2) && $past(rst_n) && $past(first, 2))
+          |-> (rate_level[4 * d +: 4] == lower($past(cap), $past(cut, 2))));
+    end
+  endgenerate
+
+endmodule

@@ -1,0 +1,211 @@
+Magnesite-CCU design review
+===========================
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it and recomputing its budgets. Only faults
+shown with a failing case were kept. The findings of that review are R1 to
+R10, and the five cases of a second review of the plan are S1 to S5. Rows C1
+to C5 record the changes this design made to the plan beyond those fixes.
+
+Changes that alter the architecture get the same review as the plan. Where a
+row says "review of the change: not yet done", nobody but its author has
+looked at the change, and it still awaits that review. This applies to the
+fixes of S1 to S4 and to C1 to C5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - A queue drained one flit per partition-to-top round trip, 0.2 to 0.25
+       flits a cycle. A destination at line rate (0.579) that parked once
+       during congestion never empties after its rate is restored, and the
+       buffer fills in about 4 us and stalls every port.
+     - critical
+     - Drains are runs that a walker at the top follows one hop a cycle, so a
+       queue drains at 1.0 flit a cycle and the buffer at 2.0.
+     - congestion run (a parked queue empties and forwards again at line
+       rate), workload drain figure, cycle model
+   * - R2
+     - Order is lost between the exits. A drained flit waits on drain0 with
+       ready low while the next flit of its destination is forwarded and
+       leaves first on xbarN. A forwarded flit still in the egress buffer is
+       passed by a later flit drained on drain1. Two drains of one queue split
+       over both streams.
+     - critical
+     - A queue forwards again only after its last drained flit is reported
+       taken. A run starts only when none of the queue's forwarded flits is
+       in the egress buffer. A run uses one stream. The crossbar keeps order
+       per destination across its three inputs, as the integration notes
+       require.
+     - message model, order run
+   * - R3
+     - A drain of a one-flit queue and a park into that queue reach the top
+       in the same cycle. The drain reads the link word before the park's
+       link write exists, so the flit leaves with a stale sideband, a stale
+       next location becomes the head, and entries leak or leave twice.
+     - critical
+     - Parks count from the decision. A run includes only flits whose
+       successor's location has come back. A walker waits at a link word not
+       yet written. A run that takes the tail empties the chain.
+     - cycle model, order run (park and run of one queue in the same cycle)
+       with the conservation and sideband checks
+   * - R4
+     - The floorplan did not fit its outline. The partition row is
+       8 x 46 + 7 x 8 = 424 um against 412 um, and 4 + 160 + 10 + 84 = 258 um
+       of height left no margin. The top's own storage took most of its area
+       at 66%.
+     - critical
+     - The outline is derived from the row and the bands, about 432 x 270 um,
+       and fixed at RTL freeze from measured areas. Logic band 18 um,
+       channels 6 to 8 um, margins 4 um. The top's utilization is measured and
+       recorded.
+     - floorplan run at both levels, the floorplan check in CI
+   * - R5
+     - The write crossbar could not be routed. With every park bus reaching
+       every bank, 2,400 to 3,200 wires crossed the die centre against about
+       156 M6 tracks in a 10 um band.
+     - critical
+     - Port N parks only into banks N-2 to N+2, so at most four buses (about
+       1,200 wires) cross any cut, against about 2,400 M6 tracks over the
+       partition row. Each bank has a 5:1 select in the band under it.
+     - global route of the top at full size with no overflow, collide run
+       (all eight ports parking in one cycle)
+   * - R6
+     - Two-entry skid buffers against credit loops of 4 to 5 cycles forward
+       only 0.4 to 0.5 flits a cycle (line rate is 0.579), and the drain
+       streams would lose flits or run at 0.4.
+     - major
+     - Egress buffer of 4 entries per port and drain output buffer of 6 per
+       stream, derived from their loops in the specification.
+     - forward run (line rate, ready toggling), workload drain figure
+   * - R7
+     - In shift the top delivered scan_clk to a partition's rx and tx pins
+       about 290 ps before its core_clk pin, while the partition's shift
+       constraints assume one clock on all three. About 280 rx-to-core
+       endpoints per partition miss hold by about 100 ps at FF, unseen in the
+       partition's own run.
+     - major
+     - The top delivers scan_clk to the three pins of each partition within
+       30 ps at every corner, and the partition's shift constraints carry
+       30 ps of extra hold uncertainty.
+     - flat timing in shift at SS, TT and FF, skew at the partition pins in
+       shift
+   * - R8
+     - The timing budget assumed 45 ps clock to output and 20 ps setup. SDFHx1
+       at SS gives 97 to 106 ps (RVT), 72 to 78 ps (LVT) or 57 to 62 ps (SLVT)
+       and 18 to 41 ps of setup, so logic gets 545 to 600 ps, not 620.
+     - major
+     - Budget restated per threshold voltage from the Liberty, LVT flops by
+       default, and a separate budget for SRAM inputs.
+     - placed timing at SS of the trial netlist at both levels, within 5% of
+       the period
+   * - R9
+     - A partition register driving SRAM inputs directly, with the SRAM clock
+       70 ps early and both skew windows used, puts 130 ps between the two
+       clock pins, over the 120 ps limit, and takes the same from the write
+       path's setup.
+     - major
+     - Every SRAM input is driven by a top register in the band under its
+       bank, apart from the walker's link address (see S2). The SRAM clock is
+       tapped at most 50 ps early at SS, which gives a worst spread of about
+       110 ps.
+     - skew across the hierarchy at every corner, placed and routed timing of
+       the bank write paths
+   * - R10
+     - A 1.5% top share of the 3% IR-drop limit is at risk, because the SRAM
+       band draws 76 mW at about 2.2 W/mm2 and the top also carries the
+       partitions' current from its M7 pins.
+     - major
+     - 1.0% in the partition and 2.0% at the top. Our IR runs place sources
+       where the chip grid feeds the M7 straps.
+     - IR-drop check at both levels and the sum of the two drops per rail
+   * - S1
+     - Two successive runs of one queue on different drain streams can leave
+       in swapped order when the first stream is stalled.
+     - critical
+     - Fixed. A run of a queue on the other stream waits until the previous
+       run's last flit is reported taken (``run_acceptK``). Review of the
+       change: not yet done.
+     - order run, message model
+   * - S2
+     - A chain hop takes two cycles when every SRAM input is registered, so a
+       walker drains 0.5 flits a cycle, below line rate.
+     - critical
+     - Fixed. The link SRAM output drives the next link SRAM address
+       directly, a one-cycle SRAM-to-SRAM path budgeted in the specification.
+       This is the one exception to the R9 rule. Review of the change: not
+       yet done.
+     - workload drain figure, placed timing of the link-to-address path
+   * - S3
+     - Continuous traffic after congestion clears keeps parking behind the
+       backlog, and the buffer stays full.
+     - major
+     - Fixed by the recovery hold, driven by ``buffer_high`` and the
+       BUFFER_HIGH register. Review of the change: not yet done.
+     - collide run with unending traffic
+   * - S4
+     - A parked flit that finds no bank in its window has nowhere to wait.
+     - critical
+     - Fixed by a 4-entry park queue per port at the top, with park credits
+       to the partition (C1). Review of the change: not yet done.
+     - collide run (all eight ports parking, buffer full, one bank empty)
+   * - S5
+     - When both walkers need one link SRAM in a cycle, one of them waits, so
+       2.0 flits a cycle cannot be sustained.
+     - major
+     - Not fixed in this design. A third walker reading ahead was judged too
+       large a change for the trial netlist. The walkers take turns on a
+       collision (the one that waited longer goes first, alternating on a tie). If
+       the measured drain is below the specification's 2,000 flits per 1,000
+       cycles, it stays listed as a miss with its figure.
+     - workload drain figure
+   * - C1
+     - Change: the top holds a 4-entry park queue per port
+       (``top_park_queue``), returned to the partition as ``park_credit``.
+       It is needed because a park may find no bank free in its window (S4).
+       It adds about 8,900 flops to the top (8 ports x 4 entries x 279 bits),
+       which the plan's 37,000-cell estimate did not include.
+     - not rated
+     - Review of the change: not yet done.
+     - collide run, area of the top's trial netlist
+   * - C2
+     - Change: link writes are driven by the partition. The location return
+       carries the flit's sideband (``park_ret_side``), and when a park that
+       extends a chain comes back, the partition sends ``link_*`` for the
+       previous tail. The top then needs no record of recent allocations and
+       no queue state, and reserves the link write (4 entries a port) at
+       allocation, so link writes need no credit. The cost is 39 partition
+       outputs for the link write, 16 inputs for the returned sideband, and a
+       longer wait for a walker that reaches a fresh
+       tail.
+     - not rated
+     - Review of the change: not yet done.
+     - cycle model, order run, collide run
+   * - C3
+     - Change: each port has a one-entry run mailbox at the top, returned as
+       ``run_credit``, so a granted run is never dropped while both walkers
+       are busy.
+     - not rated
+     - Review of the change: not yet done.
+     - message model, workload run
+   * - C4
+     - Change: the top reports ``run_endK`` with the new head when a walker
+       finishes a run, and ``run_acceptK`` when the run's last flit is taken.
+       The partition needs the first to grant the next run and the second to
+       resume forwarding and to order runs across streams (S1).
+     - not rated
+     - Review of the change: not yet done.
+     - order run, message model
+   * - C5
+     - Change: a run that takes the chain's tail carries the tail's sideband
+       (``run_tail`` and ``run_tail_side``), because the tail's link word is
+       never written.
+     - not rated
+     - Review of the change: not yet done.
+     - order run, cycle model

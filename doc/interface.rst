@@ -96,8 +96,7 @@ Drain streams and egress
 destination of one port, flits leave in the order in which they arrived,
 across all three exits that they can take, provided that the crossbar keeps
 the order of the flits it has taken from ``xbarN``, ``drain0`` and ``drain1``
-for one destination. The crossbar must do so (see the integration notes in the
-plan).
+for one destination. The crossbar must do so (see the integration notes).
 
 Partition ports
 ---------------
@@ -248,7 +247,9 @@ round robin. It follows the chain from ``run_head``, one hop a cycle: each hop
 reads the link word of the current location, and the data SRAMs of the same
 location two cycles later. The next location drives the link SRAM's address
 directly, so the walk does not lose a cycle per hop. A walker waits at a
-location whose link word is not yet written. When both walkers need the same
+location whose link word is not yet written: each location has a written bit,
+set when its link write is issued and cleared when the location is allocated
+again or freed, so a stale word left by an earlier chain is never taken. When both walkers need the same
 link SRAM in one cycle, the one that waited longer goes first (alternating on a
 tie). At the end of the run the walker reports ``run_endK`` with the next
 location, and each drained location returns to the free bitmap. The walker
@@ -349,8 +350,8 @@ reset      minimum  what it clears                                       what th
 core_rst_n 20 ns    all core state: buckets, queue state, parking        the rx FIFOs keep their flits and the credit loops
                     buffer (parked flits are lost), egress and drain     keep running; the ring node keeps running and an
                     buffers, registers, rate levels (back to 15)         access waits until the reset ends; all core outputs
-                                                                         are low from the reset's assertion until 8 core cycles
-                                                                         after its release
+                                                                         are low while core logic is in reset (see the end
+                                                                         of this section)
 pcsN_rx_   20 ns    the rx side of port N's FIFO, and its core side      the core stops taking flits of port N; flits in the
 rst_n               read pointer; credits not yet returned               FIFO are lost; pcsN_tx_credit_valid stays low until
                                                                          the reset ends; other ports are unaffected

@@ -1,0 +1,492 @@
+// Chain walkers and drain streams.
+// Walker K takes the runs of stream K from the port mailboxes, round robin,
+// and follows each chain one hop a cycle: the link word read at one edge gives
+// the next location, which goes straight to the next link SRAM address without
+// a register. The data SRAMs of a hop are read two edges after its link word,
+// and the flit is captured into the stream's six-entry output buffer one edge
+// later. A walker issues a hop only while the buffer has room for every hop in
+// flight, and it waits without reading at a location whose link word has not
+// been written, so that the link write can get to the SRAM.
+module top_drain (
+  input  wire          clk,
+  input  wire          rst_n,
+  input  wire          test_enable,
+
+  input  wire [7:0]    run_valid,
+  input  wire [47:0]   run_queue,
+  input  wire [87:0]   run_head,
+  input  wire [39:0]   run_length,
+  input  wire [7:0]    run_stream,
+  input  wire [7:0]    run_tail,
+  input  wire [127:0]  run_tail_side,
+  output reg  [7:0]    run_credit,
+
+  output wire [7:0]    run_end0_valid,
+  output wire [47:0]   run_end0_queue,
+  output wire [87:0]   run_end0_head,
+  output wire [7:0]    run_end1_valid,
+  output wire [47:0]   run_end1_queue,
+  output wire [87:0]   run_end1_head,
+  output wire [7:0]    run_accept0_valid,
+  output wire [47:0]   run_accept0_queue,
+  output wire [7:0]    run_accept1_valid,
+  output wire [47:0]   run_accept1_queue,
+
+  output wire          drain0_valid,
+  output wire [255:0]  drain0_data,
+  output wire [15:0]   drain0_side,
+  input  wire          drain0_ready,
+  output wire          drain1_valid,
+  output wire [255:0]  drain1_data,
+  output wire [15:0]   drain1_side,
+  input  wire          drain1_ready,
+  output reg  [1:0]    drain_count,
+
+  input  wire [255:0]  link_word,
+  input  wire [2047:0] read_data,
+
+  output reg  [7:0]    walk_read,
+  output reg  [63:0]   walk_index,
+  output reg  [7:0]    hop_request,
+  output reg  [63:0]   hop_index,
+  output reg  [7:0]    walk_bank,
+
+  output wire [10:0]   lookup_loc0,
+  output wire [10:0]   lookup_loc1,
+  input  wire          written0,
+  input  wire          written1
+);
+
+  // Run mailboxes
+  reg  [7:0]   box_valid;
+  wire [7:0]   box_take;
+  wire [311:0] box_run;
+  reg  [7:0]   box_stream;
+
+  genvar n;
+  generate
+    for (n = 0; n < 8; n = n + 1) begin : g_box
+      wire        box_clk;
+      reg  [38:0] box;
+
+      ccu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (run_valid[n]),
+        .test_enable (test_enable),
+        .gated_clk   (box_clk)
+      );
+
+      always @(posedge box_clk) begin
+        box <= {run_tail[n], run_tail_side[n * 16 +: 16], run_queue[n * 6 +: 6], run_length[n * 5 +: 5], run_head[n * 11 +: 11]};
+      end
+
+      assign box_run[n * 39 +: 39] = box;
+    end
+  endgenerate
+
+  // The partition sends a run only against its credit, so a loaded mailbox
+  // is never taken in the same cycle.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      box_valid <= 8'd0;
+      run_credit <= 8'd0;
+    end else begin
+      box_valid <= (box_valid & ~box_take) | run_valid;
+      run_credit <= box_take;
+    end
+  end
+
+  always @(posedge clk) begin
+    box_stream <= (box_stream & ~run_valid) | (run_stream & run_valid);
+  end
+
+  // Walkers and their streams
+  wire [1:0]   request;
+  wire [21:0]  target;
+  wire [1:0]   held;
+  wire [1:0]   grant;
+  wire [21:0]  pointer_out;
+  wire [1:0]   read_out;
+  wire [1:0]   hop_out;
+  wire [1:0]   written = {written1, written0};
+  wire [1:0]   drain_ready = {drain1_ready, drain0_ready};
+  wire [1:0]   drain_valid;
+  wire [511:0] drain_data;
+  wire [31:0]  drain_side;
+  wire [1:0]   drain_take;
+  wire [15:0]  end_valid;
+  wire [11:0]  end_queue;
+  wire [21:0]  end_head;
+  wire [15:0]  accept_valid;
+  wire [11:0]  accept_queue;
+  wire [15:0]  take_by_walker;
+
+  genvar k;
+  generate
+    for (k = 0; k < 2; k = k + 1) begin : g_walker
+
+      // Next run, round robin over the mailboxes of this stream
+      wire [7:0] offered = box_valid & (k == 1 ? box_stream : ~box_stream);
+      reg  [2:0] turn;
+      reg  [2:0] turn_port;
+      reg  [2:0] picked_port;
+      reg        found;
+      integer    step;
+
+      always @* begin
+        found = 1'b0;
+        picked_port = 3'd0;
+        turn_port = turn;
+        for (step = 0; step < 8; step = step + 1) begin
+          if (!found && offered[turn_port]) begin
+            found = 1'b1;
+            picked_port = turn_port;
+          end
+          turn_port = turn_port + 3'd1;
+        end
+      end
+
+      wire [38:0] picked = box_run[picked_port * 39 +: 39];
+      wire [10:0] picked_head = picked[10:0];
+      wire [4:0]  picked_length = picked[15:11];
+
+      // Walk state
+      reg         active;
+      reg  [10:0] pointer;
+      reg         read;
+      reg  [4:0]  remain;
+      reg  [2:0]  run_port;
+      reg  [5:0]  run_queue_now;
+      reg         run_tail_now;
+      reg  [15:0] run_tail_side_now;
+      reg  [2:0]  used;
+
+      // The valid bit and the spare bits of the link word are not read: the
+      // written bit of the location already says whether the word is current.
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire [31:0] word = link_word[pointer[10:8] * 32 +: 32];
+      /* verilator lint_on UNUSEDSIGNAL */
+      wire [10:0] link_next = word[26:16];
+      wire        last = remain == 5'd1;
+      wire        tail_hop = last & run_tail_now;
+      wire        hop_ok = active & read & (written[k] | tail_hop);
+      wire        finishing = hop_ok & last;
+      wire        advance = hop_ok & ~last;
+      wire        take_run = (~active | finishing) & found;
+      wire        holding = active & ~hop_ok;
+      wire        room = used != 3'd6;
+
+      assign request[k] = room & (take_run | advance | (holding & (written[k] | tail_hop)));
+      assign target[k * 11 +: 11] = advance ? link_next : (take_run ? picked_head : pointer);
+      assign held[k] = holding;
+      assign pointer_out[k * 11 +: 11] = pointer;
+      assign read_out[k] = read;
+      assign hop_out[k] = hop_ok;
+      assign take_by_walker[k * 8 +: 8] = take_run ? (8'd1 << picked_port) : 8'd0;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          active <= 1'b0;
+          pointer <= 11'd0;
+          read <= 1'b0;
+          remain <= 5'd0;
+          turn <= 3'd0;
+        end else begin
+          read <= grant[k];
+          if (take_run) begin
+            active <= 1'b1;
+            pointer <= picked_head;
+            remain <= picked_length;
+            turn <= picked_port + 3'd1;
+          end else if (finishing) begin
+            active <= 1'b0;
+          end else if (advance) begin
+            pointer <= link_next;
+            remain <= remain - 5'd1;
+          end
+        end
+      end
+
+      always @(posedge clk) begin
+        if (take_run) begin
+          run_port <= picked_port;
+          run_queue_now <= picked[21:16];
+          run_tail_side_now <= picked[37:22];
+          run_tail_now <= picked[38];
+        end
+      end
+
+      // Output buffer room: hops granted, less those that found no link word,
+      // less flits taken
+      wire wasted = read & ~hop_ok;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          used <= 3'd0;
+        end else begin
+          used <= used + {2'b00, grant[k]} - {2'b00, wasted} - {2'b00, drain_take[k]};
+        end
+      end
+
+      // Run end report
+      reg  [7:0]  end_port;
+      reg  [5:0]  end_queue_now;
+      reg  [10:0] end_head_now;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          end_port <= 8'd0;
+          end_queue_now <= 6'd0;
+          end_head_now <= 11'd0;
+        end else begin
+          end_port <= finishing ? (8'd1 << run_port) : 8'd0;
+          if (finishing) begin
+            end_queue_now <= run_queue_now;
+            end_head_now <= run_tail_now ? 11'd0 : link_next;
+          end
+        end
+      end
+
+      assign end_valid[k * 8 +: 8] = end_port;
+      assign end_queue[k * 6 +: 6] = end_queue_now;
+      assign end_head[k * 11 +: 11] = end_head_now;
+
+      // Hop pipeline to the data capture
+      reg         hop1_valid;
+      reg  [2:0]  hop1_bank;
+      reg  [15:0] hop1_side;
+      reg  [5:0]  hop1_queue;
+      reg  [2:0]  hop1_port;
+      reg         hop1_last;
+      reg         hop2_valid;
+      reg  [2:0]  hop2_bank;
+      reg  [15:0] hop2_side;
+      reg  [5:0]  hop2_queue;
+      reg  [2:0]  hop2_port;
+      reg         hop2_last;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          hop1_valid <= 1'b0;
+          hop2_valid <= 1'b0;
+        end else begin
+          hop1_valid <= hop_ok;
+          hop2_valid <= hop1_valid;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (hop_ok) begin
+          hop1_bank <= pointer[10:8];
+          hop1_side <= tail_hop ? run_tail_side_now : word[15:0];
+          hop1_queue <= run_queue_now;
+          hop1_port <= run_port;
+          hop1_last <= last;
+        end
+        if (hop1_valid) begin
+          hop2_bank <= hop1_bank;
+          hop2_side <= hop1_side;
+          hop2_queue <= hop1_queue;
+          hop2_port <= hop1_port;
+          hop2_last <= hop1_last;
+        end
+      end
+
+      // Output buffer: output register and five entries behind it
+      wire [281:0] arriving = {hop2_last, hop2_port, hop2_queue, hop2_side, read_data[hop2_bank * 256 +: 256]};
+      wire         ready = drain_ready[k];
+      reg          out_valid;
+      reg  [281:0] out_flit;
+      reg  [2:0]   fifo_write;
+      reg  [2:0]   fifo_read;
+      reg  [2:0]   fifo_count;
+
+      wire         fifo_empty = fifo_count == 3'd0;
+      wire         out_free = ~out_valid | ready;
+      wire         bypass = fifo_empty & hop2_valid & out_free;
+      wire         push = hop2_valid & ~bypass;
+      wire         pop = out_free & ~fifo_empty;
+      wire         out_load = out_free & (~fifo_empty | hop2_valid);
+      wire         take = out_valid & ready;
+
+      // An arriving flit is written at the free slot even when it goes
+      // straight to the output register, which keeps ready off the slot gates.
+      wire [281:0] slot_flit [0:4];
+
+      genvar e;
+      for (e = 0; e < 5; e = e + 1) begin : g_slot
+        wire         slot_clk;
+        reg  [281:0] slot;
+
+        ccu_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (hop2_valid && fifo_write == e),
+          .test_enable (test_enable),
+          .gated_clk   (slot_clk)
+        );
+
+        always @(posedge slot_clk) begin
+          slot <= arriving;
+        end
+
+        assign slot_flit[e] = slot;
+      end
+
+      wire out_clk;
+
+      ccu_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (out_load),
+        .test_enable (test_enable),
+        .gated_clk   (out_clk)
+      );
+
+      reg [281:0] fifo_head;
+
+      always @* begin
+        case (fifo_read)
+          3'd0:    fifo_head = slot_flit[0];
+          3'd1:    fifo_head = slot_flit[1];
+          3'd2:    fifo_head = slot_flit[2];
+          3'd3:    fifo_head = slot_flit[3];
+          default: fifo_head = slot_flit[4];
+        endcase
+      end
+
+      always @(posedge out_clk) begin
+        out_flit <= fifo_empty ? arriving : fifo_head;
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          out_valid <= 1'b0;
+          fifo_write <= 3'd0;
+          fifo_read <= 3'd0;
+          fifo_count <= 3'd0;
+        end else begin
+          out_valid <= out_load | (out_valid & ~ready);
+          if (push) begin
+            fifo_write <= (fifo_write == 3'd4) ? 3'd0 : fifo_write + 3'd1;
+          end
+          if (pop) begin
+            fifo_read <= (fifo_read == 3'd4) ? 3'd0 : fifo_read + 3'd1;
+          end
+          fifo_count <= fifo_count + {2'b00, push} - {2'b00, pop};
+        end
+      end
+
+      assign drain_valid[k] = out_valid;
+      assign drain_data[k * 256 +: 256] = out_flit[255:0];
+      assign drain_side[k * 16 +: 16] = out_flit[271:256];
+      assign drain_take[k] = take;
+
+      // Run accept report
+      reg [7:0] accept_port;
+      reg [5:0] accept_queue_now;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          accept_port <= 8'd0;
+          accept_queue_now <= 6'd0;
+        end else begin
+          accept_port <= (take & out_flit[281]) ? (8'd1 << out_flit[280:278]) : 8'd0;
+          if (take & out_flit[281]) begin
+            accept_queue_now <= out_flit[277:272];
+          end
+        end
+      end
+
+      assign accept_valid[k * 8 +: 8] = accept_port;
+      assign accept_queue[k * 6 +: 6] = accept_queue_now;
+    end
+  endgenerate
+
+  assign box_take = take_by_walker[7:0] | take_by_walker[15:8];
+
+  // Walker priority on one link SRAM
+  // A walker that is retrying from its own register goes before one that
+  // advances, and a tie alternates.
+  reg  toggle;
+  wire same_bank = target[10:8] == target[21:19];
+  wire collide = request[0] & request[1] & same_bank;
+  wire tie = held[0] == held[1];
+  wire first0 = (held[0] & ~held[1]) | (tie & ~toggle);
+
+  assign grant[0] = request[0] & ~(collide & ~first0);
+  assign grant[1] = request[1] & ~(collide & first0);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      toggle <= 1'b0;
+    end else if (collide & tie) begin
+      toggle <= ~toggle;
+    end
+  end
+
+  // Requests to the banks
+  integer bank;
+  reg     hit0;
+  reg     hit1;
+
+  always @* begin
+    walk_read = 8'd0;
+    walk_index = 64'd0;
+    for (bank = 0; bank < 8; bank = bank + 1) begin
+      hit0 = request[0] && target[10:8] == bank[2:0];
+      hit1 = request[1] && target[21:19] == bank[2:0];
+      walk_read[bank] = hit0 | hit1;
+      walk_index[bank * 8 +: 8] = (hit0 && (first0 || !hit1)) ? target[7:0] : target[18:11];
+    end
+  end
+
+  integer hop_bank;
+
+  always @* begin
+    hop_request = 8'd0;
+    hop_index = 64'd0;
+    walk_bank = 8'd0;
+    for (hop_bank = 0; hop_bank < 8; hop_bank = hop_bank + 1) begin
+      if (hop_out[0] && pointer_out[10:8] == hop_bank[2:0]) begin
+        hop_request[hop_bank] = 1'b1;
+        hop_index[hop_bank * 8 +: 8] = pointer_out[7:0];
+      end
+      if (hop_out[1] && pointer_out[21:19] == hop_bank[2:0]) begin
+        hop_request[hop_bank] = 1'b1;
+        hop_index[hop_bank * 8 +: 8] = pointer_out[18:11];
+      end
+      walk_bank[hop_bank] = (read_out[0] && pointer_out[10:8] == hop_bank[2:0])
+                          || (read_out[1] && pointer_out[21:19] == hop_bank[2:0]);
+    end
+  end
+
+  assign lookup_loc0 = pointer_out[10:0];
+  assign lookup_loc1 = pointer_out[21:11];
+
+  // Reports and outputs
+  assign run_end0_valid = end_valid[7:0];
+  assign run_end0_queue = {8{end_queue[5:0]}};
+  assign run_end0_head = {8{end_head[10:0]}};
+  assign run_end1_valid = end_valid[15:8];
+  assign run_end1_queue = {8{end_queue[11:6]}};
+  assign run_end1_head = {8{end_head[21:11]}};
+  assign run_accept0_valid = accept_valid[7:0];
+  assign run_accept0_queue = {8{accept_queue[5:0]}};
+  assign run_accept1_valid = accept_valid[15:8];
+  assign run_accept1_queue = {8{accept_queue[11:6]}};
+
+  assign drain0_valid = drain_valid[0];
+  assign drain0_data = drain_data[255:0];
+  assign drain0_side = drain_side[15:0];
+  assign drain1_valid = drain_valid[1];
+  assign drain1_data = drain_data[511:256];
+  assign drain1_side = drain_side[31:16];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      drain_count <= 2'd0;
+    end else begin
+      drain_count <= {drain_take[0] & drain_take[1], drain_take[0] ^ drain_take[1]};
+    end
+  end
+
+endmodule

@@ -1,0 +1,280 @@
+// Link writes from the partitions on their way to the link SRAMs.
+// Each port has a four-entry queue whose room is reserved when a park with a
+// link is given its bank, so the partition sends link writes without credit.
+// Each bank has a two-entry stage, filled round robin from the queue heads of
+// the ports in its window, that writes its SRAM in a cycle no walker claims.
+// A bit per location tells the walkers whether its link word has been written
+// since the location was last given to a park.
+module top_link_queue (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         test_enable,
+
+  input  wire [7:0]   link_valid,
+  input  wire [87:0]  link_addr,
+  input  wire [87:0]  link_next,
+  input  wire [127:0] link_side,
+
+  input  wire [7:0]   reserve,
+  output wire [7:0]   link_room,
+
+  output wire [7:0]   stage_valid,
+  output wire [63:0]  stage_index,
+  output wire [255:0] stage_word,
+  input  wire [7:0]   stage_done,
+
+  input  wire [7:0]   clear_valid,
+  input  wire [63:0]  clear_index,
+
+  input  wire [10:0]  lookup_loc0,
+  input  wire [10:0]  lookup_loc1,
+  output wire         written0,
+  output wire         written1
+);
+
+  // Port queues
+  wire [7:0]   head_valid;
+  wire [87:0]  head_addr;
+  wire [215:0] head_word;
+  wire [7:0]   pop;
+
+  genvar n;
+  generate
+    for (n = 0; n < 8; n = n + 1) begin : g_port
+      reg  [1:0] write_pointer;
+      reg  [1:0] read_pointer;
+      reg  [2:0] stored;
+      reg  [2:0] claimed;
+
+      wire push = link_valid[n];
+      wire take = pop[n];
+      wire hold = reserve[n];
+
+      // claimed counts reservations and stored writes together
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          write_pointer <= 2'd0;
+          read_pointer <= 2'd0;
+          stored <= 3'd0;
+          claimed <= 3'd0;
+        end else begin
+          if (push) begin
+            write_pointer <= write_pointer + 2'd1;
+          end
+          if (take) begin
+            read_pointer <= read_pointer + 2'd1;
+          end
+          stored <= stored + {2'b00, push} - {2'b00, take};
+          claimed <= claimed + {2'b00, hold} - {2'b00, take};
+        end
+      end
+
+      assign link_room[n] = claimed != 3'd4;
+
+      wire [37:0] entry_in = {link_addr[n * 11 +: 11], link_next[n * 11 +: 11], link_side[n * 16 +: 16]};
+      wire [37:0] entry_out [0:3];
+
+      genvar e;
+      for (e = 0; e < 4; e = e + 1) begin : g_entry
+        wire        entry_clk;
+        reg  [37:0] entry;
+
+        ccu_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (push && write_pointer == e),
+          .test_enable (test_enable),
+          .gated_clk   (entry_clk)
+        );
+
+        always @(posedge entry_clk) begin
+          entry <= entry_in;
+        end
+
+        assign entry_out[e] = entry;
+      end
+
+      wire [37:0] head = entry_out[read_pointer];
+
+      assign head_valid[n] = stored != 3'd0;
+      assign head_addr[n * 11 +: 11] = head[37:27];
+      assign head_word[n * 27 +: 27] = head[26:0];
+    end
+  endgenerate
+
+  // Bank stages
+  wire [39:0] accept_slot;
+  wire [7:0]  set_valid;
+  wire [63:0] set_index;
+
+  genvar b;
+  generate
+    for (b = 0; b < 8; b = b + 1) begin : g_stage
+      reg  [2:0] turn;
+      reg        write_pointer;
+      reg        read_pointer;
+      reg  [1:0] count;
+      reg  [7:0] offer;
+      reg  [7:0] pick;
+      reg  [2:0] picked_slot;
+      reg  [7:0] picked_index;
+      reg  [26:0] picked_word;
+      reg        found;
+      integer    offer_slot;
+      integer    offer_source;
+      integer    step;
+      reg  [2:0] turn_slot;
+      integer    pick_slot;
+      integer    pick_source;
+
+      // Offers from the window, slot k is port b+k-2
+      always @* begin
+        offer = 8'd0;
+        for (offer_slot = 0; offer_slot < 5; offer_slot = offer_slot + 1) begin
+          offer_source = b + offer_slot - 2;
+          if (offer_source >= 0 && offer_source < 8) begin
+            offer[offer_slot] = head_valid[offer_source] && head_addr[offer_source * 11 + 8 +: 3] == b;
+          end
+        end
+      end
+
+      // Round robin from turn
+      always @* begin
+        pick = 8'd0;
+        found = 1'b0;
+        picked_slot = 3'd0;
+        turn_slot = turn;
+        for (step = 0; step < 5; step = step + 1) begin
+          if (!found && offer[turn_slot]) begin
+            found = 1'b1;
+            pick[turn_slot] = 1'b1;
+            picked_slot = turn_slot;
+          end
+          turn_slot = (turn_slot == 3'd4) ? 3'd0 : turn_slot + 3'd1;
+        end
+      end
+
+      always @* begin
+        picked_index = 8'd0;
+        picked_word = 27'd0;
+        for (pick_slot = 0; pick_slot < 5; pick_slot = pick_slot + 1) begin
+          pick_source = b + pick_slot - 2;
+          if (pick_source >= 0 && pick_source < 8 && pick[pick_slot]) begin
+            picked_index = head_addr[pick_source * 11 +: 8];
+            picked_word = head_word[pick_source * 27 +: 27];
+          end
+        end
+      end
+
+      wire accept = found && count != 2'd2;
+      wire issue = stage_done[b];
+
+      assign accept_slot[b * 5 +: 5] = accept ? pick[4:0] : 5'd0;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          turn <= 3'd0;
+          write_pointer <= 1'b0;
+          read_pointer <= 1'b0;
+          count <= 2'd0;
+        end else begin
+          if (accept) begin
+            write_pointer <= ~write_pointer;
+            turn <= (picked_slot == 3'd4) ? 3'd0 : picked_slot + 3'd1;
+          end
+          if (issue) begin
+            read_pointer <= ~read_pointer;
+          end
+          count <= count + {1'b0, accept} - {1'b0, issue};
+        end
+      end
+
+      wire [34:0] entry_in = {picked_index, picked_word};
+      wire [34:0] entry_out [0:1];
+
+      genvar e;
+      for (e = 0; e < 2; e = e + 1) begin : g_entry
+        wire        entry_clk;
+        reg  [34:0] entry;
+
+        ccu_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (accept && write_pointer == e),
+          .test_enable (test_enable),
+          .gated_clk   (entry_clk)
+        );
+
+        always @(posedge entry_clk) begin
+          entry <= entry_in;
+        end
+
+        assign entry_out[e] = entry;
+      end
+
+      wire [34:0] head = entry_out[read_pointer];
+
+      assign stage_valid[b] = count != 2'd0;
+      assign stage_index[b * 8 +: 8] = head[34:27];
+      assign stage_word[b * 32 +: 32] = {1'b1, 4'b0000, head[26:0]};
+
+      // Issued write, applied to the written bits at the next edge
+      reg       issued;
+      reg [7:0] issued_index;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          issued <= 1'b0;
+          issued_index <= 8'd0;
+        end else begin
+          issued <= issue;
+          if (issue) begin
+            issued_index <= head[34:27];
+          end
+        end
+      end
+
+      assign set_valid[b] = issued;
+      assign set_index[b * 8 +: 8] = issued_index;
+    end
+  endgenerate
+
+  // Pop a port queue when its head's bank takes it
+  generate
+    for (n = 0; n < 8; n = n + 1) begin : g_pop
+      reg     taken;
+      integer slot;
+      integer bank;
+
+      always @* begin
+        taken = 1'b0;
+        for (slot = 0; slot < 5; slot = slot + 1) begin
+          bank = n - slot + 2;
+          if (bank >= 0 && bank < 8) begin
+            taken = taken | accept_slot[bank * 5 + slot];
+          end
+        end
+      end
+
+      assign pop[n] = taken;
+    end
+  endgenerate
+
+  // Written bits
+  // A location is cleared when its park writes the data SRAMs, which is
+  // always several cycles ahead of the link write that names it.
+  reg [2047:0] written;
+  integer      location;
+
+  always @(posedge clk) begin
+    for (location = 0; location < 2048; location = location + 1) begin
+      if (set_valid[location / 256] && set_index[(location / 256) * 8 +: 8] == location[7:0]) begin
+        written[location] <= 1'b1;
+      end else if (clear_valid[location / 256] && clear_index[(location / 256) * 8 +: 8] == location[7:0]) begin
+        written[location] <= 1'b0;
+      end
+    end
+  end
+
+  assign written0 = written[lookup_loc0];
+  assign written1 = written[lookup_loc1];
+
+endmodule

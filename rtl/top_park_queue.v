@@ -1,0 +1,111 @@
+// Park queue of one port: four flits waiting for a bank, and their returns
+module top_park_queue (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         test_enable,
+
+  input  wire         flit_valid,
+  input  wire         flit_park,
+  input  wire [255:0] flit_data,
+  input  wire [15:0]  flit_side,
+  input  wire [5:0]   flit_queue,
+  input  wire         flit_link,
+
+  output wire         head_valid,
+  output wire [255:0] head_data,
+  output wire         head_link,
+
+  input  wire         grant,
+  input  wire [10:0]  grant_loc,
+
+  output reg          park_ret_valid,
+  output reg  [5:0]   park_ret_queue,
+  output reg  [10:0]  park_ret_loc,
+  output reg  [15:0]  park_ret_side,
+  output reg          park_ret_link,
+  output wire         park_credit
+);
+
+  localparam ENTRY_BITS = 256 + 16 + 6 + 1;
+
+  reg  [1:0] write_pointer;
+  reg  [1:0] read_pointer;
+  reg  [2:0] count;
+
+  wire push = flit_valid & flit_park;
+
+  // Pointers
+  // The partition parks only against a credit, so a push never finds the
+  // queue full.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      count <= 3'd0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (grant) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      count <= count + {2'b00, push} - {2'b00, grant};
+    end
+  end
+
+  // Entries
+  wire [ENTRY_BITS-1:0] entry_in = {flit_link, flit_queue, flit_side, flit_data};
+  wire [ENTRY_BITS-1:0] entry_out [0:3];
+
+  genvar i;
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : g_entry
+      wire                  entry_clk;
+      reg  [ENTRY_BITS-1:0] entry;
+
+      ccu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push && write_pointer == i),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry <= entry_in;
+      end
+
+      assign entry_out[i] = entry;
+    end
+  endgenerate
+
+  // Head
+  wire [ENTRY_BITS-1:0] head = entry_out[read_pointer];
+  wire [15:0]           head_side = head[271:256];
+  wire [5:0]            head_queue = head[277:272];
+
+  assign head_valid = count != 3'd0;
+  assign head_data = head[255:0];
+  assign head_link = head[278];
+
+  // Return of the location, in park order
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      park_ret_valid <= 1'b0;
+      park_ret_queue <= 6'd0;
+      park_ret_loc <= 11'd0;
+      park_ret_side <= 16'd0;
+      park_ret_link <= 1'b0;
+    end else begin
+      park_ret_valid <= grant;
+      if (grant) begin
+        park_ret_queue <= head_queue;
+        park_ret_loc <= grant_loc;
+        park_ret_side <= head_side;
+        park_ret_link <= head_link;
+      end
+    end
+  end
+
+  assign park_credit = park_ret_valid;
+
+endmodule

@@ -1,0 +1,950 @@
+// Magnesite-CCU top: eight port partitions, the parking buffer, egress buffers, rate loop and register ring
+module ccu_top #(
+  parameter QUEUES = 64
+) (
+  input  wire         core_clk,
+  input  wire         core_rst_n,
+  input  wire         pcs0_rx_clk,
+  input  wire         pcs0_rx_rst_n,
+  input  wire         pcs0_rx_valid,
+  input  wire [255:0] pcs0_rx_data,
+  input  wire [15:0]  pcs0_rx_side,
+  input  wire [1:0]   pcs0_rx_lanes,
+  input  wire         pcs0_tx_clk,
+  input  wire         pcs0_tx_rst_n,
+  output wire         pcs0_tx_credit_valid,
+  output wire [4:0]   pcs0_tx_credit_count,
+  input  wire         pcs1_rx_clk,
+  input  wire         pcs1_rx_rst_n,
+  input  wire         pcs1_rx_valid,
+  input  wire [255:0] pcs1_rx_data,
+  input  wire [15:0]  pcs1_rx_side,
+  input  wire [1:0]   pcs1_rx_lanes,
+  input  wire         pcs1_tx_clk,
+  input  wire         pcs1_tx_rst_n,
+  output wire         pcs1_tx_credit_valid,
+  output wire [4:0]   pcs1_tx_credit_count,
+  input  wire         pcs2_rx_clk,
+  input  wire         pcs2_rx_rst_n,
+  input  wire         pcs2_rx_valid,
+  input  wire [255:0] pcs2_rx_data,
+  input  wire [15:0]  pcs2_rx_side,
+  input  wire [1:0]   pcs2_rx_lanes,
+  input  wire         pcs2_tx_clk,
+  input  wire         pcs2_tx_rst_n,
+  output wire         pcs2_tx_credit_valid,
+  output wire [4:0]   pcs2_tx_credit_count,
+  input  wire         pcs3_rx_clk,
+  input  wire         pcs3_rx_rst_n,
+  input  wire         pcs3_rx_valid,
+  input  wire [255:0] pcs3_rx_data,
+  input  wire [15:0]  pcs3_rx_side,
+  input  wire [1:0]   pcs3_rx_lanes,
+  input  wire         pcs3_tx_clk,
+  input  wire         pcs3_tx_rst_n,
+  output wire         pcs3_tx_credit_valid,
+  output wire [4:0]   pcs3_tx_credit_count,
+  input  wire         pcs4_rx_clk,
+  input  wire         pcs4_rx_rst_n,
+  input  wire         pcs4_rx_valid,
+  input  wire [255:0] pcs4_rx_data,
+  input  wire [15:0]  pcs4_rx_side,
+  input  wire [1:0]   pcs4_rx_lanes,
+  input  wire         pcs4_tx_clk,
+  input  wire         pcs4_tx_rst_n,
+  output wire         pcs4_tx_credit_valid,
+  output wire [4:0]   pcs4_tx_credit_count,
+  input  wire         pcs5_rx_clk,
+  input  wire         pcs5_rx_rst_n,
+  input  wire         pcs5_rx_valid,
+  input  wire [255:0] pcs5_rx_data,
+  input  wire [15:0]  pcs5_rx_side,
+  input  wire [1:0]   pcs5_rx_lanes,
+  input  wire         pcs5_tx_clk,
+  input  wire         pcs5_tx_rst_n,
+  output wire         pcs5_tx_credit_valid,
+  output wire [4:0]   pcs5_tx_credit_count,
+  input  wire         pcs6_rx_clk,
+  input  wire         pcs6_rx_rst_n,
+  input  wire         pcs6_rx_valid,
+  input  wire [255:0] pcs6_rx_data,
+  input  wire [15:0]  pcs6_rx_side,
+  input  wire [1:0]   pcs6_rx_lanes,
+  input  wire         pcs6_tx_clk,
+  input  wire         pcs6_tx_rst_n,
+  output wire         pcs6_tx_credit_valid,
+  output wire [4:0]   pcs6_tx_credit_count,
+  input  wire         pcs7_rx_clk,
+  input  wire         pcs7_rx_rst_n,
+  input  wire         pcs7_rx_valid,
+  input  wire [255:0] pcs7_rx_data,
+  input  wire [15:0]  pcs7_rx_side,
+  input  wire [1:0]   pcs7_rx_lanes,
+  input  wire         pcs7_tx_clk,
+  input  wire         pcs7_tx_rst_n,
+  output wire         pcs7_tx_credit_valid,
+  output wire [4:0]   pcs7_tx_credit_count,
+  output wire         xbar0_valid,
+  output wire [255:0] xbar0_data,
+  output wire [15:0]  xbar0_side,
+  input  wire         xbar0_ready,
+  output wire         xbar1_valid,
+  output wire [255:0] xbar1_data,
+  output wire [15:0]  xbar1_side,
+  input  wire         xbar1_ready,
+  output wire         xbar2_valid,
+  output wire [255:0] xbar2_data,
+  output wire [15:0]  xbar2_side,
+  input  wire         xbar2_ready,
+  output wire         xbar3_valid,
+  output wire [255:0] xbar3_data,
+  output wire [15:0]  xbar3_side,
+  input  wire         xbar3_ready,
+  output wire         xbar4_valid,
+  output wire [255:0] xbar4_data,
+  output wire [15:0]  xbar4_side,
+  input  wire         xbar4_ready,
+  output wire         xbar5_valid,
+  output wire [255:0] xbar5_data,
+  output wire [15:0]  xbar5_side,
+  input  wire         xbar5_ready,
+  output wire         xbar6_valid,
+  output wire [255:0] xbar6_data,
+  output wire [15:0]  xbar6_side,
+  input  wire         xbar6_ready,
+  output wire         xbar7_valid,
+  output wire [255:0] xbar7_data,
+  output wire [15:0]  xbar7_side,
+  input  wire         xbar7_ready,
+  output wire         drain0_valid,
+  output wire [255:0] drain0_data,
+  output wire [15:0]  drain0_side,
+  input  wire         drain0_ready,
+  output wire         drain1_valid,
+  output wire [255:0] drain1_data,
+  output wire [15:0]  drain1_side,
+  input  wire         drain1_ready,
+  input  wire [63:0]  cong_vec,
+  input  wire         ring_clk,
+  input  wire         ring_rst_n,
+  input  wire         ring_in_valid,
+  input  wire [7:0]   ring_in_data,
+  output wire         ring_out_valid,
+  output wire [7:0]   ring_out_data,
+  input  wire         scan_clk,
+  input  wire         scan_mode,
+  input  wire         scan_en,
+  input  wire [71:0]  scan_in,
+  output wire [71:0]  scan_out
+);
+
+  // Clocks
+  wire       clk;
+  wire       ring_clock;
+  wire [7:0] port_rx_clk;
+  wire [7:0] port_tx_clk;
+
+  top_clock_root u_clock_root (
+    .scan_clk     (scan_clk),
+    .scan_mode    (scan_mode),
+    .core_clk     (core_clk),
+    .ring_clk     (ring_clk),
+    .rx_clk       ({pcs7_rx_clk, pcs6_rx_clk, pcs5_rx_clk, pcs4_rx_clk, pcs3_rx_clk, pcs2_rx_clk, pcs1_rx_clk, pcs0_rx_clk}),
+    .tx_clk       ({pcs7_tx_clk, pcs6_tx_clk, pcs5_tx_clk, pcs4_tx_clk, pcs3_tx_clk, pcs2_tx_clk, pcs1_tx_clk, pcs0_tx_clk}),
+    .core_clk_out (clk),
+    .ring_clk_out (ring_clock),
+    .rx_clk_out   (port_rx_clk),
+    .tx_clk_out   (port_tx_clk)
+  );
+
+  // Resets
+  wire port_rst_n;
+  wire top_rst_n;
+  wire ring_sync_rst_n;
+
+  top_reset_root u_reset_root (
+    .core_clk        (clk),
+    .core_rst_n      (core_rst_n),
+    .ring_clk        (ring_clock),
+    .ring_rst_n      (ring_rst_n),
+    .scan_mode       (scan_mode),
+    .port_rst_n      (port_rst_n),
+    .top_rst_n       (top_rst_n),
+    .ring_sync_rst_n (ring_sync_rst_n)
+  );
+
+  // Partition buses, port n in slice n
+  wire [15:0]   lanes;
+  wire [7:0]    flit_valid;
+  wire [7:0]    flit_park;
+  wire [2047:0] flit_data;
+  wire [127:0]  flit_side;
+  wire [47:0]   flit_queue;
+  wire [7:0]    flit_link;
+  wire [7:0]    park_ret_valid;
+  wire [47:0]   park_ret_queue;
+  wire [87:0]   park_ret_loc;
+  wire [127:0]  park_ret_side;
+  wire [7:0]    park_ret_link;
+  wire [7:0]    park_credit;
+  wire [7:0]    link_valid;
+  wire [87:0]   link_addr;
+  wire [87:0]   link_next;
+  wire [127:0]  link_side;
+  wire [7:0]    run_valid;
+  wire [47:0]   run_queue;
+  wire [87:0]   run_head;
+  wire [39:0]   run_length;
+  wire [7:0]    run_stream;
+  wire [7:0]    run_tail;
+  wire [127:0]  run_tail_side;
+  wire [7:0]    run_credit;
+  wire [7:0]    egress_done_valid;
+  wire [47:0]   egress_done_queue;
+  wire [7:0]    run_end0_valid;
+  wire [47:0]   run_end0_queue;
+  wire [87:0]   run_end0_head;
+  wire [7:0]    run_end1_valid;
+  wire [47:0]   run_end1_queue;
+  wire [87:0]   run_end1_head;
+  wire [7:0]    run_accept0_valid;
+  wire [47:0]   run_accept0_queue;
+  wire [7:0]    run_accept1_valid;
+  wire [47:0]   run_accept1_queue;
+  wire [255:0]  rate_level;
+  wire          buffer_high;
+
+  // Port partitions
+  ccu_port #(
+    .QUEUES (QUEUES)
+  ) u_port_0 (
+    .rx_clk            (port_rx_clk[0]),
+    .rx_rst_n          (pcs0_rx_rst_n),
+    .rx_valid          (pcs0_rx_valid),
+    .rx_data           (pcs0_rx_data),
+    .rx_side           (pcs0_rx_side),
+    .rx_lanes          (pcs0_rx_lanes),
+    .tx_clk            (port_tx_clk[0]),
+    .tx_rst_n          (pcs0_tx_rst_n),
+    .tx_credit_valid   (pcs0_tx_credit_valid),
+    .tx_credit_count   (pcs0_tx_credit_count),
+    .core_clk          (clk),
+    .core_rst_n        (port_rst_n),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[8 * 0 +: 8]),
+    .scan_out          (scan_out[8 * 0 +: 8]),
+    .lanes             (lanes[2 * 0 +: 2]),
+    .flit_valid        (flit_valid[0]),
+    .flit_park         (flit_park[0]),
+    .flit_data         (flit_data[256 * 0 +: 256]),
+    .flit_side         (flit_side[16 * 0 +: 16]),
+    .flit_queue        (flit_queue[6 * 0 +: 6]),
+    .flit_link         (flit_link[0]),
+    .park_ret_valid    (park_ret_valid[0]),
+    .park_ret_queue    (park_ret_queue[6 * 0 +: 6]),
+    .park_ret_loc      (park_ret_loc[11 * 0 +: 11]),
+    .park_ret_side     (park_ret_side[16 * 0 +: 16]),
+    .park_ret_link     (park_ret_link[0]),
+    .park_credit       (park_credit[0]),
+    .link_valid        (link_valid[0]),
+    .link_addr         (link_addr[11 * 0 +: 11]),
+    .link_next         (link_next[11 * 0 +: 11]),
+    .link_side         (link_side[16 * 0 +: 16]),
+    .run_valid         (run_valid[0]),
+    .run_queue         (run_queue[6 * 0 +: 6]),
+    .run_head          (run_head[11 * 0 +: 11]),
+    .run_length        (run_length[5 * 0 +: 5]),
+    .run_stream        (run_stream[0]),
+    .run_tail          (run_tail[0]),
+    .run_tail_side     (run_tail_side[16 * 0 +: 16]),
+    .run_credit        (run_credit[0]),
+    .egress_done_valid (egress_done_valid[0]),
+    .egress_done_queue (egress_done_queue[6 * 0 +: 6]),
+    .run_end0_valid    (run_end0_valid[0]),
+    .run_end0_queue    (run_end0_queue[6 * 0 +: 6]),
+    .run_end0_head     (run_end0_head[11 * 0 +: 11]),
+    .run_end1_valid    (run_end1_valid[0]),
+    .run_end1_queue    (run_end1_queue[6 * 0 +: 6]),
+    .run_end1_head     (run_end1_head[11 * 0 +: 11]),
+    .run_accept0_valid (run_accept0_valid[0]),
+    .run_accept0_queue (run_accept0_queue[6 * 0 +: 6]),
+    .run_accept1_valid (run_accept1_valid[0]),
+    .run_accept1_queue (run_accept1_queue[6 * 0 +: 6]),
+    .rate_level        (rate_level),
+    .buffer_high       (buffer_high)
+  );
+
+  ccu_port #(
+    .QUEUES (QUEUES)
+  ) u_port_1 (
+    .rx_clk            (port_rx_clk[1]),
+    .rx_rst_n          (pcs1_rx_rst_n),
+    .rx_valid          (pcs1_rx_valid),
+    .rx_data           (pcs1_rx_data),
+    .rx_side           (pcs1_rx_side),
+    .rx_lanes          (pcs1_rx_lanes),
+    .tx_clk            (port_tx_clk[1]),
+    .tx_rst_n          (pcs1_tx_rst_n),
+    .tx_credit_valid   (pcs1_tx_credit_valid),
+    .tx_credit_count   (pcs1_tx_credit_count),
+    .core_clk          (clk),
+    .core_rst_n        (port_rst_n),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[8 * 1 +: 8]),
+    .scan_out          (scan_out[8 * 1 +: 8]),
+    .lanes             (lanes[2 * 1 +: 2]),
+    .flit_valid        (flit_valid[1]),
+    .flit_park         (flit_park[1]),
+    .flit_data         (flit_data[256 * 1 +: 256]),
+    .flit_side         (flit_side[16 * 1 +: 16]),
+    .flit_queue        (flit_queue[6 * 1 +: 6]),
+    .flit_link         (flit_link[1]),
+    .park_ret_valid    (park_ret_valid[1]),
+    .park_ret_queue    (park_ret_queue[6 * 1 +: 6]),
+    .park_ret_loc      (park_ret_loc[11 * 1 +: 11]),
+    .park_ret_side     (park_ret_side[16 * 1 +: 16]),
+    .park_ret_link     (park_ret_link[1]),
+    .park_credit       (park_credit[1]),
+    .link_valid        (link_valid[1]),
+    .link_addr         (link_addr[11 * 1 +: 11]),
+    .link_next         (link_next[11 * 1 +: 11]),
+    .link_side         (link_side[16 * 1 +: 16]),
+    .run_valid         (run_valid[1]),
+    .run_queue         (run_queue[6 * 1 +: 6]),
+    .run_head          (run_head[11 * 1 +: 11]),
+    .run_length        (run_length[5 * 1 +: 5]),
+    .run_stream        (run_stream[1]),
+    .run_tail          (run_tail[1]),
+    .run_tail_side     (run_tail_side[16 * 1 +: 16]),
+    .run_credit        (run_credit[1]),
+    .egress_done_valid (egress_done_valid[1]),
+    .egress_done_queue (egress_done_queue[6 * 1 +: 6]),
+    .run_end0_valid    (run_end0_valid[1]),
+    .run_end0_queue    (run_end0_queue[6 * 1 +: 6]),
+    .run_end0_head     (run_end0_head[11 * 1 +: 11]),
+    .run_end1_valid    (run_end1_valid[1]),
+    .run_end1_queue    (run_end1_queue[6 * 1 +: 6]),
+    .run_end1_head     (run_end1_head[11 * 1 +: 11]),
+    .run_accept0_valid (run_accept0_valid[1]),
+    .run_accept0_queue (run_accept0_queue[6 * 1 +: 6]),
+    .run_accept1_valid (run_accept1_valid[1]),
+    .run_accept1_queue (run_accept1_queue[6 * 1 +: 6]),
+    .rate_level        (rate_level),
+    .buffer_high       (buffer_high)
+  );
+
+  ccu_port #(
+    .QUEUES (QUEUES)
+  ) u_port_2 (
+    .rx_clk            (port_rx_clk[2]),
+    .rx_rst_n          (pcs2_rx_rst_n),
+    .rx_valid          (pcs2_rx_valid),
+    .rx_data           (pcs2_rx_data),
+    .rx_side           (pcs2_rx_side),
+    .rx_lanes          (pcs2_rx_lanes),
+    .tx_clk            (port_tx_clk[2]),
+    .tx_rst_n          (pcs2_tx_rst_n),
+    .tx_credit_valid   (pcs2_tx_credit_valid),
+    .tx_credit_count   (pcs2_tx_credit_count),
+    .core_clk          (clk),
+    .core_rst_n        (port_rst_n),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[8 * 2 +: 8]),
+    .scan_out          (scan_out[8 * 2 +: 8]),
+    .lanes             (lanes[2 * 2 +: 2]),
+    .flit_valid        (flit_valid[2]),
+    .flit_park         (flit_park[2]),
+    .flit_data         (flit_data[256 * 2 +: 256]),
+    .flit_side         (flit_side[16 * 2 +: 16]),
+    .flit_queue        (flit_queue[6 * 2 +: 6]),
+    .flit_link         (flit_link[2]),
+    .park_ret_valid    (park_ret_valid[2]),
+    .park_ret_queue    (park_ret_queue[6 * 2 +: 6]),
+    .park_ret_loc      (park_ret_loc[11 * 2 +: 11]),
+    .park_ret_side     (park_ret_side[16 * 2 +: 16]),
+    .park_ret_link     (park_ret_link[2]),
+    .park_credit       (park_credit[2]),
+    .link_valid        (link_valid[2]),
+    .link_addr         (link_addr[11 * 2 +: 11]),
+    .link_next         (link_next[11 * 2 +: 11]),
+    .link_side         (link_side[16 * 2 +: 16]),
+    .run_valid         (run_valid[2]),
+    .run_queue         (run_queue[6 * 2 +: 6]),
+    .run_head          (run_head[11 * 2 +: 11]),
+    .run_length        (run_length[5 * 2 +: 5]),
+    .run_stream        (run_stream[2]),
+    .run_tail          (run_tail[2]),
+    .run_tail_side     (run_tail_side[16 * 2 +: 16]),
+    .run_credit        (run_credit[2]),
+    .egress_done_valid (egress_done_valid[2]),
+    .egress_done_queue (egress_done_queue[6 * 2 +: 6]),
+    .run_end0_valid    (run_end0_valid[2]),
+    .run_end0_queue    (run_end0_queue[6 * 2 +: 6]),
+    .run_end0_head     (run_end0_head[11 * 2 +: 11]),
+    .run_end1_valid    (run_end1_valid[2]),
+    .run_end1_queue    (run_end1_queue[6 * 2 +: 6]),
+    .run_end1_head     (run_end1_head[11 * 2 +: 11]),
+    .run_accept0_valid (run_accept0_valid[2]),
+    .run_accept0_queue (run_accept0_queue[6 * 2 +: 6]),
+    .run_accept1_valid (run_accept1_valid[2]),
+    .run_accept1_queue (run_accept1_queue[6 * 2 +: 6]),
+    .rate_level        (rate_level),
+    .buffer_high       (buffer_high)
+  );
+
+  ccu_port #(
+    .QUEUES (QUEUES)
+  ) u_port_3 (
+    .rx_clk            (port_rx_clk[3]),
+    .rx_rst_n          (pcs3_rx_rst_n),
+    .rx_valid          (pcs3_rx_valid),
+    .rx_data           (pcs3_rx_data),
+    .rx_side           (pcs3_rx_side),
+    .rx_lanes          (pcs3_rx_lanes),
+    .tx_clk            (port_tx_clk[3]),
+    .tx_rst_n          (pcs3_tx_rst_n),
+    .tx_credit_valid   (pcs3_tx_credit_valid),
+    .tx_credit_count   (pcs3_tx_credit_count),
+    .core_clk          (clk),
+    .core_rst_n        (port_rst_n),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[8 * 3 +: 8]),
+    .scan_out          (scan_out[8 * 3 +: 8]),
+    .lanes             (lanes[2 * 3 +: 2]),
+    .flit_valid        (flit_valid[3]),
+    .flit_park         (flit_park[3]),
+    .flit_data         (flit_data[256 * 3 +: 256]),
+    .flit_side         (flit_side[16 * 3 +: 16]),
+    .flit_queue        (flit_queue[6 * 3 +: 6]),
+    .flit_link         (flit_link[3]),
+    .park_ret_valid    (park_ret_valid[3]),
+    .park_ret_queue    (park_ret_queue[6 * 3 +: 6]),
+    .park_ret_loc      (park_ret_loc[11 * 3 +: 11]),
+    .park_ret_side     (park_ret_side[16 * 3 +: 16]),
+    .park_ret_link     (park_ret_link[3]),
+    .park_credit       (park_credit[3]),
+    .link_valid        (link_valid[3]),
+    .link_addr         (link_addr[11 * 3 +: 11]),
+    .link_next         (link_next[11 * 3 +: 11]),
+    .link_side         (link_side[16 * 3 +: 16]),
+    .run_valid         (run_valid[3]),
+    .run_queue         (run_queue[6 * 3 +: 6]),
+    .run_head          (run_head[11 * 3 +: 11]),
+    .run_length        (run_length[5 * 3 +: 5]),
+    .run_stream        (run_stream[3]),
+    .run_tail          (run_tail[3]),
+    .run_tail_side     (run_tail_side[16 * 3 +: 16]),
+    .run_credit        (run_credit[3]),
+    .egress_done_valid (egress_done_valid[3]),
+    .egress_done_queue (egress_done_queue[6 * 3 +: 6]),
+    .run_end0_valid    (run_end0_valid[3]),
+    .run_end0_queue    (run_end0_queue[6 * 3 +: 6]),
+    .run_end0_head     (run_end0_head[11 * 3 +: 11]),
+    .run_end1_valid    (run_end1_valid[3]),
+    .run_end1_queue    (run_end1_queue[6 * 3 +: 6]),
+    .run_end1_head     (run_end1_head[11 * 3 +: 11]),
+    .run_accept0_valid (run_accept0_valid[3]),
+    .run_accept0_queue (run_accept0_queue[6 * 3 +: 6]),
+    .run_accept1_valid (run_accept1_valid[3]),
+    .run_accept1_queue (run_accept1_queue[6 * 3 +: 6]),
+    .rate_level        (rate_level),
+    .buffer_high       (buffer_high)
+  );
+
+  ccu_port #(
+    .QUEUES (QUEUES)
+  ) u_port_4 (
+    .rx_clk            (port_rx_clk[4]),
+    .rx_rst_n          (pcs4_rx_rst_n),
+    .rx_valid          (pcs4_rx_valid),
+    .rx_data           (pcs4_rx_data),
+    .rx_side           (pcs4_rx_side),
+    .rx_lanes          (pcs4_rx_lanes),
+    .tx_clk            (port_tx_clk[4]),
+    .tx_rst_n          (pcs4_tx_rst_n),
+    .tx_credit_valid   (pcs4_tx_credit_valid),
+    .tx_credit_count   (pcs4_tx_credit_count),
+    .core_clk          (clk),
+    .core_rst_n        (port_rst_n),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[8 * 4 +: 8]),
+    .scan_out          (scan_out[8 * 4 +: 8]),
+    .lanes             (lanes[2 * 4 +: 2]),
+    .flit_valid        (flit_valid[4]),
+    .flit_park         (flit_park[4]),
+    .flit_data         (flit_data[256 * 4 +: 256]),
+    .flit_side         (flit_side[16 * 4 +: 16]),
+    .flit_queue        (flit_queue[6 * 4 +: 6]),
+    .flit_link         (flit_link[4]),
+    .park_ret_valid    (park_ret_valid[4]),
+    .park_ret_queue    (park_ret_queue[6 * 4 +: 6]),
+    .park_ret_loc      (park_ret_loc[11 * 4 +: 11]),
+    .park_ret_side     (park_ret_side[16 * 4 +: 16]),
+    .park_ret_link     (park_ret_link[4]),
+    .park_credit       (park_credit[4]),
+    .link_valid        (link_valid[4]),
+    .link_addr         (link_addr[11 * 4 +: 11]),
+    .link_next         (link_next[11 * 4 +: 11]),
+    .link_side         (link_side[16 * 4 +: 16]),
+    .run_valid         (run_valid[4]),
+    .run_queue         (run_queue[6 * 4 +: 6]),
+    .run_head          (run_head[11 * 4 +: 11]),
+    .run_length        (run_length[5 * 4 +: 5]),
+    .run_stream        (run_stream[4]),
+    .run_tail          (run_tail[4]),
+    .run_tail_side     (run_tail_side[16 * 4 +: 16]),
+    .run_credit        (run_credit[4]),
+    .egress_done_valid (egress_done_valid[4]),
+    .egress_done_queue (egress_done_queue[6 * 4 +: 6]),
+    .run_end0_valid    (run_end0_valid[4]),
+    .run_end0_queue    (run_end0_queue[6 * 4 +: 6]),
+    .run_end0_head     (run_end0_head[11 * 4 +: 11]),
+    .run_end1_valid    (run_end1_valid[4]),
+    .run_end1_queue    (run_end1_queue[6 * 4 +: 6]),
+    .run_end1_head     (run_end1_head[11 * 4 +: 11]),
+    .run_accept0_valid (run_accept0_valid[4]),
+    .run_accept0_queue (run_accept0_queue[6 * 4 +: 6]),
+    .run_accept1_valid (run_accept1_valid[4]),
+    .run_accept1_queue (run_accept1_queue[6 * 4 +: 6]),
+    .rate_level        (rate_level),
+    .buffer_high       (buffer_high)
+  );
+
+  ccu_port #(
+    .QUEUES (QUEUES)
+  ) u_port_5 (
+    .rx_clk            (port_rx_clk[5]),
+    .rx_rst_n          (pcs5_rx_rst_n),
+    .rx_valid          (pcs5_rx_valid),
+    .rx_data           (pcs5_rx_data),
+    .rx_side           (pcs5_rx_side),
+    .rx_lanes          (pcs5_rx_lanes),
+    .tx_clk            (port_tx_clk[5]),
+    .tx_rst_n          (pcs5_tx_rst_n),
+    .tx_credit_valid   (pcs5_tx_credit_valid),
+    .tx_credit_count   (pcs5_tx_credit_count),
+    .core_clk          (clk),
+    .core_rst_n        (port_rst_n),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[8 * 5 +: 8]),
+    .scan_out          (scan_out[8 * 5 +: 8]),
+    .lanes             (lanes[2 * 5 +: 2]),
+    .flit_valid        (flit_valid[5]),
+    .flit_park         (flit_park[5]),
+    .flit_data         (flit_data[256 * 5 +: 256]),
+    .flit_side         (flit_side[16 * 5 +: 16]),
+    .flit_queue        (flit_queue[6 * 5 +: 6]),
+    .flit_link         (flit_link[5]),
+    .park_ret_valid    (park_ret_valid[5]),
+    .park_ret_queue    (park_ret_queue[6 * 5 +: 6]),
+    .park_ret_loc      (park_ret_loc[11 * 5 +: 11]),
+    .park_ret_side     (park_ret_side[16 * 5 +: 16]),
+    .park_ret_link     (park_ret_link[5]),
+    .park_credit       (park_credit[5]),
+    .link_valid        (link_valid[5]),
+    .link_addr         (link_addr[11 * 5 +: 11]),
+    .link_next         (link_next[11 * 5 +: 11]),
+    .link_side         (link_side[16 * 5 +: 16]),
+    .run_valid         (run_valid[5]),
+    .run_queue         (run_queue[6 * 5 +: 6]),
+    .run_head          (run_head[11 * 5 +: 11]),
+    .run_length        (run_length[5 * 5 +: 5]),
+    .run_stream        (run_stream[5]),
+    .run_tail          (run_tail[5]),
+    .run_tail_side     (run_tail_side[16 * 5 +: 16]),
+    .run_credit        (run_credit[5]),
+    .egress_done_valid (egress_done_valid[5]),
+    .egress_done_queue (egress_done_queue[6 * 5 +: 6]),
+    .run_end0_valid    (run_end0_valid[5]),
+    .run_end0_queue    (run_end0_queue[6 * 5 +: 6]),
+    .run_end0_head     (run_end0_head[11 * 5 +: 11]),
+    .run_end1_valid    (run_end1_valid[5]),
+    .run_end1_queue    (run_end1_queue[6 * 5 +: 6]),
+    .run_end1_head     (run_end1_head[11 * 5 +: 11]),
+    .run_accept0_valid (run_accept0_valid[5]),
+    .run_accept0_queue (run_accept0_queue[6 * 5 +: 6]),
+    .run_accept1_valid (run_accept1_valid[5]),
+    .run_accept1_queue (run_accept1_queue[6 * 5 +: 6]),
+    .rate_level        (rate_level),
+    .buffer_high       (buffer_high)
+  );
+
+  ccu_port #(
+    .QUEUES (QUEUES)
+  ) u_port_6 (
+    .rx_clk            (port_rx_clk[6]),
+    .rx_rst_n          (pcs6_rx_rst_n),
+    .rx_valid          (pcs6_rx_valid),
+    .rx_data           (pcs6_rx_data),
+    .rx_side           (pcs6_rx_side),
+    .rx_lanes          (pcs6_rx_lanes),
+    .tx_clk            (port_tx_clk[6]),
+    .tx_rst_n          (pcs6_tx_rst_n),
+    .tx_credit_valid   (pcs6_tx_credit_valid),
+    .tx_credit_count   (pcs6_tx_credit_count),
+    .core_clk          (clk),
+    .core_rst_n        (port_rst_n),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[8 * 6 +: 8]),
+    .scan_out          (scan_out[8 * 6 +: 8]),
+    .lanes             (lanes[2 * 6 +: 2]),
+    .flit_valid        (flit_valid[6]),
+    .flit_park         (flit_park[6]),
+    .flit_data         (flit_data[256 * 6 +: 256]),
+    .flit_side         (flit_side[16 * 6 +: 16]),
+    .flit_queue        (flit_queue[6 * 6 +: 6]),
+    .flit_link         (flit_link[6]),
+    .park_ret_valid    (park_ret_valid[6]),
+    .park_ret_queue    (park_ret_queue[6 * 6 +: 6]),
+    .park_ret_loc      (park_ret_loc[11 * 6 +: 11]),
+    .park_ret_side     (park_ret_side[16 * 6 +: 16]),
+    .park_ret_link     (park_ret_link[6]),
+    .park_credit       (park_credit[6]),
+    .link_valid        (link_valid[6]),
+    .link_addr         (link_addr[11 * 6 +: 11]),
+    .link_next         (link_next[11 * 6 +: 11]),
+    .link_side         (link_side[16 * 6 +: 16]),
+    .run_valid         (run_valid[6]),
+    .run_queue         (run_queue[6 * 6 +: 6]),
+    .run_head          (run_head[11 * 6 +: 11]),
+    .run_length        (run_length[5 * 6 +: 5]),
+    .run_stream        (run_stream[6]),
+    .run_tail          (run_tail[6]),
+    .run_tail_side     (run_tail_side[16 * 6 +: 16]),
+    .run_credit        (run_credit[6]),
+    .egress_done_valid (egress_done_valid[6]),
+    .egress_done_queue (egress_done_queue[6 * 6 +: 6]),
+    .run_end0_valid    (run_end0_valid[6]),
+    .run_end0_queue    (run_end0_queue[6 * 6 +: 6]),
+    .run_end0_head     (run_end0_head[11 * 6 +: 11]),
+    .run_end1_valid    (run_end1_valid[6]),
+    .run_end1_queue    (run_end1_queue[6 * 6 +: 6]),
+    .run_end1_head     (run_end1_head[11 * 6 +: 11]),
+    .run_accept0_valid (run_accept0_valid[6]),
+    .run_accept0_queue (run_accept0_queue[6 * 6 +: 6]),
+    .run_accept1_valid (run_accept1_valid[6]),
+    .run_accept1_queue (run_accept1_queue[6 * 6 +: 6]),
+    .rate_level        (rate_level),
+    .buffer_high       (buffer_high)
+  );
+
+  ccu_port #(
+    .QUEUES (QUEUES)
+  ) u_port_7 (
+    .rx_clk            (port_rx_clk[7]),
+    .rx_rst_n          (pcs7_rx_rst_n),
+    .rx_valid          (pcs7_rx_valid),
+    .rx_data           (pcs7_rx_data),
+    .rx_side           (pcs7_rx_side),
+    .rx_lanes          (pcs7_rx_lanes),
+    .tx_clk            (port_tx_clk[7]),
+    .tx_rst_n          (pcs7_tx_rst_n),
+    .tx_credit_valid   (pcs7_tx_credit_valid),
+    .tx_credit_count   (pcs7_tx_credit_count),
+    .core_clk          (clk),
+    .core_rst_n        (port_rst_n),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[8 * 7 +: 8]),
+    .scan_out          (scan_out[8 * 7 +: 8]),
+    .lanes             (lanes[2 * 7 +: 2]),
+    .flit_valid        (flit_valid[7]),
+    .flit_park         (flit_park[7]),
+    .flit_data         (flit_data[256 * 7 +: 256]),
+    .flit_side         (flit_side[16 * 7 +: 16]),
+    .flit_queue        (flit_queue[6 * 7 +: 6]),
+    .flit_link         (flit_link[7]),
+    .park_ret_valid    (park_ret_valid[7]),
+    .park_ret_queue    (park_ret_queue[6 * 7 +: 6]),
+    .park_ret_loc      (park_ret_loc[11 * 7 +: 11]),
+    .park_ret_side     (park_ret_side[16 * 7 +: 16]),
+    .park_ret_link     (park_ret_link[7]),
+    .park_credit       (park_credit[7]),
+    .link_valid        (link_valid[7]),
+    .link_addr         (link_addr[11 * 7 +: 11]),
+    .link_next         (link_next[11 * 7 +: 11]),
+    .link_side         (link_side[16 * 7 +: 16]),
+    .run_valid         (run_valid[7]),
+    .run_queue         (run_queue[6 * 7 +: 6]),
+    .run_head          (run_head[11 * 7 +: 11]),
+    .run_length        (run_length[5 * 7 +: 5]),
+    .run_stream        (run_stream[7]),
+    .run_tail          (run_tail[7]),
+    .run_tail_side     (run_tail_side[16 * 7 +: 16]),
+    .run_credit        (run_credit[7]),
+    .egress_done_valid (egress_done_valid[7]),
+    .egress_done_queue (egress_done_queue[6 * 7 +: 6]),
+    .run_end0_valid    (run_end0_valid[7]),
+    .run_end0_queue    (run_end0_queue[6 * 7 +: 6]),
+    .run_end0_head     (run_end0_head[11 * 7 +: 11]),
+    .run_end1_valid    (run_end1_valid[7]),
+    .run_end1_queue    (run_end1_queue[6 * 7 +: 6]),
+    .run_end1_head     (run_end1_head[11 * 7 +: 11]),
+    .run_accept0_valid (run_accept0_valid[7]),
+    .run_accept0_queue (run_accept0_queue[6 * 7 +: 6]),
+    .run_accept1_valid (run_accept1_valid[7]),
+    .run_accept1_queue (run_accept1_queue[6 * 7 +: 6]),
+    .rate_level        (rate_level),
+    .buffer_high       (buffer_high)
+  );
+
+  // Parking buffer
+  wire [11:0] occupancy;
+  wire [3:0]  park_count;
+  wire [1:0]  drain_count;
+
+  top_parking u_parking (
+    .clk               (clk),
+    .rst_n             (top_rst_n),
+    .test_enable       (scan_en),
+    .flit_valid        (flit_valid),
+    .flit_park         (flit_park),
+    .flit_data         (flit_data),
+    .flit_side         (flit_side),
+    .flit_queue        (flit_queue),
+    .flit_link         (flit_link),
+    .link_valid        (link_valid),
+    .link_addr         (link_addr),
+    .link_next         (link_next),
+    .link_side         (link_side),
+    .run_valid         (run_valid),
+    .run_queue         (run_queue),
+    .run_head          (run_head),
+    .run_length        (run_length),
+    .run_stream        (run_stream),
+    .run_tail          (run_tail),
+    .run_tail_side     (run_tail_side),
+    .park_ret_valid    (park_ret_valid),
+    .park_ret_queue    (park_ret_queue),
+    .park_ret_loc      (park_ret_loc),
+    .park_ret_side     (park_ret_side),
+    .park_ret_link     (park_ret_link),
+    .park_credit       (park_credit),
+    .run_credit        (run_credit),
+    .run_end0_valid    (run_end0_valid),
+    .run_end0_queue    (run_end0_queue),
+    .run_end0_head     (run_end0_head),
+    .run_end1_valid    (run_end1_valid),
+    .run_end1_queue    (run_end1_queue),
+    .run_end1_head     (run_end1_head),
+    .run_accept0_valid (run_accept0_valid),
+    .run_accept0_queue (run_accept0_queue),
+    .run_accept1_valid (run_accept1_valid),
+    .run_accept1_queue (run_accept1_queue),
+    .drain0_valid      (drain0_valid),
+    .drain0_data       (drain0_data),
+    .drain0_side       (drain0_side),
+    .drain0_ready      (drain0_ready),
+    .drain1_valid      (drain1_valid),
+    .drain1_data       (drain1_data),
+    .drain1_side       (drain1_side),
+    .drain1_ready      (drain1_ready),
+    .occupancy         (occupancy),
+    .park_count        (park_count),
+    .drain_count       (drain_count)
+  );
+
+  // Egress buffers
+  top_egress u_egress_0 (
+    .clk         (clk),
+    .rst_n       (top_rst_n),
+    .test_enable (scan_en),
+    .flit_valid  (flit_valid[0]),
+    .flit_park   (flit_park[0]),
+    .flit_data   (flit_data[256 * 0 +: 256]),
+    .flit_side   (flit_side[16 * 0 +: 16]),
+    .flit_queue  (flit_queue[6 * 0 +: 6]),
+    .xbar_valid  (xbar0_valid),
+    .xbar_data   (xbar0_data),
+    .xbar_side   (xbar0_side),
+    .xbar_ready  (xbar0_ready),
+    .done_valid  (egress_done_valid[0]),
+    .done_queue  (egress_done_queue[6 * 0 +: 6])
+  );
+
+  top_egress u_egress_1 (
+    .clk         (clk),
+    .rst_n       (top_rst_n),
+    .test_enable (scan_en),
+    .flit_valid  (flit_valid[1]),
+    .flit_park   (flit_park[1]),
+    .flit_data   (flit_data[256 * 1 +: 256]),
+    .flit_side   (flit_side[16 * 1 +: 16]),
+    .flit_queue  (flit_queue[6 * 1 +: 6]),
+    .xbar_valid  (xbar1_valid),
+    .xbar_data   (xbar1_data),
+    .xbar_side   (xbar1_side),
+    .xbar_ready  (xbar1_ready),
+    .done_valid  (egress_done_valid[1]),
+    .done_queue  (egress_done_queue[6 * 1 +: 6])
+  );
+
+  top_egress u_egress_2 (
+    .clk         (clk),
+    .rst_n       (top_rst_n),
+    .test_enable (scan_en),
+    .flit_valid  (flit_valid[2]),
+    .flit_park   (flit_park[2]),
+    .flit_data   (flit_data[256 * 2 +: 256]),
+    .flit_side   (flit_side[16 * 2 +: 16]),
+    .flit_queue  (flit_queue[6 * 2 +: 6]),
+    .xbar_valid  (xbar2_valid),
+    .xbar_data   (xbar2_data),
+    .xbar_side   (xbar2_side),
+    .xbar_ready  (xbar2_ready),
+    .done_valid  (egress_done_valid[2]),
+    .done_queue  (egress_done_queue[6 * 2 +: 6])
+  );
+
+  top_egress u_egress_3 (
+    .clk         (clk),
+    .rst_n       (top_rst_n),
+    .test_enable (scan_en),
+    .flit_valid  (flit_valid[3]),
+    .flit_park   (flit_park[3]),
+    .flit_data   (flit_data[256 * 3 +: 256]),
+    .flit_side   (flit_side[16 * 3 +: 16]),
+    .flit_queue  (flit_queue[6 * 3 +: 6]),
+    .xbar_valid  (xbar3_valid),
+    .xbar_data   (xbar3_data),
+    .xbar_side   (xbar3_side),
+    .xbar_ready  (xbar3_ready),
+    .done_valid  (egress_done_valid[3]),
+    .done_queue  (egress_done_queue[6 * 3 +: 6])
+  );
+
+  top_egress u_egress_4 (
+    .clk         (clk),
+    .rst_n       (top_rst_n),
+    .test_enable (scan_en),
+    .flit_valid  (flit_valid[4]),
+    .flit_park   (flit_park[4]),
+    .flit_data   (flit_data[256 * 4 +: 256]),
+    .flit_side   (flit_side[16 * 4 +: 16]),
+    .flit_queue  (flit_queue[6 * 4 +: 6]),
+    .xbar_valid  (xbar4_valid),
+    .xbar_data   (xbar4_data),
+    .xbar_side   (xbar4_side),
+    .xbar_ready  (xbar4_ready),
+    .done_valid  (egress_done_valid[4]),
+    .done_queue  (egress_done_queue[6 * 4 +: 6])
+  );
+
+  top_egress u_egress_5 (
+    .clk         (clk),
+    .rst_n       (top_rst_n),
+    .test_enable (scan_en),
+    .flit_valid  (flit_valid[5]),
+    .flit_park   (flit_park[5]),
+    .flit_data   (flit_data[256 * 5 +: 256]),
+    .flit_side   (flit_side[16 * 5 +: 16]),
+    .flit_queue  (flit_queue[6 * 5 +: 6]),
+    .xbar_valid  (xbar5_valid),
+    .xbar_data   (xbar5_data),
+    .xbar_side   (xbar5_side),
+    .xbar_ready  (xbar5_ready),
+    .done_valid  (egress_done_valid[5]),
+    .done_queue  (egress_done_queue[6 * 5 +: 6])
+  );
+
+  top_egress u_egress_6 (
+    .clk         (clk),
+    .rst_n       (top_rst_n),
+    .test_enable (scan_en),
+    .flit_valid  (flit_valid[6]),
+    .flit_park   (flit_park[6]),
+    .flit_data   (flit_data[256 * 6 +: 256]),
+    .flit_side   (flit_side[16 * 6 +: 16]),
+    .flit_queue  (flit_queue[6 * 6 +: 6]),
+    .xbar_valid  (xbar6_valid),
+    .xbar_data   (xbar6_data),
+    .xbar_side   (xbar6_side),
+    .xbar_ready  (xbar6_ready),
+    .done_valid  (egress_done_valid[6]),
+    .done_queue  (egress_done_queue[6 * 6 +: 6])
+  );
+
+  top_egress u_egress_7 (
+    .clk         (clk),
+    .rst_n       (top_rst_n),
+    .test_enable (scan_en),
+    .flit_valid  (flit_valid[7]),
+    .flit_park   (flit_park[7]),
+    .flit_data   (flit_data[256 * 7 +: 256]),
+    .flit_side   (flit_side[16 * 7 +: 16]),
+    .flit_queue  (flit_queue[6 * 7 +: 6]),
+    .xbar_valid  (xbar7_valid),
+    .xbar_data   (xbar7_data),
+    .xbar_side   (xbar7_side),
+    .xbar_ready  (xbar7_ready),
+    .done_valid  (egress_done_valid[7]),
+    .done_queue  (egress_done_queue[6 * 7 +: 6])
+  );
+
+  // Rate loop
+  wire [2:0]   ccu_id;
+  wire [3:0]   cut_floor;
+  wire [7:0]   cut_period;
+  wire [7:0]   restore_period;
+  wire [63:0]  congested;
+  wire [255:0] level_cap;
+
+  top_backpressure u_backpressure (
+    .clk       (clk),
+    .rst_n     (top_rst_n),
+    .cong_vec  (cong_vec),
+    .lanes     (lanes),
+    .ccu_id    (ccu_id),
+    .congested (congested),
+    .level_cap (level_cap)
+  );
+
+  top_rate_loop u_rate_loop (
+    .clk            (clk),
+    .rst_n          (top_rst_n),
+    .congested      (congested),
+    .level_cap      (level_cap),
+    .cut_floor      (cut_floor),
+    .cut_period     (cut_period),
+    .restore_period (restore_period),
+    .rate_level     (rate_level)
+  );
+
+  // Register ring
+  top_ring u_ring (
+    .ring_clk       (ring_clock),
+    .ring_rst_n     (ring_sync_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .core_clk       (clk),
+    .core_rst_n     (top_rst_n),
+    .occupancy      (occupancy),
+    .park_count     (park_count),
+    .drain_count    (drain_count),
+    .rate_level     (rate_level),
+    .ccu_id         (ccu_id),
+    .cut_floor      (cut_floor),
+    .cut_period     (cut_period),
+    .restore_period (restore_period),
+    .buffer_high    (buffer_high)
+  );
+
+  // Top scan chains
+  // The flow stitches the top's own chains between scan_in[71:64] and scan_out[71:64], so the RTL
+  // leaves those inputs unread and ties the outputs low.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [7:0] top_scan_in = scan_in[71:64];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign scan_out[71:64] = 8'd0;
+
+endmodule

@@ -1,0 +1,2004 @@
+// Self-checking testbench of ccu_top
+//
+// Every PCS, the crossbar, the congestion source and the ring controller are
+// modelled here, and model/ccu_model.sv predicts what the ports must show.
+// The test named by +test=NAME drives traffic, congestion, lanes, readies,
+// ring frames and resets, and the checks below run in every test. The run
+// ends with BENCH PASS only if no check failed and every flit that the PCS
+// sent with a credit has left exactly once or was dropped by a reset as the
+// specification allows.
+module ccu_tb;
+  import ccu_model::*;
+
+  // register addresses
+  localparam bit [7:0] REG_ID = 8'h00;
+  localparam bit [7:0] REG_CCU_ID = 8'h01;
+  localparam bit [7:0] REG_CUT_FLOOR = 8'h02;
+  localparam bit [7:0] REG_CUT_PERIOD = 8'h03;
+  localparam bit [7:0] REG_RESTORE_PERIOD = 8'h04;
+  localparam bit [7:0] REG_BUFFER_HIGH = 8'h05;
+  localparam bit [7:0] REG_OCCUPANCY = 8'h06;
+  localparam bit [7:0] REG_PARK_COUNT = 8'h07;
+  localparam bit [7:0] REG_DRAIN_COUNT = 8'h08;
+  localparam bit [7:0] REG_LEVEL = 8'h40;
+
+  localparam bit [1:0] OP_PASS = 2'b00;
+  localparam bit [1:0] OP_WRITE = 2'b01;
+  localparam bit [1:0] OP_READ = 2'b10;
+  localparam bit [1:0] OP_RESPONSE = 2'b11;
+
+  localparam int EXITS = 10;
+  localparam int BUFFER_ENTRIES = 2048;
+
+  // minimum reset lengths, ns
+  localparam real CORE_RESET_MIN = 20.0;
+  localparam real RX_RESET_MIN = 20.0;
+  localparam real TX_RESET_MIN = 20.0;
+  localparam real RING_RESET_MIN = 100.0;
+
+  // ports of the design
+
+  logic core_clk;
+  logic core_rst_n;
+  logic rx_clk [PORTS];
+  logic rx_rst_n [PORTS];
+  logic rx_valid [PORTS];
+  logic [255:0] rx_data [PORTS];
+  logic [15:0] rx_side [PORTS];
+  logic [1:0] rx_lanes [PORTS];
+  logic tx_clk [PORTS];
+  logic tx_rst_n [PORTS];
+  wire credit_valid [PORTS];
+  wire [4:0] credit_count [PORTS];
+  wire exit_valid [EXITS];
+  wire [255:0] exit_data [EXITS];
+  wire [15:0] exit_side [EXITS];
+  logic exit_ready [EXITS];
+  logic [63:0] cong_vec;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic ring_in_valid;
+  logic [7:0] ring_in_data;
+  wire ring_out_valid;
+  wire [7:0] ring_out_data;
+  logic scan_clk;
+  logic scan_mode;
+  logic scan_en;
+  logic [71:0] scan_in;
+  wire [71:0] scan_out;
+
+  ccu_top dut (
+    .core_clk              (core_clk),
+    .core_rst_n            (core_rst_n),
+    .pcs0_rx_clk           (rx_clk[0]),
+    .pcs0_rx_rst_n         (rx_rst_n[0]),
+    .pcs0_rx_valid         (rx_valid[0]),
+    .pcs0_rx_data          (rx_data[0]),
+    .pcs0_rx_side          (rx_side[0]),
+    .pcs0_rx_lanes         (rx_lanes[0]),
+    .pcs0_tx_clk           (tx_clk[0]),
+    .pcs0_tx_rst_n         (tx_rst_n[0]),
+    .pcs0_tx_credit_valid  (credit_valid[0]),
+    .pcs0_tx_credit_count  (credit_count[0]),
+    .pcs1_rx_clk           (rx_clk[1]),
+    .pcs1_rx_rst_n         (rx_rst_n[1]),
+    .pcs1_rx_valid         (rx_valid[1]),
+    .pcs1_rx_data          (rx_data[1]),
+    .pcs1_rx_side          (rx_side[1]),
+    .pcs1_rx_lanes         (rx_lanes[1]),
+    .pcs1_tx_clk           (tx_clk[1]),
+    .pcs1_tx_rst_n         (tx_rst_n[1]),
+    .pcs1_tx_credit_valid  (credit_valid[1]),
+    .pcs1_tx_credit_count  (credit_count[1]),
+    .pcs2_rx_clk           (rx_clk[2]),
+    .pcs2_rx_rst_n         (rx_rst_n[2]),
+    .pcs2_rx_valid         (rx_valid[2]),
+    .pcs2_rx_data          (rx_data[2]),
+    .pcs2_rx_side          (rx_side[2]),
+    .pcs2_rx_lanes         (rx_lanes[2]),
+    .pcs2_tx_clk           (tx_clk[2]),
+    .pcs2_tx_rst_n         (tx_rst_n[2]),
+    .pcs2_tx_credit_valid  (credit_valid[2]),
+    .pcs2_tx_credit_count  (credit_count[2]),
+    .pcs3_rx_clk           (rx_clk[3]),
+    .pcs3_rx_rst_n         (rx_rst_n[3]),
+    .pcs3_rx_valid         (rx_valid[3]),
+    .pcs3_rx_data          (rx_data[3]),
+    .pcs3_rx_side          (rx_side[3]),
+    .pcs3_rx_lanes         (rx_lanes[3]),
+    .pcs3_tx_clk           (tx_clk[3]),
+    .pcs3_tx_rst_n         (tx_rst_n[3]),
+    .pcs3_tx_credit_valid  (credit_valid[3]),
+    .pcs3_tx_credit_count  (credit_count[3]),
+    .pcs4_rx_clk           (rx_clk[4]),
+    .pcs4_rx_rst_n         (rx_rst_n[4]),
+    .pcs4_rx_valid         (rx_valid[4]),
+    .pcs4_rx_data          (rx_data[4]),
+    .pcs4_rx_side          (rx_side[4]),
+    .pcs4_rx_lanes         (rx_lanes[4]),
+    .pcs4_tx_clk           (tx_clk[4]),
+    .pcs4_tx_rst_n         (tx_rst_n[4]),
+    .pcs4_tx_credit_valid  (credit_valid[4]),
+    .pcs4_tx_credit_count  (credit_count[4]),
+    .pcs5_rx_clk           (rx_clk[5]),
+    .pcs5_rx_rst_n         (rx_rst_n[5]),
+    .pcs5_rx_valid         (rx_valid[5]),
+    .pcs5_rx_data          (rx_data[5]),
+    .pcs5_rx_side          (rx_side[5]),
+    .pcs5_rx_lanes         (rx_lanes[5]),
+    .pcs5_tx_clk           (tx_clk[5]),
+    .pcs5_tx_rst_n         (tx_rst_n[5]),
+    .pcs5_tx_credit_valid  (credit_valid[5]),
+    .pcs5_tx_credit_count  (credit_count[5]),
+    .pcs6_rx_clk           (rx_clk[6]),
+    .pcs6_rx_rst_n         (rx_rst_n[6]),
+    .pcs6_rx_valid         (rx_valid[6]),
+    .pcs6_rx_data          (rx_data[6]),
+    .pcs6_rx_side          (rx_side[6]),
+    .pcs6_rx_lanes         (rx_lanes[6]),
+    .pcs6_tx_clk           (tx_clk[6]),
+    .pcs6_tx_rst_n         (tx_rst_n[6]),
+    .pcs6_tx_credit_valid  (credit_valid[6]),
+    .pcs6_tx_credit_count  (credit_count[6]),
+    .pcs7_rx_clk           (rx_clk[7]),
+    .pcs7_rx_rst_n         (rx_rst_n[7]),
+    .pcs7_rx_valid         (rx_valid[7]),
+    .pcs7_rx_data          (rx_data[7]),
+    .pcs7_rx_side          (rx_side[7]),
+    .pcs7_rx_lanes         (rx_lanes[7]),
+    .pcs7_tx_clk           (tx_clk[7]),
+    .pcs7_tx_rst_n         (tx_rst_n[7]),
+    .pcs7_tx_credit_valid  (credit_valid[7]),
+    .pcs7_tx_credit_count  (credit_count[7]),
+    .xbar0_valid           (exit_valid[0]),
+    .xbar0_data            (exit_data[0]),
+    .xbar0_side            (exit_side[0]),
+    .xbar0_ready           (exit_ready[0]),
+    .xbar1_valid           (exit_valid[1]),
+    .xbar1_data            (exit_data[1]),
+    .xbar1_side            (exit_side[1]),
+    .xbar1_ready           (exit_ready[1]),
+    .xbar2_valid           (exit_valid[2]),
+    .xbar2_data            (exit_data[2]),
+    .xbar2_side            (exit_side[2]),
+    .xbar2_ready           (exit_ready[2]),
+    .xbar3_valid           (exit_valid[3]),
+    .xbar3_data            (exit_data[3]),
+    .xbar3_side            (exit_side[3]),
+    .xbar3_ready           (exit_ready[3]),
+    .xbar4_valid           (exit_valid[4]),
+    .xbar4_data            (exit_data[4]),
+    .xbar4_side            (exit_side[4]),
+    .xbar4_ready           (exit_ready[4]),
+    .xbar5_valid           (exit_valid[5]),
+    .xbar5_data            (exit_data[5]),
+    .xbar5_side            (exit_side[5]),
+    .xbar5_ready           (exit_ready[5]),
+    .xbar6_valid           (exit_valid[6]),
+    .xbar6_data            (exit_data[6]),
+    .xbar6_side            (exit_side[6]),
+    .xbar6_ready           (exit_ready[6]),
+    .xbar7_valid           (exit_valid[7]),
+    .xbar7_data            (exit_data[7]),
+    .xbar7_side            (exit_side[7]),
+    .xbar7_ready           (exit_ready[7]),
+    .drain0_valid          (exit_valid[8]),
+    .drain0_data           (exit_data[8]),
+    .drain0_side           (exit_side[8]),
+    .drain0_ready          (exit_ready[8]),
+    .drain1_valid          (exit_valid[9]),
+    .drain1_data           (exit_data[9]),
+    .drain1_side           (exit_side[9]),
+    .drain1_ready          (exit_ready[9]),
+    .cong_vec              (cong_vec),
+    .ring_clk              (ring_clk),
+    .ring_rst_n            (ring_rst_n),
+    .ring_in_valid         (ring_in_valid),
+    .ring_in_data          (ring_in_data),
+    .ring_out_valid        (ring_out_valid),
+    .ring_out_data         (ring_out_data),
+    .scan_clk              (scan_clk),
+    .scan_mode             (scan_mode),
+    .scan_en               (scan_en),
+    .scan_in               (scan_in),
+    .scan_out              (scan_out)
+  );
+
+  // run set-up
+
+  string test_name;
+  int unsigned seed;
+  real core_period;
+  real rx_period [PORTS];
+  real tx_period [PORTS];
+  real ring_period;
+  real rx_phase [PORTS];
+  real tx_phase [PORTS];
+  bit clocks_run;
+  real watchdog_ns;
+
+  ccu_random random;
+  ccu_scoreboard board;
+  ccu_credits credits;
+  ccu_rate_loop rates;
+  ccu_buckets buckets;
+
+  int errors;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR at %0.3f ns: %s", $realtime, text);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: %0d errors, test %s, seed %0d", errors, test_name, seed);
+      $finish;
+    end
+  endfunction
+
+  // clocks
+
+  initial begin
+    core_clk = 1'b0;
+    wait (clocks_run);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    wait (clocks_run);
+    #(1.3);
+    forever begin
+      #(ring_period / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  genvar port_index;
+  generate
+    for (port_index = 0; port_index < PORTS; port_index++) begin : g_pcs_clock
+      initial begin
+        rx_clk[port_index] = 1'b0;
+        wait (clocks_run);
+        #(rx_phase[port_index]);
+        forever begin
+          #(rx_period[port_index] / 2.0);
+          rx_clk[port_index] = ~rx_clk[port_index];
+        end
+      end
+
+      initial begin
+        tx_clk[port_index] = 1'b0;
+        wait (clocks_run);
+        #(tx_phase[port_index]);
+        forever begin
+          #(tx_period[port_index] / 2.0);
+          tx_clk[port_index] = ~tx_clk[port_index];
+        end
+      end
+    end
+  endgenerate
+
+  // edge counts since each reset pin last changed
+
+  longint core_cycle;
+  int core_low_edges;
+  int core_high_edges;
+  bit core_reset_deep;
+  bit core_reset_flagged;
+  bit core_checks_on;
+  longint rx_cycle [PORTS];
+  int rx_low_edges [PORTS];
+  int rx_high_edges [PORTS];
+  real rx_fall_time [PORTS];
+  int tx_low_edges [PORTS];
+  int tx_high_edges [PORTS];
+  bit tx_was_reset [PORTS];
+  bit tx_checks_on [PORTS];
+  longint ring_cycle;
+  int ring_low_edges;
+  int ring_high_edges;
+  bit ring_was_reset;
+  bit ring_checks_on;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (!core_rst_n) begin
+      core_low_edges++;
+    end else begin
+      core_high_edges++;
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    core_low_edges = 0;
+    core_reset_flagged = 0;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_high_edges = 0;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (!ring_rst_n) begin
+      ring_low_edges++;
+    end else begin
+      ring_high_edges++;
+    end
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_low_edges = 0;
+    ring_was_reset = 1;
+  end
+
+  always @(posedge ring_rst_n) begin
+    ring_high_edges = 0;
+  end
+
+  generate
+    for (port_index = 0; port_index < PORTS; port_index++) begin : g_pcs_edges
+      always @(posedge rx_clk[port_index]) begin
+        rx_cycle[port_index]++;
+        if (!rx_rst_n[port_index]) begin
+          rx_low_edges[port_index]++;
+        end else begin
+          rx_high_edges[port_index]++;
+        end
+      end
+
+      always @(negedge rx_rst_n[port_index]) begin
+        rx_low_edges[port_index] = 0;
+        rx_fall_time[port_index] = $realtime;
+        if (rx_checks_started) begin
+          board.reset_event(LOSS_RX, port_index);
+        end
+        restart_pending[port_index] = 1;
+        credits.held[port_index] = 0;
+      end
+
+      always @(posedge rx_rst_n[port_index]) begin
+        rx_high_edges[port_index] = 0;
+      end
+
+      always @(posedge tx_clk[port_index]) begin
+        if (!tx_rst_n[port_index]) begin
+          tx_low_edges[port_index]++;
+        end else begin
+          tx_high_edges[port_index]++;
+        end
+      end
+
+      always @(negedge tx_rst_n[port_index]) begin
+        tx_low_edges[port_index] = 0;
+        tx_was_reset[port_index] = 1;
+        credits.deficit_allowed[port_index] = 1;
+      end
+
+      always @(posedge tx_rst_n[port_index]) begin
+        tx_high_edges[port_index] = 0;
+      end
+
+      always @(negedge rx_clk[port_index]) begin
+        pcs_step(port_index);
+      end
+
+      always @(negedge tx_clk[port_index]) begin
+        credit_step(port_index);
+      end
+    end
+  endgenerate
+
+  // PCS transmitters
+
+  bit rx_checks_started;
+  bit traffic_on [PORTS];
+  int rate_num [PORTS];
+  int rate_den [PORTS];
+  int rate_acc [PORTS];
+  int traffic_left [PORTS];
+  int dest_list [PORTS][$];
+  bit junk_in_reset [PORTS];
+  bit restart_pending [PORTS];
+  bit stall_counting [PORTS];
+  int stall_count [PORTS];
+  bit [1:0] lanes_want [PORTS];
+
+  function automatic bit rx_in_force(int port);
+    return !rx_rst_n[port] || rx_high_edges[port] < 2;
+  endfunction
+
+  function automatic bit tx_in_force(int port);
+    return !tx_rst_n[port] || tx_high_edges[port] < 2;
+  endfunction
+
+  function automatic void pcs_step(int port);
+    rx_valid[port] = 1'b0;
+    rx_data[port] = random.wide();
+    rx_side[port] = random.next();
+    rx_lanes[port] = lanes_want[port];
+    if (rx_in_force(port)) begin
+      if (junk_in_reset[port] && random.chance(600)) begin
+        rx_valid[port] = 1'b1;
+        rx_data[port][63:48] = JUNK_MARK;
+        rx_data[port][34:32] = port[2:0];
+      end
+      return;
+    end
+    if (restart_pending[port] && !tx_in_force(port)) begin
+      credits.restart(port);
+      restart_pending[port] = 0;
+    end
+    if (restart_pending[port] || !traffic_on[port] || traffic_left[port] == 0 || dest_list[port].size() == 0) begin
+      return;
+    end
+    rate_acc[port] += rate_num[port];
+    if (rate_acc[port] > 2 * rate_den[port]) begin
+      rate_acc[port] = 2 * rate_den[port];
+    end
+    if (rate_acc[port] < rate_den[port]) begin
+      return;
+    end
+    if (!credits.spend(port)) begin
+      if (stall_counting[port]) begin
+        stall_count[port]++;
+      end
+      return;
+    end
+    begin
+      int dest = dest_list[port][random.below(dest_list[port].size())];
+      ccu_flit flit = board.make(port, dest, random.chance(300), random.chance(300), random);
+      board.add(flit);
+      rx_valid[port] = 1'b1;
+      rx_data[port] = flit.data;
+      rx_side[port] = flit.side;
+      rate_acc[port] -= rate_den[port];
+      if (traffic_left[port] > 0) begin
+        traffic_left[port]--;
+      end
+    end
+  endfunction
+
+  // credit returns
+
+  bit window_open;
+  int window_credits;
+
+  function automatic void credit_step(int port);
+    bit must_be_low;
+    if (!tx_checks_on[port]) begin
+      return;
+    end
+    if ($isunknown(credit_valid[port])) begin
+      fail($sformatf("pcs%0d_tx_credit_valid is unknown", port));
+      return;
+    end
+    must_be_low = !tx_rst_n[port] ? tx_low_edges[port] >= 1 : (tx_was_reset[port] && tx_high_edges[port] <= 2);
+    if (tx_rst_n[port] && tx_high_edges[port] > 2) begin
+      tx_was_reset[port] = 0;
+    end
+    if (rx_in_force(port) && $realtime - rx_fall_time[port] > 4.5 * tx_period[port]) begin
+      must_be_low = 1;
+    end
+    if (credit_valid[port] !== 1'b1) begin
+      return;
+    end
+    if (must_be_low) begin
+      fail($sformatf("pcs%0d_tx_credit_valid is high while a reset of the port is in force", port));
+      return;
+    end
+    if ($isunknown(credit_count[port])) begin
+      fail($sformatf("pcs%0d_tx_credit_count is unknown with credit_valid high", port));
+      return;
+    end
+    if (restart_pending[port]) begin
+      return;
+    end
+    begin
+      string message = credits.give(port, credit_count[port]);
+      if (message != "") begin
+        fail(message);
+      end
+    end
+    if (window_open) begin
+      window_credits += credit_count[port];
+    end
+  endfunction
+
+  // crossbar and drain receivers, congestion source and rate model
+
+  int ready_pct [EXITS];
+  int ready_run [EXITS];
+  bit ready_state [EXITS];
+  bit hold_pending [EXITS];
+  logic [255:0] hold_data [EXITS];
+  logic [15:0] hold_side [EXITS];
+  bit [63:0] cong_want;
+  longint taken_total [EXITS];
+  longint forwards_total;
+  longint drains_total;
+  longint drains_since_reset;
+  longint last_take_cycle;
+  bit counts_valid;
+
+  function automatic void set_ready(int first, int last, int percent, int run);
+    for (int exit_id = first; exit_id <= last; exit_id++) begin
+      ready_pct[exit_id] = percent;
+      ready_run[exit_id] = run;
+    end
+  endfunction
+
+  function automatic void core_step();
+    longint next_edge = core_cycle + 1;
+    bit logic_reset;
+    bit outputs_low;
+    if (!core_rst_n && core_low_edges >= 4) begin
+      core_reset_deep = 1;
+    end
+    logic_reset = core_reset_deep && (!core_rst_n || core_high_edges < 6);
+    outputs_low = core_reset_deep && (!core_rst_n ? core_low_edges >= 5 : core_high_edges <= 6);
+    if (core_reset_deep && core_rst_n && core_high_edges > 7) begin
+      core_reset_deep = 0;
+    end
+
+    if (!core_rst_n && core_low_edges >= 5 && !core_reset_flagged) begin
+      core_reset_flagged = 1;
+      if (core_checks_on) begin
+        board.reset_event(LOSS_CORE, -1);
+      end
+      drains_since_reset = 0;
+    end
+
+    for (int exit_id = 0; exit_id < EXITS; exit_id++) begin
+      if (ready_run[exit_id] <= 1 || random.below(ready_run[exit_id]) == 0) begin
+        ready_state[exit_id] = random.below(100) < ready_pct[exit_id];
+      end
+      exit_ready[exit_id] = ready_state[exit_id];
+    end
+
+    for (int exit_id = 0; exit_id < EXITS; exit_id++) begin
+      string where = exit_id < PORTS ? $sformatf("xbar%0d", exit_id) : $sformatf("drain%0d", exit_id - PORTS);
+      bit exempt = !core_rst_n || logic_reset || outputs_low || !core_checks_on;
+      if (core_checks_on && $isunknown(exit_valid[exit_id])) begin
+        fail($sformatf("%s_valid is unknown", where));
+        continue;
+      end
+      if (outputs_low && exit_valid[exit_id] === 1'b1) begin
+        fail($sformatf("%s_valid is high during the core reset", where));
+      end
+      if (hold_pending[exit_id] && !exempt) begin
+        if (exit_valid[exit_id] !== 1'b1) begin
+          fail($sformatf("%s_valid fell without a transfer", where));
+        end else if (exit_data[exit_id] !== hold_data[exit_id] || exit_side[exit_id] !== hold_side[exit_id]) begin
+          fail($sformatf("%s changed its flit without a transfer", where));
+        end
+      end
+      hold_pending[exit_id] = exit_valid[exit_id] === 1'b1 && !exit_ready[exit_id] && !exempt;
+      hold_data[exit_id] = exit_data[exit_id];
+      hold_side[exit_id] = exit_side[exit_id];
+      if (exit_valid[exit_id] === 1'b1 && exit_ready[exit_id] && !outputs_low && core_checks_on) begin
+        take_flit(exit_id, next_edge);
+      end
+    end
+
+    cong_vec = cong_want;
+    if (logic_reset) begin
+      rates.reset(next_edge);
+      buckets.reset();
+    end else begin
+      rates.step(cong_want, next_edge);
+      buckets.step(rates, next_edge);
+    end
+  endfunction
+
+  function automatic void take_flit(int exit_id, longint cycle);
+    string message;
+    if ($isunknown(exit_data[exit_id]) || $isunknown(exit_side[exit_id])) begin
+      fail($sformatf("exit %0d transfers an unknown flit", exit_id));
+      return;
+    end
+    message = board.take(exit_id < PORTS ? exit_id : -1, exit_id, exit_data[exit_id], exit_side[exit_id], cycle);
+    if (message != "") begin
+      fail(message);
+      return;
+    end
+    message = buckets.charge(exit_data[exit_id][34:32], exit_side[exit_id][5:0]);
+    if (message != "") begin
+      fail(message);
+    end
+    taken_total[exit_id]++;
+    last_take_cycle = cycle;
+    if (exit_id < PORTS) begin
+      forwards_total++;
+    end else begin
+      drains_total++;
+      drains_since_reset++;
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    core_step();
+  end
+
+  // ring controller
+
+  bit [8:0] ring_send [$];
+  longint ring_last_in_edge;
+  longint ring_last_in_core;
+  bit [7:0] ring_partial [4];
+  int ring_partial_count;
+  longint ring_partial_edge;
+  bit [31:0] ring_frames [$];
+  longint ring_frame_edge [$];
+  longint ring_frame_core [$];
+  bit ring_busy;
+  longint ring_last_in_drains;
+  longint ring_frame_drains [$];
+  longint ring_access_drains_low;
+  longint ring_access_drains_high;
+
+  function automatic void ring_step();
+    bit must_be_low;
+    must_be_low = !ring_rst_n ? ring_low_edges >= 1 : (ring_was_reset && ring_high_edges <= 2);
+    if (ring_rst_n && ring_high_edges > 2) begin
+      ring_was_reset = 0;
+    end
+    if (ring_checks_on) begin
+      if ($isunknown(ring_out_valid)) begin
+        fail("ring_out_valid is unknown");
+      end else if (must_be_low && ring_out_valid) begin
+        fail("ring_out_valid is high during the ring reset");
+      end else if (ring_out_valid && $isunknown(ring_out_data)) begin
+        fail("ring_out_data is unknown with ring_out_valid high");
+      end
+    end
+    if (!ring_rst_n || must_be_low) begin
+      ring_partial_count = 0;
+    end else if (ring_out_valid === 1'b1) begin
+      if (ring_partial_count == 0) begin
+        ring_partial_edge = ring_cycle;
+      end
+      ring_partial[ring_partial_count] = ring_out_data;
+      ring_partial_count++;
+      if (ring_partial_count == 4) begin
+        ring_frames.push_back({ring_partial[0], ring_partial[1], ring_partial[2], ring_partial[3]});
+        ring_frame_edge.push_back(ring_partial_edge);
+        ring_frame_core.push_back(core_cycle);
+        ring_frame_drains.push_back(drains_since_reset);
+        ring_partial_count = 0;
+      end
+    end else if (ring_partial_count != 0 && ring_checks_on) begin
+      fail($sformatf("ring frame ends after %0d bytes", ring_partial_count));
+      ring_partial_count = 0;
+    end
+
+    if (ring_send.size() > 0) begin
+      bit [8:0] word = ring_send.pop_front();
+      ring_in_valid = word[8];
+      ring_in_data = word[7:0];
+      if (word[8]) begin
+        ring_last_in_edge = ring_cycle + 1;
+        ring_last_in_core = core_cycle;
+        ring_last_in_drains = drains_since_reset;
+      end
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_data = random.next();
+    end
+  endfunction
+
+  always @(negedge ring_clk) begin
+    ring_step();
+  end
+
+  // Sends one frame and returns the first frame that comes back. The answer
+  // must leave within 32 ring cycles of the last byte unless a core reset
+  // held the access.
+  task automatic ring_frame(input bit [31:0] frame, output bit [31:0] reply, output longint core_low,
+                            output longint core_high, output longint first_in_edge, output longint reply_edge,
+                            output bit answered);
+    longint sent_edge;
+    int limit;
+    bit core_held;
+    while (ring_busy) begin
+      @(posedge ring_clk);
+    end
+    ring_busy = 1;
+    while (!(ring_rst_n && ring_high_edges >= 2 && ring_send.size() == 0)) begin
+      @(posedge ring_clk);
+    end
+    @(posedge ring_clk);
+    if (ring_frames.size() > 0) begin
+      fail($sformatf("ring frame %h came out with no frame sent", ring_frames[0]));
+    end
+    clear_ring_frames();
+    for (int index = 0; index < 4; index++) begin
+      ring_send.push_back({1'b1, frame[31 - 8*index -: 8]});
+    end
+    first_in_edge = ring_cycle + 1;
+    while (ring_send.size() != 0) begin
+      @(posedge ring_clk);
+    end
+    @(posedge ring_clk);
+    sent_edge = ring_last_in_edge;
+    core_low = ring_last_in_core;
+    ring_access_drains_low = ring_last_in_drains;
+    ring_access_drains_high = drains_since_reset;
+    limit = 40;
+    core_held = 0;
+    answered = 0;
+    reply = 0;
+    core_high = core_cycle;
+    reply_edge = 0;
+    for (int wait_cycles = 0; wait_cycles < limit; wait_cycles++) begin
+      @(posedge ring_clk);
+      if (!core_rst_n || core_reset_deep) begin
+        core_held = 1;
+        limit = 600;
+      end
+      if (ring_frames.size() > 0) begin
+        reply = ring_frames.pop_front();
+        reply_edge = ring_frame_edge.pop_front();
+        core_high = ring_frame_core.pop_front();
+        ring_access_drains_high = ring_frame_drains.pop_front();
+        answered = 1;
+        break;
+      end
+    end
+    if (answered && !core_held && reply_edge - sent_edge > 32) begin
+      fail($sformatf("ring answer left %0d ring cycles after the frame's last byte", reply_edge - sent_edge));
+    end
+    ring_busy = 0;
+  endtask
+
+  task automatic reg_access(input bit [1:0] op, input bit [7:0] address, input bit [15:0] value,
+                            output bit [15:0] result, output longint core_low, output longint core_high);
+    bit [31:0] reply;
+    longint first_edge;
+    longint reply_edge;
+    bit answered;
+    ring_frame({op, 6'd0, address, value}, reply, core_low, core_high, first_edge, reply_edge, answered);
+    result = reply[15:0];
+    if (!answered) begin
+      fail($sformatf("no ring answer to %s of address %h", op == OP_READ ? "a read" : "a write", address));
+    end else if (reply[31:30] != OP_RESPONSE || reply[23:16] != address) begin
+      fail($sformatf("ring answer %h to %s of address %h", reply, op == OP_READ ? "a read" : "a write", address));
+    end
+  endtask
+
+  task automatic reg_read(input bit [7:0] address, output bit [15:0] value);
+    longint core_low;
+    longint core_high;
+    reg_access(OP_READ, address, 16'h0000, value, core_low, core_high);
+  endtask
+
+  function automatic bit [15:0] reg_mask(bit [7:0] address);
+    case (address)
+      REG_CCU_ID: return 16'h0007;
+      REG_CUT_FLOOR: return 16'h000F;
+      REG_CUT_PERIOD: return 16'h00FF;
+      REG_RESTORE_PERIOD: return 16'h00FF;
+      REG_BUFFER_HIGH: return 16'h0FFF;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  // Writes a register, checks the answer and updates the model's copy
+  task automatic reg_write(input bit [7:0] address, input bit [15:0] value);
+    bit [15:0] result;
+    longint core_low;
+    longint core_high;
+    bit [15:0] expected = value & reg_mask(address);
+    reg_access(OP_WRITE, address, value, result, core_low, core_high);
+    if (reg_mask(address) != 0 && result !== expected) begin
+      fail($sformatf("write of %h to register %h answered %h, expected %h", value, address, result, expected));
+    end
+    case (address)
+      REG_CCU_ID: rates.ccu_id = expected[2:0];
+      REG_CUT_FLOOR: rates.cut_floor = expected[3:0];
+      REG_CUT_PERIOD: rates.cut_period = expected[7:0];
+      REG_RESTORE_PERIOD: rates.restore_period = expected[7:0];
+      default: ;
+    endcase
+    rates.refresh(core_cycle);
+  endtask
+
+  task automatic expect_reg(input bit [7:0] address, input bit [15:0] expected);
+    bit [15:0] value;
+    reg_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("register %h reads %h, expected %h", address, value, expected));
+    end
+  endtask
+
+  // LEVEL must show a value that the model's level took within the window
+  // of the access, widened by one timer period
+  task automatic expect_level(input int dest, output bit [3:0] level);
+    bit [15:0] value;
+    longint core_low;
+    longint core_high;
+    longint slack = rates.hold_cycles();
+    reg_access(OP_READ, REG_LEVEL + dest[7:0], 16'h0000, value, core_low, core_high);
+    level = value[3:0];
+    if (value[15:4] != 0 || !rates.seen(dest, value[3:0], core_low - slack, core_high + slack)) begin
+      fail($sformatf("LEVEL of destination %0d reads %0d between core cycles %0d and %0d; the model gives%s",
+                     dest, value, core_low, core_high, rates.history(dest, core_low - slack, core_high + slack)));
+    end
+  endtask
+
+  // common steps
+
+  function automatic void clear_ring_frames();
+    ring_frames.delete();
+    ring_frame_edge.delete();
+    ring_frame_core.delete();
+    ring_frame_drains.delete();
+  endfunction
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ns(input real delay);
+    #(delay);
+  endtask
+
+  function automatic void start_traffic(int port, int numerator, int denominator, int count);
+    rate_num[port] = numerator;
+    rate_den[port] = denominator;
+    rate_acc[port] = 0;
+    traffic_left[port] = count;
+    traffic_on[port] = 1;
+  endfunction
+
+  function automatic void set_dests(int port, int first, int count, int step);
+    dest_list[port].delete();
+    for (int index = 0; index < count; index++) begin
+      dest_list[port].push_back((first + index * step) % DESTINATIONS);
+    end
+  endfunction
+
+  task automatic wait_traffic();
+    while (!traffic_done()) begin
+      wait_core(4);
+    end
+  endtask
+
+  function automatic void stop_traffic();
+    for (int port = 0; port < PORTS; port++) begin
+      traffic_on[port] = 0;
+    end
+  endfunction
+
+  function automatic bit traffic_done();
+    for (int port = 0; port < PORTS; port++) begin
+      if (traffic_on[port] && traffic_left[port] != 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit credits_home();
+    for (int port = 0; port < PORTS; port++) begin
+      if (restart_pending[port]) begin
+        return 0;
+      end
+      if (!credits.deficit_allowed[port] && credits.held[port] != CREDITS) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Waits until every flit sent with a credit has left and every credit is
+  // back, with the exits ready
+  task automatic drain_all(input int limit);
+    longint start = core_cycle;
+    stop_traffic();
+    set_ready(0, EXITS - 1, 100, 1);
+    while (core_cycle - start < limit) begin
+      wait_core(32);
+      if (board.pending() == 0 && credits_home() && core_cycle - last_take_cycle > 200) begin
+        break;
+      end
+    end
+    board.settle_losses();
+    if (board.outstanding != 0 || !credits_home()) begin
+      fail($sformatf("after %0d core cycles %0d flits have not left; credits held %0d %0d %0d %0d %0d %0d %0d %0d",
+                     core_cycle - start, board.outstanding, credits.held[0], credits.held[1], credits.held[2],
+                     credits.held[3], credits.held[4], credits.held[5], credits.held[6], credits.held[7]));
+      for (int port = 0; port < PORTS; port++) begin
+        for (int dest = 0; dest < DESTINATIONS; dest++) begin
+          if (board.expected[port][dest].size() > 0) begin
+            $display("  port %0d destination %0d: %0d flits left, first seq %0d", port, dest,
+                     board.expected[port][dest].size(), board.expected[port][dest][0].seq);
+          end
+        end
+      end
+    end
+  endtask
+
+  // With the buffer empty, every flit parked since the core reset has been
+  // drained, so the counters agree with the drain streams
+  task automatic check_counters();
+    bit [15:0] value;
+    expect_reg(REG_OCCUPANCY, 16'h0000);
+    reg_read(REG_PARK_COUNT, value);
+    if (value !== drains_since_reset[15:0]) begin
+      fail($sformatf("PARK_COUNT reads %0d, expected %0d parks", value, drains_since_reset[15:0]));
+    end
+    reg_read(REG_DRAIN_COUNT, value);
+    if (value !== drains_since_reset[15:0]) begin
+      fail($sformatf("DRAIN_COUNT reads %0d, expected %0d drained flits", value, drains_since_reset[15:0]));
+    end
+  endtask
+
+  // resets
+
+  task automatic pulse_core_reset(input real length);
+    core_rst_n = 1'b0;
+    #(length);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_rx_reset(input int port, input real length);
+    rx_rst_n[port] = 1'b0;
+    #(length);
+    rx_rst_n[port] = 1'b1;
+  endtask
+
+  task automatic pulse_tx_reset(input int port, input real length);
+    tx_rst_n[port] = 1'b0;
+    #(length);
+    tx_rst_n[port] = 1'b1;
+  endtask
+
+  task automatic pulse_ring_reset(input real length);
+    ring_rst_n = 1'b0;
+    #(length);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Waits until core logic has left reset; the next cycle is the first one
+  // in which the core ports work
+  task automatic wait_core_out_of_reset();
+    wait (core_rst_n);
+    while (core_high_edges < 6) begin
+      @(posedge core_clk);
+      #(0.001);
+    end
+    wait_core(8);
+  endtask
+
+  // All resets at once, for the given lengths
+  task automatic reset_all(input real core_length, input real pcs_length, input real ring_length);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      rx_rst_n[port] = 1'b0;
+      tx_rst_n[port] = 1'b0;
+    end
+    fork
+      begin
+        #(core_length);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(pcs_length);
+        for (int port = 0; port < PORTS; port++) begin
+          rx_rst_n[port] = 1'b1;
+          tx_rst_n[port] = 1'b1;
+        end
+      end
+      begin
+        #(ring_length);
+        ring_rst_n = 1'b1;
+      end
+    join
+    wait_core_out_of_reset();
+    while (ring_high_edges < 3) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic power_on(input bit minimum);
+    if (minimum) begin
+      reset_all(CORE_RESET_MIN, RX_RESET_MIN, RING_RESET_MIN);
+    end else begin
+      reset_all(30.0, 30.0, 110.0);
+    end
+    core_checks_on = 1;
+    rx_checks_started = 1;
+    for (int port = 0; port < PORTS; port++) begin
+      tx_checks_on[port] = 1;
+    end
+    ring_checks_on = 1;
+    counts_valid = 1;
+  endtask
+
+  // workload: all eight ports park at line rate while both drain streams run
+  //
+  // Every destination is first congested with CUT_FLOOR at 0, so each queue
+  // forwards the 16 flits of its full bucket and then parks. Congestion is
+  // then removed with RESTORE_PERIOD at 1, the levels climb back to 15 in
+  // 15 cycles, and each queue keeps parking because it holds parked flits,
+  // while both walkers drain without a token limit. BUFFER_HIGH is set above
+  // the buffer's size so that no recovery hold starts. The buffer then fills
+  // at about 4.63 - 2.0 = 2.63 flits a cycle from roughly 450 flits, so the
+  // window is 432 core cycles (ten periods of the PCS's 25-in-32 pattern),
+  // which ends near 1,600 of the 2,048 entries, before any port's window of
+  // banks can run full. Every pop returns one credit and is a forward or a
+  // park, so parks in the window are the credits returned in it less the
+  // flits forwarded in it.
+
+  real window_start_ns;
+  real window_end_ns;
+
+  task automatic test_workload();
+    longint start;
+    longint drains_before;
+    longint forwards_before;
+    int window_cycles = 432;
+    int parks;
+    int drained;
+    int forwarded;
+    reg_write(REG_CUT_FLOOR, 16'd0);
+    reg_write(REG_CUT_PERIOD, 16'd1);
+    reg_write(REG_RESTORE_PERIOD, 16'd1);
+    reg_write(REG_BUFFER_HIGH, 16'h0FFF);
+    cong_want = '1;
+    wait_core(16);
+    for (int port = 0; port < PORTS; port++) begin
+      set_dests(port, 8 * port + 3, 2, 3);
+      start_traffic(port, 25, 32, -1);
+    end
+
+    start = core_cycle;
+    while (forwards_total < PORTS * 2 * 16 && core_cycle - start < 3000) begin
+      wait_core(8);
+    end
+    if (forwards_total < PORTS * 2 * 16) begin
+      fail($sformatf("only %0d flits were forwarded before the buckets ran dry, expected %0d",
+                     forwards_total, PORTS * 2 * 16));
+    end
+    wait_core(60);
+    cong_want = '0;
+    wait_core(48);
+
+    drains_before = drains_total;
+    forwards_before = forwards_total;
+    window_credits = 0;
+    window_open = 1;
+    window_start_ns = $realtime;
+    wait_core(window_cycles);
+    window_open = 0;
+    window_end_ns = $realtime;
+    drained = drains_total - drains_before;
+    forwarded = forwards_total - forwards_before;
+    parks = window_credits - forwarded;
+    $display("workload window: %0d core cycles, %0d credits returned, %0d forwarded, %0d parked, %0d drained",
+             window_cycles, window_credits, forwarded, parks, drained);
+    $display("FIGURE park_per_kcycle %0d", parks * 1000 / window_cycles);
+    $display("FIGURE drain_per_kcycle %0d", drained * 1000 / window_cycles);
+    $display("FIGURE window_start_ns %0d", longint'(window_start_ns));
+    $display("FIGURE window_end_ns %0d", longint'(window_end_ns));
+
+    drain_all(20000);
+    reg_write(REG_BUFFER_HIGH, 16'd1792);
+  endtask
+
+  // forward: line rate with no congestion, no credit stall and no park
+
+  task automatic test_forward();
+    longint start;
+    longint forwards_before;
+    int window_cycles = 432;
+    for (int port = 0; port < PORTS; port++) begin
+      set_dests(port, 0, DESTINATIONS, 1);
+      start_traffic(port, 25, 32, 700);
+    end
+    wait_core(100);
+    for (int port = 0; port < PORTS; port++) begin
+      stall_count[port] = 0;
+      stall_counting[port] = 1;
+    end
+    forwards_before = forwards_total;
+    wait_core(window_cycles);
+    $display("FIGURE forward_per_kcycle %0d", (forwards_total - forwards_before) * 1000 / window_cycles);
+    start = core_cycle;
+    wait_traffic();
+    for (int port = 0; port < PORTS; port++) begin
+      stall_counting[port] = 0;
+      if (stall_count[port] != 0) begin
+        fail($sformatf("port %0d waited %0d rx cycles for a credit at line rate", port, stall_count[port]));
+      end
+    end
+    drain_all(5000);
+    if (drains_total != 0) begin
+      fail($sformatf("%0d flits were drained with no congestion", drains_total));
+    end
+
+    // crossbar stalls hold flits in the FIFO; nothing may park
+    set_ready(0, PORTS - 1, 50, 6);
+    for (int port = 0; port < PORTS; port++) begin
+      set_dests(port, random.below(DESTINATIONS), 3, 7);
+      start_traffic(port, 1, 1, 300);
+    end
+    wait_traffic();
+    drain_all(10000);
+    if (drains_total != 0) begin
+      fail($sformatf("%0d flits were drained with no congestion", drains_total));
+    end
+  endtask
+
+  // congestion: cut and stepped restore, seen in LEVEL and in the rates
+
+  function automatic int exits_of(int port, int dest);
+    return board.forward_count[port][dest] + board.drain_count[port][dest];
+  endfunction
+
+  task automatic test_congestion();
+    bit [3:0] level;
+    int start_count [2];
+    int window_cycles = 1600;
+    int bound;
+    reg_write(REG_CUT_PERIOD, 16'd40);
+    reg_write(REG_RESTORE_PERIOD, 16'd200);
+    set_dests(2, 17, 2, 13);
+    set_dests(5, 17, 2, 27);
+    start_traffic(2, 25, 32, -1);
+    start_traffic(5, 25, 32, -1);
+    set_dests(0, 0, DESTINATIONS, 1);
+    start_traffic(0, 1, 4, -1);
+    wait_core(100);
+
+    cong_want[17] = 1'b1;
+    repeat (3) begin
+      expect_level(17, level);
+    end
+    while (rates.level[17] != 2) begin
+      wait_core(1);
+    end
+    wait_core(600);
+
+    // throttled rate at the floor: 2 units a cycle, one flit per 32 units
+    start_count[0] = exits_of(2, 17);
+    start_count[1] = exits_of(5, 17);
+    wait_core(window_cycles);
+    bound = window_cycles * 2 / 32;
+    foreach (start_count[index]) begin
+      int port = index == 0 ? 2 : 5;
+      int count = exits_of(port, 17) - start_count[index];
+      $display("port %0d destination 17 at level 2: %0d flits in %0d cycles (rate allows %0d)",
+               port, count, window_cycles, bound);
+      if (count > bound + 16 + 12) begin
+        fail($sformatf("port %0d destination 17 left %0d flits at level 2, the rate allows %0d", port, count, bound));
+      end
+      if (count < bound / 2) begin
+        fail($sformatf("port %0d destination 17 drained only %0d flits at level 2", port, count));
+      end
+      if (index == 0) begin
+        $display("FIGURE throttled_per_kcycle %0d", count * 1000 / window_cycles);
+      end
+    end
+
+    // a floor written during congestion applies from the next cut
+    reg_write(REG_CUT_FLOOR, 16'd1);
+    wait_core(100);
+    expect_level(17, level);
+    reg_write(REG_CUT_FLOOR, 16'd4);
+    wait_core(100);
+    expect_level(17, level);
+
+    // stepped restore
+    cong_want[17] = 1'b0;
+    repeat (4) begin
+      wait_core(120);
+      expect_level(17, level);
+    end
+    reg_write(REG_RESTORE_PERIOD, 16'd8);
+    while (rates.level[17] != 15) begin
+      wait_core(1);
+    end
+    wait_core(40);
+    expect_level(17, level);
+    if (level != 15) begin
+      fail($sformatf("LEVEL of destination 17 is %0d after the restore", level));
+    end
+
+    // fast changes on many destinations, for the latency of the broadcast
+    reg_write(REG_CUT_PERIOD, 16'd3);
+    reg_write(REG_RESTORE_PERIOD, 16'd2);
+    reg_write(REG_CUT_FLOOR, 16'd1);
+    for (int port = 0; port < PORTS; port++) begin
+      set_dests(port, 5 * port, 6, 11);
+      start_traffic(port, 1 + random.below(25), 32, -1);
+    end
+    repeat (150) begin
+      cong_want = {random.next(), random.next()} & {random.next(), random.next()};
+      wait_core(2 + random.below(18));
+    end
+    expect_level(random.below(DESTINATIONS), level);
+    cong_want = '0;
+    wait_core(100);
+    stop_traffic();
+    reg_write(REG_CUT_FLOOR, 16'd2);
+    reg_write(REG_CUT_PERIOD, 16'd16);
+    reg_write(REG_RESTORE_PERIOD, 16'd32);
+  endtask
+
+  // lanes: the lane cap of each port's local destination
+
+  task automatic set_lanes(input int port, input bit [1:0] lanes);
+    lanes_want[port] = lanes;
+    rates.lanes[port] = lanes;
+  endtask
+
+  task automatic test_lanes();
+    bit [3:0] level;
+    reg_write(REG_CCU_ID, 16'd3);
+    for (int port = 0; port < PORTS; port++) begin
+      dest_list[port].delete();
+      dest_list[port].push_back(26);
+      dest_list[port].push_back(29);
+      dest_list[port].push_back(5 + port);
+      start_traffic(port, 25, 64, -1);
+    end
+    wait_core(200);
+    expect_level(26, level);
+
+    set_lanes(2, 2'b01);
+    wait_core(200);
+    expect_level(26, level);
+    if (level != 3) fail($sformatf("LEVEL 26 is %0d with one lane, expected 3", level));
+    set_lanes(2, 2'b10);
+    wait_core(200);
+    expect_level(26, level);
+    if (level != 7) fail($sformatf("LEVEL 26 is %0d with two lanes, expected 7", level));
+    set_lanes(2, 2'b11);
+    wait_core(200);
+    expect_level(26, level);
+    if (level != 15) fail($sformatf("LEVEL 26 is %0d with four lanes, expected 15", level));
+
+    set_lanes(5, 2'b00);
+    wait_core(400);
+    expect_level(29, level);
+    if (level != 0) fail($sformatf("LEVEL 29 is %0d with the link down, expected 0", level));
+    set_lanes(5, 2'b01);
+    wait_core(400);
+    expect_level(29, level);
+    set_lanes(5, 2'b11);
+
+    // local destinations follow CCU_ID
+    set_lanes(2, 2'b01);
+    reg_write(REG_CCU_ID, 16'd0);
+    wait_core(100);
+    expect_level(26, level);
+    if (level != 15) fail($sformatf("LEVEL 26 is %0d after CCU_ID moved, expected 15", level));
+    expect_level(2, level);
+    if (level != 3) fail($sformatf("LEVEL 2 is %0d with one lane on port 2, expected 3", level));
+    set_lanes(2, 2'b10);
+    wait_core(300);
+    set_lanes(2, 2'b11);
+    wait_core(100);
+    stop_traffic();
+  endtask
+
+  // order: readies held and toggled across park, drain and forward
+
+  task automatic test_order();
+    int pool [6];
+    reg_write(REG_CUT_FLOOR, 16'd1);
+    reg_write(REG_CUT_PERIOD, 16'd6);
+    reg_write(REG_RESTORE_PERIOD, 16'd3);
+    foreach (pool[index]) begin
+      pool[index] = random.below(DESTINATIONS);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      dest_list[port].delete();
+      repeat (3) begin
+        dest_list[port].push_back(pool[random.below(6)]);
+      end
+      start_traffic(port, 8 + random.below(25), 32, 450);
+    end
+    for (int phase = 0; phase < 14 && !traffic_done(); phase++) begin
+      case (random.below(6))
+        0: begin set_ready(0, EXITS - 1, 60, 8); set_ready(PORTS, PORTS, 0, 1); end
+        1: begin set_ready(0, EXITS - 1, 60, 8); set_ready(PORTS + 1, PORTS + 1, 0, 1); end
+        2: begin set_ready(0, PORTS - 1, 0, 1); set_ready(PORTS, EXITS - 1, 70, 4); end
+        3: set_ready(0, EXITS - 1, 50, 1);
+        4: set_ready(0, EXITS - 1, 40, 30);
+        default: set_ready(0, EXITS - 1, 100, 1);
+      endcase
+      foreach (pool[index]) begin
+        cong_want[pool[index]] = random.chance(450);
+      end
+      wait_core(150 + random.below(300));
+    end
+    cong_want = '0;
+  endtask
+
+  // collide: requests meeting on one queue, one bank and the whole buffer
+
+  task automatic wait_occupancy(input int expected, input int limit);
+    bit [15:0] value;
+    longint start = core_cycle;
+    value = 0;
+    while (core_cycle - start < limit) begin
+      wait_core(150);
+      reg_read(REG_OCCUPANCY, value);
+      if (value > expected) begin
+        fail($sformatf("OCCUPANCY reads %0d, above the %0d entries that the parking ports can reach", value, expected));
+        return;
+      end
+      if (value == expected) begin
+        break;
+      end
+    end
+    wait_core(300);
+    reg_read(REG_OCCUPANCY, value);
+    $display("occupancy %0d, expected %0d", value, expected);
+    if (value != expected) begin
+      fail($sformatf("OCCUPANCY reads %0d once the parking ports stopped, expected %0d", value, expected));
+    end
+  endtask
+
+  task automatic test_collide();
+    longint start;
+    int sent_before;
+    int forwarded_before;
+    int drained_before;
+
+    // parks and runs of one queue meet; all ports park in the same cycles
+    reg_write(REG_CUT_FLOOR, 16'd3);
+    reg_write(REG_CUT_PERIOD, 16'd2);
+    for (int dest = 8; dest < 16; dest++) begin
+      cong_want[dest] = 1'b1;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      dest_list[port].delete();
+      dest_list[port].push_back(8 + port);
+      dest_list[port].push_back(8 + (port + 3) % 8);
+      dest_list[port].push_back(40 + port);
+      start_traffic(port, 25, 32, 700);
+    end
+    wait_traffic();
+    cong_want = '0;
+    drain_all(20000);
+
+    // one port's window of banks full, then the whole buffer
+    reg_write(REG_CUT_FLOOR, 16'd0);
+    reg_write(REG_CUT_PERIOD, 16'd1);
+    reg_write(REG_RESTORE_PERIOD, 16'd1);
+    reg_write(REG_BUFFER_HIGH, 16'h0FFF);
+    cong_want = '1;
+    wait_core(20);
+    set_dests(0, 1, 2, 1);
+    start_traffic(0, 1, 1, -1);
+    wait_occupancy(768, 4000);
+    set_dests(7, 60, 2, 1);
+    start_traffic(7, 1, 1, -1);
+    wait_occupancy(1536, 4000);
+    for (int port = 1; port < PORTS - 1; port++) begin
+      set_dests(port, 20 + port, 2, 9);
+      start_traffic(port, 1, 1, -1);
+    end
+    wait_occupancy(BUFFER_ENTRIES, 4000);
+    stop_traffic();
+    cong_want = '0;
+    drain_all(20000);
+
+    // a parked queue empties once restored, and the port forwards again
+    reg_write(REG_CUT_FLOOR, 16'd2);
+    reg_write(REG_CUT_PERIOD, 16'd16);
+    reg_write(REG_RESTORE_PERIOD, 16'd4);
+    set_dests(4, 33, 1, 1);
+    start_traffic(4, 25, 32, -1);
+    cong_want[33] = 1'b1;
+    wait_core(600);
+    cong_want[33] = 1'b0;
+    wait_core(100);
+    stop_traffic();
+    wait_core(1000);
+    sent_before = board.sent_count[4];
+    forwarded_before = board.forward_count[4][33];
+    drained_before = board.drain_count[4][33];
+    start_traffic(4, 25, 32, 400);
+    wait_traffic();
+    wait_core(100);
+    if (board.drain_count[4][33] != drained_before) begin
+      fail("port 4 destination 33 parked again after its queue had emptied at level 15");
+    end
+    if (board.forward_count[4][33] - forwarded_before != board.sent_count[4] - sent_before) begin
+      fail($sformatf("port 4 forwarded %0d of %0d flits after its queue had emptied",
+                     board.forward_count[4][33] - forwarded_before, board.sent_count[4] - sent_before));
+    end
+
+    // unending traffic: the recovery hold empties the queue
+    cong_want[33] = 1'b1;
+    start_traffic(4, 25, 32, -1);
+    wait_core(600);
+    reg_write(REG_BUFFER_HIGH, 16'd1);
+    cong_want[33] = 1'b0;
+    start = core_cycle;
+    wait_core(1500);
+    sent_before = board.sent_count[4];
+    forwarded_before = board.forward_count[4][33];
+    drained_before = board.drain_count[4][33];
+    wait_core(800);
+    $display("after the recovery hold: %0d sent, %0d forwarded, %0d drained in 800 cycles",
+             board.sent_count[4] - sent_before, board.forward_count[4][33] - forwarded_before,
+             board.drain_count[4][33] - drained_before);
+    if (board.drain_count[4][33] != drained_before) begin
+      fail("port 4 destination 33 still parks 1,500 cycles after its rate came back with buffer_high set");
+    end
+    if (board.forward_count[4][33] - forwarded_before < (board.sent_count[4] - sent_before) - 20) begin
+      fail("port 4 does not forward at line rate after the recovery hold");
+    end
+    stop_traffic();
+    reg_write(REG_BUFFER_HIGH, 16'd1792);
+  endtask
+
+  // ring: every register, passed frames and accesses against core updates
+
+  task automatic pass_frame(input bit [31:0] frame, input bit [31:0] expected);
+    bit [31:0] reply;
+    longint core_low;
+    longint core_high;
+    longint first_edge;
+    longint reply_edge;
+    bit answered;
+    ring_frame(frame, reply, core_low, core_high, first_edge, reply_edge, answered);
+    if (!answered) begin
+      fail($sformatf("frame %h was not passed on", frame));
+    end else if (reply !== expected) begin
+      fail($sformatf("frame %h was passed on as %h, expected %h", frame, reply, expected));
+    end else if (reply_edge != first_edge + 1) begin
+      fail($sformatf("frame %h left %0d ring cycles after it arrived, expected 1", frame, reply_edge - first_edge));
+    end
+  endtask
+
+  task automatic test_ring();
+    bit [15:0] value;
+    bit [15:0] previous;
+    bit [3:0] level;
+    bit [7:0] writable [5] = '{REG_CCU_ID, REG_CUT_FLOOR, REG_CUT_PERIOD, REG_RESTORE_PERIOD, REG_BUFFER_HIGH};
+    bit [7:0] unused [6] = '{8'h09, 8'h20, 8'h3F, 8'h80, 8'hC5, 8'hFF};
+
+    expect_reg(REG_ID, 16'hCC01);
+    expect_reg(REG_CCU_ID, 16'd0);
+    expect_reg(REG_CUT_FLOOR, 16'd2);
+    expect_reg(REG_CUT_PERIOD, 16'd16);
+    expect_reg(REG_RESTORE_PERIOD, 16'd32);
+    expect_reg(REG_BUFFER_HIGH, 16'd1792);
+    expect_reg(REG_OCCUPANCY, 16'd0);
+    expect_reg(REG_PARK_COUNT, 16'd0);
+    expect_reg(REG_DRAIN_COUNT, 16'd0);
+    for (int dest = 0; dest < DESTINATIONS; dest++) begin
+      expect_reg(REG_LEVEL + dest[7:0], 16'd15);
+    end
+    foreach (unused[index]) begin
+      expect_reg(unused[index], 16'd0);
+    end
+
+    // writes: bits above the width read 0, read-only registers keep values
+    foreach (writable[index]) begin
+      reg_write(writable[index], 16'hFFFF);
+      expect_reg(writable[index], reg_mask(writable[index]));
+      reg_write(writable[index], 16'h0000);
+      expect_reg(writable[index], 16'h0000);
+      value = random.next();
+      reg_write(writable[index], value);
+      expect_reg(writable[index], value & reg_mask(writable[index]));
+    end
+    reg_write(REG_CCU_ID, 16'd0);
+    reg_write(REG_CUT_FLOOR, 16'd2);
+    reg_write(REG_CUT_PERIOD, 16'd16);
+    reg_write(REG_RESTORE_PERIOD, 16'd32);
+    reg_write(REG_BUFFER_HIGH, 16'd1792);
+    begin
+      bit [7:0] read_only [6] = '{REG_ID, REG_OCCUPANCY, REG_PARK_COUNT, REG_DRAIN_COUNT, REG_LEVEL, REG_LEVEL + 8'd63};
+      bit [15:0] kept [6] = '{16'hCC01, 16'd0, 16'd0, 16'd0, 16'd15, 16'd15};
+      foreach (read_only[index]) begin
+        reg_write(read_only[index], 16'h1234);
+        expect_reg(read_only[index], kept[index]);
+      end
+      reg_write(8'h09, 16'h5A5A);
+      expect_reg(8'h09, 16'h0000);
+    end
+
+    // frames for other nodes, answers and empty headers pass unchanged
+    pass_frame({OP_READ, 6'd1, REG_CUT_FLOOR, 16'h0000}, {OP_READ, 6'd0, REG_CUT_FLOOR, 16'h0000});
+    pass_frame({OP_WRITE, 6'd1, REG_CUT_FLOOR, 16'h0009}, {OP_WRITE, 6'd0, REG_CUT_FLOOR, 16'h0009});
+    pass_frame({OP_WRITE, 6'd63, REG_CUT_PERIOD, 16'hBEEF}, {OP_WRITE, 6'd62, REG_CUT_PERIOD, 16'hBEEF});
+    pass_frame({OP_RESPONSE, 6'd0, REG_ID, 16'h1111}, {OP_RESPONSE, 6'd0, REG_ID, 16'h1111});
+    pass_frame({OP_RESPONSE, 6'd5, 8'h44, 16'h2222}, {OP_RESPONSE, 6'd5, 8'h44, 16'h2222});
+    pass_frame({OP_PASS, 6'd0, REG_CUT_FLOOR, 16'h0007}, {OP_PASS, 6'd0, REG_CUT_FLOOR, 16'h0007});
+    pass_frame({OP_PASS, 6'd9, 8'hAB, 16'hCDEF}, {OP_PASS, 6'd9, 8'hAB, 16'hCDEF});
+    expect_reg(REG_CUT_FLOOR, 16'd2);
+    expect_reg(REG_CUT_PERIOD, 16'd16);
+
+    // counters read against their updates: a read is a snapshot of one cycle
+    reg_write(REG_CUT_FLOOR, 16'd3);
+    for (int dest = 0; dest < 16; dest++) begin
+      cong_want[dest] = 1'b1;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      set_dests(port, 2 * port, 4, 1);
+      start_traffic(port, 20, 32, 500);
+    end
+    previous = 0;
+    repeat (16) begin
+      longint core_low;
+      longint core_high;
+      longint drains_low;
+      reg_access(OP_READ, REG_DRAIN_COUNT, 16'h0000, value, core_low, core_high);
+      drains_low = ring_access_drains_low;
+      if (value < drains_low[15:0] || value > ring_access_drains_high[15:0]) begin
+        fail($sformatf("DRAIN_COUNT reads %0d while %0d to %0d flits had been drained",
+                       value, drains_low, ring_access_drains_high));
+      end
+      if (value < previous) begin
+        fail($sformatf("DRAIN_COUNT went back from %0d to %0d", previous, value));
+      end
+      previous = value;
+      reg_read(REG_PARK_COUNT, value);
+      if (value < ring_access_drains_low[15:0]) begin
+        fail($sformatf("PARK_COUNT reads %0d, below the %0d flits already drained", value, ring_access_drains_low));
+      end
+      reg_read(REG_OCCUPANCY, value);
+      if (value > BUFFER_ENTRIES) begin
+        fail($sformatf("OCCUPANCY reads %0d", value));
+      end
+    end
+    wait_traffic();
+    cong_want = '0;
+    expect_level(3, level);
+    reg_write(REG_CUT_FLOOR, 16'd2);
+  endtask
+
+  // resets: each alone in mid-traffic, with an access in the first cycle
+  // after it ends
+
+  task automatic mixed_traffic(input int numerator, input int count);
+    for (int port = 0; port < PORTS; port++) begin
+      dest_list[port].delete();
+      dest_list[port].push_back(port);
+      dest_list[port].push_back(12 + port);
+      dest_list[port].push_back(30 + 2 * port);
+      dest_list[port].push_back(50);
+      start_traffic(port, numerator, 32, count);
+    end
+    cong_want[12] = 1'b1;
+    cong_want[13] = 1'b1;
+    cong_want[50] = 1'b1;
+  endtask
+
+  // The next flit of the port goes out in the first rx cycle that the port
+  // honours after its reset
+  task automatic send_first_after_rx_reset(input int port);
+    int sent_before = board.sent_count[port];
+    rate_acc[port] = rate_den[port];
+    wait (rx_rst_n[port]);
+    while (rx_high_edges[port] < 3) begin
+      @(posedge rx_clk[port]);
+      #(0.001);
+    end
+    if (board.sent_count[port] == sent_before) begin
+      fail($sformatf("port %0d sent nothing in its first cycle after the reset", port));
+    end
+  endtask
+
+  // A frame whose first byte is taken on the first ring edge after the reset
+  task automatic frame_after_ring_reset(input bit [7:0] address, input bit [15:0] expected);
+    bit [31:0] reply;
+    longint limit;
+    wait (ring_rst_n);
+    while (ring_high_edges < 2) begin
+      @(posedge ring_clk);
+      #(0.001);
+    end
+    clear_ring_frames();
+    ring_send.push_back({1'b1, OP_READ, 6'd0});
+    ring_send.push_back({1'b1, address});
+    ring_send.push_back({1'b1, 8'h00});
+    ring_send.push_back({1'b1, 8'h00});
+    @(negedge ring_clk);
+    if (ring_high_edges != 2) begin
+      fail("ring frame missed the first cycle after the ring reset");
+    end
+    limit = ring_cycle + 40;
+    while (ring_frames.size() == 0 && ring_cycle < limit) begin
+      @(posedge ring_clk);
+    end
+    if (ring_frames.size() == 0) begin
+      fail("no answer to the frame sent in the first ring cycle after the ring reset");
+    end else begin
+      reply = ring_frames.pop_front();
+      if (reply !== {OP_RESPONSE, reply[29:24], address, expected}) begin
+        fail($sformatf("answer %h to the first frame after the ring reset, expected data %h", reply, expected));
+      end
+    end
+    clear_ring_frames();
+  endtask
+
+  task automatic test_resets();
+    bit [15:0] value;
+    bit [3:0] level;
+    for (int port = 0; port < PORTS; port++) begin
+      junk_in_reset[port] = 1;
+    end
+    set_ready(0, EXITS - 1, 80, 3);
+    mixed_traffic(16, -1);
+    reg_write(REG_CUT_FLOOR, 16'd5);
+    wait_core(400);
+
+    // core reset: a read waits for it, cong_vec and ready act in the first
+    // cycle after it, the rx FIFOs keep their flits
+    set_ready(0, EXITS - 1, 100, 1);
+    fork
+      pulse_core_reset(80.0);
+      begin
+        wait_ns(5.0);
+        reg_read(REG_CUT_FLOOR, value);
+        if (value !== 16'd2) begin
+          fail($sformatf("a read held by the core reset gave CUT_FLOOR %0d, expected the reset value 2", value));
+        end
+      end
+      begin
+        cong_want[40] = 1'b0;
+        wait (core_rst_n);
+        while (core_high_edges < 6) begin
+          @(posedge core_clk);
+          #(0.001);
+        end
+        cong_want[40] = 1'b1;
+      end
+    join
+    wait_core(40);
+    expect_level(40, level);
+    cong_want[40] = 1'b0;
+    set_ready(0, EXITS - 1, 80, 3);
+    wait_core(400);
+
+    // rx reset of port 3 alone
+    fork
+      pulse_rx_reset(3, 30.0);
+      send_first_after_rx_reset(3);
+    join
+    wait_core(400);
+
+    // tx reset of port 5 alone: pops during it are never credited
+    pulse_tx_reset(5, 30.0);
+    wait_core(400);
+
+    // ring reset alone, in the middle of a frame
+    reg_write(REG_CUT_PERIOD, 16'd21);
+    ring_send.push_back({1'b1, OP_WRITE, 6'd0});
+    ring_send.push_back({1'b1, REG_CUT_PERIOD});
+    while (ring_send.size() != 0) begin
+      @(posedge ring_clk);
+    end
+    ring_rst_n = 1'b0;
+    repeat (6) begin
+      ring_send.push_back({1'b1, random.next()});
+    end
+    wait_ns(RING_RESET_MIN + 20.0);
+    ring_send.delete();
+    ring_rst_n = 1'b1;
+    frame_after_ring_reset(REG_CUT_PERIOD, 16'd21);
+
+    // ring reset after an access went to the core: it is done once at most
+    ring_send.push_back({1'b1, OP_WRITE, 6'd0});
+    ring_send.push_back({1'b1, REG_CUT_PERIOD});
+    ring_send.push_back({1'b1, 8'h00});
+    ring_send.push_back({1'b1, 8'd33});
+    while (ring_send.size() != 0) begin
+      @(posedge ring_clk);
+    end
+    repeat (3) @(posedge ring_clk);
+    pulse_ring_reset(RING_RESET_MIN);
+    repeat (40) @(posedge ring_clk);
+    clear_ring_frames();
+    reg_read(REG_CUT_PERIOD, value);
+    if (value != 16'd21 && value != 16'd33) begin
+      fail($sformatf("CUT_PERIOD reads %0d after a write cut by the ring reset", value));
+    end
+    rates.cut_period = value[7:0];
+
+    // link restart of port 5 gives the PCS its 16 credits back
+    fork
+      pulse_rx_reset(5, 30.0);
+      pulse_tx_reset(5, 30.0);
+    join
+    wait_core(400);
+    cong_want = '0;
+    stop_traffic();
+    for (int port = 0; port < PORTS; port++) begin
+      junk_in_reset[port] = 0;
+    end
+  endtask
+
+  // reset_min: every reset at its minimum length, alone and together, swept
+  // across the transfers between clocks
+
+  task automatic one_flit(input int port, input int dest);
+    dest_list[port].delete();
+    dest_list[port].push_back(dest);
+    start_traffic(port, 1, 1, 1);
+    while (traffic_left[port] != 0) begin
+      wait_core(1);
+    end
+  endtask
+
+  task automatic test_reset_min();
+    bit [15:0] value;
+    bit [15:0] period;
+    for (int port = 0; port < PORTS; port++) begin
+      junk_in_reset[port] = 1;
+    end
+    mixed_traffic(12, 200);
+    wait_core(300);
+    wait_traffic();
+
+    // rx reset swept across the write, the pointer crossing, the pop and the
+    // credit crossing of one flit
+    for (int step = 0; step < 16; step++) begin
+      while (credits.held[1] != CREDITS) begin
+        wait_core(1);
+      end
+      one_flit(1, 9);
+      wait_ns(0.13 + step * 0.7407);
+      fork
+        pulse_rx_reset(1, RX_RESET_MIN);
+        begin
+          dest_list[1].push_back(9);
+          start_traffic(1, 1, 1, 1);
+          send_first_after_rx_reset(1);
+        end
+      join
+      wait_core(40);
+    end
+
+    // tx reset swept across the credit return of one flit; each step may
+    // cost the PCS a credit until the link restart below
+    for (int step = 0; step < 12; step++) begin
+      wait_core(20);
+      one_flit(6, 22);
+      wait_ns(1.9 + step * 0.61);
+      pulse_tx_reset(6, TX_RESET_MIN);
+      wait_core(30);
+    end
+    fork
+      pulse_rx_reset(6, RX_RESET_MIN);
+      pulse_tx_reset(6, TX_RESET_MIN);
+    join
+    wait_core(40);
+
+    // core reset swept across a flit's decision, egress and drain
+    set_lanes(4, 2'b00);
+    for (int step = 0; step < 12; step++) begin
+      one_flit(2, 18);
+      dest_list[4].delete();
+      dest_list[4].push_back(4);
+      start_traffic(4, 1, 1, 3);
+      wait_ns(1.1 + step * 0.7407);
+      pulse_core_reset(CORE_RESET_MIN);
+      wait_core_out_of_reset();
+      wait_core(20);
+    end
+    set_lanes(4, 2'b11);
+    wait_core(100);
+
+    // ring reset swept across a frame, its core access and its answer
+    period = 16;
+    for (int step = 0; step < 6; step++) begin
+      bit write = step % 2;
+      ring_send.push_back({1'b1, write ? OP_WRITE : OP_READ, 6'd0});
+      ring_send.push_back({1'b1, REG_CUT_PERIOD});
+      ring_send.push_back({1'b1, 8'h00});
+      ring_send.push_back({1'b1, 8'd40 + step[7:0]});
+      repeat (step * 3) @(posedge ring_clk);
+      wait_ns(3.3);
+      pulse_ring_reset(RING_RESET_MIN);
+      ring_send.delete();
+      repeat (30) @(posedge ring_clk);
+      clear_ring_frames();
+      reg_read(REG_CUT_PERIOD, value);
+      if (value != period && !(write && value == 16'd40 + step)) begin
+        fail($sformatf("CUT_PERIOD reads %0d after a ring reset, expected %0d%s", value, period,
+                       write ? $sformatf(" or %0d", 40 + step) : ""));
+      end
+      period = value;
+      rates.cut_period = value[7:0];
+    end
+
+    // all at once, from the middle of traffic
+    mixed_traffic(20, -1);
+    set_ready(0, EXITS - 1, 70, 4);
+    wait_core(500);
+    reset_all(CORE_RESET_MIN, RX_RESET_MIN, RING_RESET_MIN);
+    wait_core(300);
+    cong_want = '0;
+    stop_traffic();
+    for (int port = 0; port < PORTS; port++) begin
+      junk_in_reset[port] = 0;
+    end
+  endtask
+
+  // ppm: receive clocks 100 ppm on either side of 1 GHz
+
+  task automatic test_ppm();
+    for (int round = 0; round < 2; round++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        rx_period[port] = (port + round) % 2 == 0 ? 0.9999 : 1.0001;
+        set_dests(port, random.below(DESTINATIONS), 16, 3);
+        start_traffic(port, 25, 32, 500);
+      end
+      wait_core(100);
+      for (int port = 0; port < PORTS; port++) begin
+        stall_count[port] = 0;
+        stall_counting[port] = 1;
+      end
+      wait_traffic();
+      for (int port = 0; port < PORTS; port++) begin
+        stall_counting[port] = 0;
+        if (stall_count[port] != 0) begin
+          fail($sformatf("port %0d at %0.4f ns waited %0d cycles for a credit at line rate",
+                         port, rx_period[port], stall_count[port]));
+        end
+      end
+
+      // full FIFOs behind a stalled crossbar
+      set_ready(0, PORTS - 1, 0, 1);
+      for (int port = 0; port < PORTS; port++) begin
+        start_traffic(port, 1, 1, 60);
+      end
+      wait_core(300);
+      set_ready(0, PORTS - 1, 100, 1);
+      wait_traffic();
+      drain_all(5000);
+    end
+  endtask
+
+  // xcheck: a short run for the four-state simulation from unknown state
+
+  task automatic test_xcheck();
+    expect_reg(REG_ID, 16'hCC01);
+    mixed_traffic(25, 40);
+    wait_traffic();
+    cong_want = '0;
+  endtask
+
+  // run
+
+  initial begin
+    real period_argument;
+    errors = 0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "forward";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    core_period = 0.7407;
+    if ($value$plusargs("period_ns=%f", period_argument)) begin
+      core_period = period_argument;
+    end
+    ring_period = 10.0;
+    for (int port = 0; port < PORTS; port++) begin
+      rx_period[port] = 0.9999;
+      tx_period[port] = 1.0;
+      rx_phase[port] = test_name == "collide" ? 0.21 : 0.07 + 0.113 * port;
+      tx_phase[port] = 0.31 + 0.097 * port;
+    end
+    watchdog_ns = 200000.0;
+
+    random = new(64'(seed) * 64'h1000_0001 + 64'd7);
+    board = new();
+    credits = new();
+    rates = new();
+    buckets = new(48);
+
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    cong_vec = '0;
+    cong_want = '0;
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
+    scan_clk = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      rx_rst_n[port] = 1'b0;
+      tx_rst_n[port] = 1'b0;
+      rx_valid[port] = 1'b0;
+      rx_data[port] = '0;
+      rx_side[port] = '0;
+      lanes_want[port] = 2'b11;
+      rx_lanes[port] = 2'b11;
+      traffic_on[port] = 0;
+      restart_pending[port] = 1;
+    end
+    for (int exit_id = 0; exit_id < EXITS; exit_id++) begin
+      exit_ready[exit_id] = 1'b0;
+    end
+    set_ready(0, EXITS - 1, 100, 1);
+
+    // A random start: the design runs out of reset on junk inputs first
+    if (test_name == "reset_min") begin
+      core_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      for (int port = 0; port < PORTS; port++) begin
+        rx_rst_n[port] = 1'b1;
+        tx_rst_n[port] = 1'b1;
+        junk_in_reset[port] = 1;
+      end
+      ring_send.push_back({1'b1, random.next()});
+      ring_send.push_back({1'b1, random.next()});
+      set_ready(0, EXITS - 1, 50, 1);
+      cong_want = {random.next(), random.next()};
+    end
+    clocks_run = 1;
+    if (test_name == "reset_min") begin
+      wait_ns(25.0);
+      ring_send.delete();
+      cong_want = '0;
+      set_ready(0, EXITS - 1, 100, 1);
+    end
+
+    power_on(test_name == "reset_min");
+    case (test_name)
+      "workload": test_workload();
+      "forward": test_forward();
+      "congestion": test_congestion();
+      "lanes": test_lanes();
+      "order": test_order();
+      "collide": test_collide();
+      "ring": test_ring();
+      "resets": test_resets();
+      "reset_min": test_reset_min();
+      "ppm": test_ppm();
+      "xcheck": test_xcheck();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    string message;
+    drain_all(30000);
+    message = board.check_losses();
+    if (message != "") begin
+      fail(message);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (credits.held[port] > CREDITS) begin
+        fail($sformatf("PCS %0d holds %0d credits", port, credits.held[port]));
+      end
+    end
+    check_counters();
+    $display("test %s seed %0d: %0d flits sent, %0d forwarded, %0d drained, %0d lost to resets",
+             test_name, seed, board.sent_count.sum(), forwards_total, drains_total, board.lost_count.sum());
+    $display("FIGURE cycles %0d", core_cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, test %s, seed %0d", errors, test_name, seed);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    wait (clocks_run);
+    #(watchdog_ns);
+    $display("ERROR at %0.3f ns: watchdog, the test did not finish", $realtime);
+    $display("BENCH FAIL: watchdog, test %s, seed %0d", test_name, seed);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,105 @@
+{
+  "top": "ccu_port",
+  "files": [
+    "rtl/ccu_port.v",
+    "rtl/port_credit.v",
+    "rtl/port_decide.v",
+    "rtl/port_drain.v",
+    "rtl/port_lane_sync.v",
+    "rtl/port_rx_fifo.v",
+    "rtl/port_throttle.v",
+    "rtl/port_voq.v",
+    "rtl/ccu_clock_gate.v",
+    "rtl/ccu_reset_sync.v",
+    "rtl/ccu_sync.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 0.9999,
+      "target_ns": 0.9999
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ccu_tb",
+    "files": [
+      "rtl/ccu_clock_mux.v",
+      "rtl/ccu_sram_data.v",
+      "rtl/ccu_sram_link.v",
+      "rtl/ccu_top.v",
+      "rtl/top_backpressure.v",
+      "rtl/top_bank.v",
+      "rtl/top_clock_root.v",
+      "rtl/top_drain.v",
+      "rtl/top_egress.v",
+      "rtl/top_link_queue.v",
+      "rtl/top_park_alloc.v",
+      "rtl/top_park_queue.v",
+      "rtl/top_parking.v",
+      "rtl/top_rate_loop.v",
+      "rtl/top_reset_root.v",
+      "rtl/top_ring.v",
+      "rtl/top_write_xbar.v",
+      "tb/models/fakeram_256x128.v",
+      "tb/models/fakeram7_256x32.v",
+      "tb/models/ICGx1_ASAP7_75t_R.v",
+      "model/ccu_model.sv",
+      "tb/ccu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1fs",
+    "instance": "dut.u_port_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=forward",
+      "+test=congestion",
+      "+test=lanes",
+      "+test=order",
+      "+test=collide",
+      "+test=ring",
+      "+test=resets",
+      "+test=reset_min",
+      "+test=ppm"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ccu_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": null,
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

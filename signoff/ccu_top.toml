@@ -1,0 +1,96 @@
+include = "signoff/ccu_top.limits.toml"
+design = "design.json"
+
+# SRAMs of the parking buffer, simulated by their own models
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# the port partition, hardened once and placed eight times
+
+[[macro]]
+name = "ccu_port"
+lef = "build/ccu_port/ccu_port.lef"
+gds = "build/ccu_port/final.gds"
+lib = { SS = "build/ccu_port/ccu_port_SS.lib", TT = "build/ccu_port/ccu_port_TT.lib", FF = "build/ccu_port/ccu_port_FF.lib" }
+
+# function
+
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+[[coverage.exclude]]
+module = "ccu_clock_mux"
+text = ["scan_mode ? scan_clk : func_clk"]
+reason = "shift mode is covered by the scan shift simulation, not by the functional bench"
+
+# implementation
+
+[files]
+synth = "build/ccu_top/synth.v"
+def = "build/ccu_top/final.def"
+gds = "build/ccu_top/final.gds"
+
+# timing: setup at SS, hold at SS, TT and FF, in both modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ccu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ccu_top.shift.sdc"]
+
+# scan added by the flow
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chain stitching and lockup latches are added after synthesis; scan_en low is functional mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes between clock trees and where it leaves the top"
+
+# clock domain crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n", "pcs*_rx_rst_n", "pcs*_tx_rst_n"]
+modes = ["func"]
+reason = "raw resets; core and ring are released through ccu_reset_sync at the top, receive and transmit inside the partitions"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "pcs*_rx_rst_n", "pcs*_tx_rst_n"]
+modes = ["shift"]
+reason = "in shift the tester holds the raw resets inactive and scan_mode holds every synchronised reset inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request"]
+reason = "ring access request, a level of the four-phase handshake, into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_write", "u_ring.request_addr*", "u_ring.request_data*"]
+reason = "ring access fields, held from before the request rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.acknowledge"]
+reason = "ring access acknowledge, a level of the four-phase handshake, back into ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.core_response*"]
+reason = "response word, held while the acknowledge is high and taken on the synchronised acknowledge"

@@ -23,6 +23,9 @@ module top_rate_loop (
   wire [7:0] cut_limit = (cut_period == 8'd0) ? 8'd1 : cut_period;
   wire [7:0] restore_limit = (restore_period == 8'd0) ? 8'd1 : restore_period;
 
+  wire [63:0]  first_all;
+  wire [255:0] cut_all;
+
   genvar d;
   generate
     for (d = 0; d < 64; d = d + 1) begin : gen_level
@@ -72,12 +75,33 @@ module top_rate_loop (
         end
       end
 
-      // The first cycle of congestion cuts the level in cycle 2 and sends it in cycle 3. With the
-      // partition's pin register, a change of cong_vec reaches every throttle within 6 cycles.
-      assert property (@(posedge clk) disable iff (!rst_n)
-        ($past(rst_n, 2) && $past(rst_n) && $past(first, 2))
-          |-> (rate_level[4 * d +: 4] == lower($past(cap), $past(cut, 2))));
+      assign first_all[d] = first;
+      assign cut_all[4 * d +: 4] = cut;
     end
   endgenerate
+
+  // Check of the congestion latency
+  function cut_sent;
+    input [63:0]  first;
+    input [255:0] cut_value;
+    input [255:0] cap;
+    input [255:0] sent;
+    integer i;
+    begin
+      cut_sent = 1'b1;
+      for (i = 0; i < 64; i = i + 1) begin
+        if (first[i] && (sent[4 * i +: 4] != lower(cap[4 * i +: 4], cut_value[4 * i +: 4]))) begin
+          cut_sent = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // The first cycle of congestion cuts the level in cycle 2 and sends it in cycle 3. With the
+  // partition's pin register, a change of cong_vec reaches every throttle within 6 cycles.
+  // The check stands outside the generate loop because a simulator resolved $past of a
+  // signal inside it to the wrong iteration.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ($past(rst_n, 2) && $past(rst_n)) |-> cut_sent($past(first_all, 2), $past(cut_all, 2), $past(level_cap), rate_level));
 
 endmodule

@@ -1,4 +1,4 @@
-// Magnesite-CCU top: eight port partitions, the parking buffer, egress buffers, rate loop and register ring
+// Magnesite-CCU top level
 module ccu_top #(
   parameter QUEUES = 64
 ) (
@@ -134,7 +134,10 @@ module ccu_top #(
   input  wire         scan_clk,
   input  wire         scan_mode,
   input  wire         scan_en,
+  // The flow stitches the top's own chains from scan_in[71:64], so the RTL leaves those bits unread.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [71:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output wire [71:0]  scan_out
 );
 
@@ -938,13 +941,7 @@ module ccu_top #(
     .buffer_high    (buffer_high)
   );
 
-  // Top scan chains
-  // The flow stitches the top's own chains between scan_in[71:64] and scan_out[71:64], so the RTL
-  // leaves those inputs unread and ties the outputs low.
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [7:0] top_scan_in = scan_in[71:64];
-  /* verilator lint_on UNUSEDSIGNAL */
-
+  // Top scan outputs, tied low until the flow stitches the chains
   assign scan_out[71:64] = 8'd0;
 
 endmodule

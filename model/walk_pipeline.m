@@ -6,7 +6,7 @@ const
   ENTRIES: 2;
   LOCATIONS: 4;
   FLITS_0: 3;
-  FLITS_1: 1;
+  FLITS_1: 2;
   PARK_DEPTH: 2;
   LINK_DEPTH: 2;
   STREAM_DEPTH: 2;
@@ -17,12 +17,14 @@ const
   -- of its queue is decided, because the park is counted first.
   PARK_COUNTS_FIRST: true;
 
-  -- With this set, the written bits are flops beside the link SRAM, cleared
-  -- at allocation and set by the link write from the next cycle on. A walker
-  -- reads the link SRAM only at a written location, so a waiting walker
-  -- leaves the SRAM free for the write it waits on. Without it, the valid
-  -- bit lives in the SRAM word and the walker must read the word to see it.
-  WRITTEN_FLOPS: true;
+  -- The written bits are flops beside the link SRAM, set by the link write
+  -- from the next cycle on. With this set, allocation clears them, because a
+  -- freed location keeps its old link word.
+  CLEAR_WRITTEN_ON_ALLOC: true;
+
+  -- With this set, a waiting walker does not read the link SRAM, so the
+  -- link write it waits on can take the SRAM.
+  WAIT_WITHOUT_READ: true;
 
 type
   queue_t: 0..QUEUES-1;
@@ -430,7 +432,7 @@ ruleset arrive: 0..QUEUES;
     -- but still reads it, so it takes the SRAM like any other hop.
     for k: stream_t do
       wants[k] := walker[k].busy & !taken_now[k] & in_flight(k) < STREAM_DEPTH;
-      if wants[k] & WRITTEN_FLOPS then
+      if wants[k] & WAIT_WITHOUT_READ then
         wants[k] := written[walker[k].loc] | (walker[k].remaining = 1 & walker[k].tail);
       endif;
       if wants[k] then
@@ -532,7 +534,7 @@ ruleset arrive: 0..QUEUES;
         if chosen then
           pointer := (bank_of(l) + 1) % BANKS;
           free[l] := false;
-          if WRITTEN_FLOPS then
+          if CLEAR_WRITTEN_ON_ALLOC then
             written[l] := false;
           endif;
           write1.valid := true;

@@ -55,9 +55,9 @@ module top_ring (
     end
   end
 
-  // Bits above 11 are kept by no register, so they are not stored.
-  // The request fields change only on a frame of this node, and the controller sends no frame
-  // before the previous answer, so they are stable while the core domain reads them.
+  // No register is wider than 12 bits, so the top four data bits are not stored. The request
+  // fields change only on a frame of this node, and the controller sends no frame before the
+  // previous answer, so they are stable while the core domain reads them.
   always @(posedge ring_clk) begin
     if (ring_in_valid & byte_local) begin
       case (byte_count)

@@ -349,9 +349,9 @@ reset      minimum  what it clears                                       what th
 ========== ======== ==================================================== ====================================================
 core_rst_n 20 ns    all core state: buckets, queue state, parking        the rx FIFOs keep their flits and the credit loops
                     buffer (parked flits are lost), egress and drain     keep running; the ring node keeps running and an
-                    buffers, registers, rate levels (back to 15)         access waits until the reset ends; all core outputs
-                                                                         are low while core logic is in reset (see the end
-                                                                         of this section)
+                    buffers, registers, rate levels (back to 15)         access waits until the reset ends; every core valid
+                                                                         output is low while core logic is in reset (see the
+                                                                         end of this section); data outputs are undefined
 pcsN_rx_   20 ns    the rx side of port N's FIFO, and its core side      the core stops taking flits of port N; flits in the
 rst_n               read pointer; credits not yet returned               FIFO are lost; pcsN_tx_credit_valid stays low until
                                                                          the reset ends; other ports are unaffected

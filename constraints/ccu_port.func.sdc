@@ -56,9 +56,12 @@ set_output_delay {*}$core_outside -max 500 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # Scan outputs
-# scan_out carries no functional data, but its last chain register still switches, so the path is
-# bounded by one core period rather than left untimed.
-set_max_delay 740.7 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# Until the flow stitches the chains and ends each in a scan_lockup_* latch, scan_out is tied low
+# and has no path to bound.
+if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+  # scan_out carries no functional data, but its end latch switches, so one core period bounds it.
+  set_max_delay 740.7 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+}
 
 # Clock domain crossings
 # rx, tx and core clocks are asynchronous. Each crossing ends in a synchroniser, or in a FIFO word or

@@ -20,6 +20,9 @@ set_case_analysis 0 [get_ports scan_en]
 # scan_in reaches only SI pins and lockup latches, whose value scan_en low discards, so it is held
 # to keep those paths out of the functional timing and crossing search.
 set_case_analysis 0 [get_ports {scan_in[*]}]
+# scan_clk reaches only the clock multiplexers, which scan_mode low turns to the functional clocks,
+# so it is held low in functional mode.
+set_case_analysis 0 [get_ports scan_clk]
 
 source [file join [file dirname [info script]] ccu_top.common.sdc]
 source /opt/signoff/sdc.tcl
@@ -58,9 +61,12 @@ set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_valid ring_out_
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Scan outputs
-# scan_out carries no functional data, but its last chain register still switches, so the path is
-# bounded by one core period rather than left untimed.
-set_max_delay 740.7 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# Until the flow stitches the chains and ends each in a scan_lockup_* latch, scan_out is tied low
+# and has no path to bound.
+if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+  # scan_out carries no functional data, but its end latch switches, so one core period bounds it.
+  set_max_delay 740.7 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+}
 
 # Clock domain crossings
 # ring_clk and core_clk are asynchronous. The ring node hands each access to the core domain by a

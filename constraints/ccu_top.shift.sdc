@@ -14,6 +14,9 @@ set_case_analysis 1 [get_ports scan_mode]
 if {![info exists scan_en_free] || !$scan_en_free} {
   set_case_analysis 1 [get_ports scan_en]
 }
+# The functional clock pins reach only the clock multiplexers, which scan_mode high turns to
+# scan_clk, so they are held low in shift.
+set_case_analysis 0 [get_ports {core_clk ring_clk pcs*_rx_clk pcs*_tx_clk}]
 
 source [file join [file dirname [info script]] ccu_top.common.sdc]
 source /opt/signoff/sdc.tcl

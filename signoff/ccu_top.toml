@@ -17,7 +17,11 @@ model = ["tb/models/fakeram7_256x32.v"]
 name = "ccu_port"
 lef = "build/ccu_port/ccu_port.lef"
 gds = "build/ccu_port/final.gds"
-lib = { SS = "build/ccu_port/ccu_port_SS.lib", TT = "build/ccu_port/ccu_port_TT.lib", FF = "build/ccu_port/ccu_port_FF.lib" }
+lib = { SS = "$port_views/ccu_port_SS.lib", TT = "$port_views/ccu_port_TT.lib", FF = "$port_views/ccu_port_FF.lib" }
+
+# the partition's timing views; an early run before the partition is placed may name others by -D
+[vars]
+port_views = "build/ccu_port"
 
 # function
 

@@ -16,10 +16,8 @@ module top_bank (
   input  wire [7:0]   write_index,
   input  wire [255:0] write_data,
 
-  input  wire         read_request,
-  input  wire [7:0]   read_request_index,
-  output reg          read_valid,
-  output reg  [7:0]   read_index,
+  output reg          follow_valid,
+  output reg  [7:0]   follow_index,
   output wire [255:0] read_data
 );
 
@@ -42,24 +40,35 @@ module top_bank (
     .rdata  (link_word)
   );
 
-  // Data read address register
+  // Data read address
+  // Every link read is followed two edges later by a data read of the same
+  // index, whether or not the walker keeps the hop. The first register also
+  // gives the index whose written bit goes with the link word.
+  reg        read_valid;
+  reg  [7:0] read_index;
+
   always @(posedge clk) begin
     if (!rst_n) begin
+      follow_valid <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      read_valid <= read_request;
+      follow_valid <= walk_read;
+      read_valid <= follow_valid;
     end
   end
 
   always @(posedge clk) begin
-    if (read_request) begin
-      read_index <= read_request_index;
+    if (walk_read) begin
+      follow_index <= walk_index;
+    end
+    if (follow_valid) begin
+      read_index <= follow_index;
     end
   end
 
   // Data SRAMs
-  // The allocator keeps parks off a bank that a walker reads at the same edge,
-  // so the read and write registers are never both valid.
+  // The allocator keeps parks off a bank whose data SRAMs are read at the same
+  // edge, so the read and write registers are never both valid.
   wire       data_enable = read_valid | write_valid;
   wire [7:0] data_address = write_valid ? write_index : read_index;
 

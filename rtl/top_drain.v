@@ -2,11 +2,13 @@
 // Walker K takes the runs of stream K from the port mailboxes, round robin,
 // and follows each chain one hop a cycle: the link word read at one edge gives
 // the next location, which goes straight to the next link SRAM address without
-// a register. The data SRAMs of a hop are read two edges after its link word,
-// and the flit is captured into the stream's six-entry output buffer one edge
-// later. A walker issues a hop only while the buffer has room for every hop in
-// flight, and it waits without reading at a location whose link word has not
-// been written, so that the link write can get to the SRAM.
+// a register. Each bank reads the data SRAMs of every link read two edges
+// later. The written bit of the location read comes from the bank's own copy
+// of the link SRAM address, so it is ready with the link word. A walker that
+// finds a word not yet written stops reading that location until its written
+// bit is set, so that the link write can get to the SRAM. A walker issues a
+// read only while its six-entry output buffer has room for every read in
+// flight.
 module top_drain (
   input  wire          clk,
   input  wire          rst_n,
@@ -47,10 +49,10 @@ module top_drain (
 
   output reg  [7:0]    walk_read,
   output reg  [63:0]   walk_index,
-  output reg  [7:0]    hop_request,
-  output reg  [63:0]   hop_index,
-  output reg  [7:0]    walk_bank,
+  output reg  [7:0]    free_valid,
+  output reg  [63:0]   free_index,
 
+  input  wire [7:0]    bank_written,
   output wire [10:0]   lookup_loc0,
   output wire [10:0]   lookup_loc1,
   input  wire          written0,
@@ -105,9 +107,8 @@ module top_drain (
   wire [21:0]  target;
   wire [1:0]   held;
   wire [1:0]   grant;
-  wire [21:0]  pointer_out;
-  wire [1:0]   read_out;
-  wire [1:0]   hop_out;
+  wire [1:0]   confirm;
+  wire [21:0]  confirm_loc;
   wire [1:0]   written = {written1, written0};
   wire [1:0]   drain_ready = {drain1_ready, drain0_ready};
   wire [1:0]   drain_valid;
@@ -120,35 +121,78 @@ module top_drain (
   wire [15:0]  accept_valid;
   wire [11:0]  accept_queue;
   wire [15:0]  take_by_walker;
+  wire [21:0]  lookup_loc;
 
   genvar k;
   generate
     for (k = 0; k < 2; k = k + 1) begin : g_walker
 
-      // Next run, round robin over the mailboxes of this stream
+      // Next run, picked round robin over the mailboxes of this stream one
+      // cycle ahead, so that a run start does not wait for the pick. The pick
+      // is made both for a cycle that takes the staged run and for one that
+      // does not, and the late start selects.
+      reg         found;
+      reg  [2:0]  picked_port;
+      reg  [38:0] picked;
+      wire        start;
+
       wire [7:0] offered = box_valid & (k == 1 ? box_stream : ~box_stream);
+      wire [7:0] offered_after = offered & ~(found ? (8'd1 << picked_port) : 8'd0);
       reg  [2:0] turn;
       reg  [2:0] turn_port;
-      reg  [2:0] picked_port;
-      reg        found;
+      reg  [2:0] pick_port;
+      reg        pick_found;
+      reg  [2:0] after_port;
+      reg        after_found;
       integer    step;
+      integer    after_step;
 
       always @* begin
-        found = 1'b0;
-        picked_port = 3'd0;
+        pick_found = 1'b0;
+        pick_port = 3'd0;
         turn_port = turn;
         for (step = 0; step < 8; step = step + 1) begin
-          if (!found && offered[turn_port]) begin
-            found = 1'b1;
-            picked_port = turn_port;
+          if (!pick_found && offered[turn_port]) begin
+            pick_found = 1'b1;
+            pick_port = turn_port;
           end
           turn_port = turn_port + 3'd1;
         end
       end
 
-      wire [38:0] picked = box_run[picked_port * 39 +: 39];
-      wire [10:0] picked_head = picked[10:0];
-      wire [4:0]  picked_length = picked[15:11];
+      always @* begin
+        after_found = 1'b0;
+        after_port = 3'd0;
+        for (after_step = 0; after_step < 8; after_step = after_step + 1) begin
+          if (!after_found && offered_after[picked_port + 3'd1 + after_step[2:0]]) begin
+            after_found = 1'b1;
+            after_port = picked_port + 3'd1 + after_step[2:0];
+          end
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          found <= 1'b0;
+          picked_port <= 3'd0;
+          turn <= 3'd0;
+        end else if (start) begin
+          found <= after_found;
+          picked_port <= after_port;
+          turn <= picked_port + 3'd1;
+        end else begin
+          found <= pick_found;
+          picked_port <= pick_port;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (start) begin
+          picked <= box_run[after_port * 39 +: 39];
+        end else begin
+          picked <= box_run[pick_port * 39 +: 39];
+        end
+      end
 
       // Walk state
       reg         active;
@@ -159,30 +203,38 @@ module top_drain (
       reg  [5:0]  run_queue_now;
       reg         run_tail_now;
       reg  [15:0] run_tail_side_now;
+      reg         waiting;
+      reg         same_pointer;
+      reg         checked;
       reg  [2:0]  used;
 
-      // The valid bit and the spare bits of the link word are not read: the
-      // written bit of the location already says whether the word is current.
+      // Hop just read
+      // The valid bit and the spare bits of the link word are not used: the
+      // written bit of the location tells whether the word is current.
       /* verilator lint_off UNUSEDSIGNAL */
       wire [31:0] word = link_word[pointer[10:8] * 32 +: 32];
       /* verilator lint_on UNUSEDSIGNAL */
       wire [10:0] link_next = word[26:16];
+      wire        current = bank_written[pointer[10:8]];
       wire        last = remain == 5'd1;
       wire        tail_hop = last & run_tail_now;
-      wire        hop_ok = active & read & (written[k] | tail_hop);
-      wire        finishing = hop_ok & last;
+      wire        hop_ok = active & read & (current | tail_hop);
+      wire        stale = active & read & ~hop_ok;
       wire        advance = hop_ok & ~last;
-      wire        take_run = (~active | finishing) & found;
+      wire        finishing = hop_ok & last;
+      assign start = (~active | finishing) & found;
       wire        holding = active & ~hop_ok;
       wire        room = used != 3'd6;
 
-      assign request[k] = room & (take_run | advance | (holding & (written[k] | tail_hop)));
-      assign target[k * 11 +: 11] = advance ? link_next : (take_run ? picked_head : pointer);
+      // A walker that found a stale word asks again only once the written bit
+      // of its location, looked up from its own register, is set.
+      wire        retry = holding & ~stale & (~waiting | (same_pointer & checked));
+
+      assign request[k] = room & (advance | start | retry);
+      assign target[k * 11 +: 11] = advance ? link_next : (start ? picked[10:0] : pointer);
       assign held[k] = holding;
-      assign pointer_out[k * 11 +: 11] = pointer;
-      assign read_out[k] = read;
-      assign hop_out[k] = hop_ok;
-      assign take_by_walker[k * 8 +: 8] = take_run ? (8'd1 << picked_port) : 8'd0;
+      assign take_by_walker[k * 8 +: 8] = start ? (8'd1 << picked_port) : 8'd0;
+      assign lookup_loc[k * 11 +: 11] = pointer;
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -190,25 +242,33 @@ module top_drain (
           pointer <= 11'd0;
           read <= 1'b0;
           remain <= 5'd0;
-          turn <= 3'd0;
+          waiting <= 1'b0;
+          same_pointer <= 1'b0;
+          checked <= 1'b0;
         end else begin
           read <= grant[k];
-          if (take_run) begin
+          checked <= written[k];
+          same_pointer <= holding;
+          if (start) begin
             active <= 1'b1;
-            pointer <= picked_head;
-            remain <= picked_length;
-            turn <= picked_port + 3'd1;
-          end else if (finishing) begin
-            active <= 1'b0;
+            pointer <= picked[10:0];
+            remain <= picked[15:11];
+            waiting <= 1'b0;
           end else if (advance) begin
             pointer <= link_next;
             remain <= remain - 5'd1;
+            waiting <= 1'b0;
+          end else if (finishing) begin
+            active <= 1'b0;
+            waiting <= 1'b0;
+          end else if (stale) begin
+            waiting <= 1'b1;
           end
         end
       end
 
       always @(posedge clk) begin
-        if (take_run) begin
+        if (start) begin
           run_port <= picked_port;
           run_queue_now <= picked[21:16];
           run_tail_side_now <= picked[37:22];
@@ -216,15 +276,17 @@ module top_drain (
         end
       end
 
-      // Output buffer room: hops granted, less those that found no link word,
-      // less flits taken
-      wire wasted = read & ~hop_ok;
+      // Output buffer room: reads granted, less stale reads, less flits
+      // taken. The grant comes late, so it selects at the end.
+      wire [2:0] used_kept = used - {2'b00, stale} - {2'b00, drain_take[k]};
 
       always @(posedge clk) begin
         if (!rst_n) begin
           used <= 3'd0;
+        end else if (grant[k]) begin
+          used <= used_kept + 3'd1;
         end else begin
-          used <= used + {2'b00, grant[k]} - {2'b00, wasted} - {2'b00, drain_take[k]};
+          used <= used_kept;
         end
       end
 
@@ -253,47 +315,50 @@ module top_drain (
 
       // Hop pipeline to the data capture
       reg         hop1_valid;
-      reg  [2:0]  hop1_bank;
+      reg  [10:0] hop1_loc;
       reg  [15:0] hop1_side;
       reg  [5:0]  hop1_queue;
       reg  [2:0]  hop1_port;
       reg         hop1_last;
-      reg         hop2_valid;
-      reg  [2:0]  hop2_bank;
-      reg  [15:0] hop2_side;
-      reg  [5:0]  hop2_queue;
-      reg  [2:0]  hop2_port;
-      reg         hop2_last;
+      reg         hop_valid;
+      reg  [2:0]  hop_bank;
+      reg  [15:0] hop_side;
+      reg  [5:0]  hop_queue;
+      reg  [2:0]  hop_port;
+      reg         hop_last;
 
       always @(posedge clk) begin
         if (!rst_n) begin
           hop1_valid <= 1'b0;
-          hop2_valid <= 1'b0;
+          hop_valid <= 1'b0;
         end else begin
           hop1_valid <= hop_ok;
-          hop2_valid <= hop1_valid;
+          hop_valid <= hop1_valid;
         end
       end
 
       always @(posedge clk) begin
         if (hop_ok) begin
-          hop1_bank <= pointer[10:8];
+          hop1_loc <= pointer;
           hop1_side <= tail_hop ? run_tail_side_now : word[15:0];
           hop1_queue <= run_queue_now;
           hop1_port <= run_port;
           hop1_last <= last;
         end
         if (hop1_valid) begin
-          hop2_bank <= hop1_bank;
-          hop2_side <= hop1_side;
-          hop2_queue <= hop1_queue;
-          hop2_port <= hop1_port;
-          hop2_last <= hop1_last;
+          hop_bank <= hop1_loc[10:8];
+          hop_side <= hop1_side;
+          hop_queue <= hop1_queue;
+          hop_port <= hop1_port;
+          hop_last <= hop1_last;
         end
       end
 
+      assign confirm[k] = hop1_valid;
+      assign confirm_loc[k * 11 +: 11] = hop1_loc;
+
       // Output buffer: output register and five entries behind it
-      wire [281:0] arriving = {hop2_last, hop2_port, hop2_queue, hop2_side, read_data[hop2_bank * 256 +: 256]};
+      wire [281:0] arriving = {hop_last, hop_port, hop_queue, hop_side, read_data[hop_bank * 256 +: 256]};
       wire         ready = drain_ready[k];
       reg          out_valid;
       reg  [281:0] out_flit;
@@ -303,10 +368,10 @@ module top_drain (
 
       wire         fifo_empty = fifo_count == 3'd0;
       wire         out_free = ~out_valid | ready;
-      wire         bypass = fifo_empty & hop2_valid & out_free;
-      wire         push = hop2_valid & ~bypass;
+      wire         bypass = fifo_empty & hop_valid & out_free;
+      wire         push = hop_valid & ~bypass;
       wire         pop = out_free & ~fifo_empty;
-      wire         out_load = out_free & (~fifo_empty | hop2_valid);
+      wire         out_load = out_free & (~fifo_empty | hop_valid);
       wire         take = out_valid & ready;
 
       // An arriving flit is written at the free slot even when it goes
@@ -320,7 +385,7 @@ module top_drain (
 
         ccu_clock_gate u_gate (
           .clk         (clk),
-          .enable      (hop2_valid && fifo_write == e),
+          .enable      (hop_valid && fifo_write == e),
           .test_enable (test_enable),
           .gated_clk   (slot_clk)
         );
@@ -439,28 +504,30 @@ module top_drain (
     end
   end
 
-  integer hop_bank;
+  // Drained locations go back to the free bitmaps as their data reads issue
+  integer free_bank;
 
-  always @* begin
-    hop_request = 8'd0;
-    hop_index = 64'd0;
-    walk_bank = 8'd0;
-    for (hop_bank = 0; hop_bank < 8; hop_bank = hop_bank + 1) begin
-      if (hop_out[0] && pointer_out[10:8] == hop_bank[2:0]) begin
-        hop_request[hop_bank] = 1'b1;
-        hop_index[hop_bank * 8 +: 8] = pointer_out[7:0];
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid <= 8'd0;
+      free_index <= 64'd0;
+    end else begin
+      for (free_bank = 0; free_bank < 8; free_bank = free_bank + 1) begin
+        free_valid[free_bank] <= 1'b0;
+        if (confirm[0] && confirm_loc[10:8] == free_bank[2:0]) begin
+          free_valid[free_bank] <= 1'b1;
+          free_index[free_bank * 8 +: 8] <= confirm_loc[7:0];
+        end
+        if (confirm[1] && confirm_loc[21:19] == free_bank[2:0]) begin
+          free_valid[free_bank] <= 1'b1;
+          free_index[free_bank * 8 +: 8] <= confirm_loc[18:11];
+        end
       end
-      if (hop_out[1] && pointer_out[21:19] == hop_bank[2:0]) begin
-        hop_request[hop_bank] = 1'b1;
-        hop_index[hop_bank * 8 +: 8] = pointer_out[18:11];
-      end
-      walk_bank[hop_bank] = (read_out[0] && pointer_out[10:8] == hop_bank[2:0])
-                          || (read_out[1] && pointer_out[21:19] == hop_bank[2:0]);
     end
   end
 
-  assign lookup_loc0 = pointer_out[10:0];
-  assign lookup_loc1 = pointer_out[21:11];
+  assign lookup_loc0 = lookup_loc[10:0];
+  assign lookup_loc1 = lookup_loc[21:11];
 
   // Reports and outputs
   assign run_end0_valid = end_valid[7:0];

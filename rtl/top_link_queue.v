@@ -26,6 +26,10 @@ module top_link_queue (
   input  wire [7:0]   clear_valid,
   input  wire [63:0]  clear_index,
 
+  input  wire [7:0]   read_valid,
+  input  wire [63:0]  read_index,
+  output reg  [7:0]   bank_written,
+
   input  wire [10:0]  lookup_loc0,
   input  wire [10:0]  lookup_loc1,
   output wire         written0,
@@ -45,10 +49,12 @@ module top_link_queue (
       reg  [1:0] read_pointer;
       reg  [2:0] stored;
       reg  [2:0] claimed;
+      reg        room;
 
       wire push = link_valid[n];
       wire take = pop[n];
       wire hold = reserve[n];
+      wire [2:0] claimed_kept = claimed - {2'b00, take};
 
       // claimed counts reservations and stored writes together
       always @(posedge clk) begin
@@ -57,6 +63,7 @@ module top_link_queue (
           read_pointer <= 2'd0;
           stored <= 3'd0;
           claimed <= 3'd0;
+          room <= 1'b1;
         end else begin
           if (push) begin
             write_pointer <= write_pointer + 2'd1;
@@ -65,11 +72,17 @@ module top_link_queue (
             read_pointer <= read_pointer + 2'd1;
           end
           stored <= stored + {2'b00, push} - {2'b00, take};
-          claimed <= claimed + {2'b00, hold} - {2'b00, take};
+          if (hold) begin
+            claimed <= claimed_kept + 3'd1;
+            room <= claimed_kept != 3'd3;
+          end else begin
+            claimed <= claimed_kept;
+            room <= claimed_kept != 3'd4;
+          end
         end
       end
 
-      assign link_room[n] = claimed != 3'd4;
+      assign link_room[n] = room;
 
       wire [37:0] entry_in = {link_addr[n * 11 +: 11], link_next[n * 11 +: 11], link_side[n * 16 +: 16]};
       wire [37:0] entry_out [0:3];
@@ -167,6 +180,7 @@ module top_link_queue (
 
       wire accept = found && count != 2'd2;
       wire issue = stage_done[b];
+      wire [1:0] count_accepted = count + {1'b0, accept};
 
       assign accept_slot[b * 5 +: 5] = accept ? pick[4:0] : 5'd0;
 
@@ -184,7 +198,11 @@ module top_link_queue (
           if (issue) begin
             read_pointer <= ~read_pointer;
           end
-          count <= count + {1'b0, accept} - {1'b0, issue};
+          if (issue) begin
+            count <= count_accepted - 2'd1;
+          end else begin
+            count <= count_accepted;
+          end
         end
       end
 
@@ -274,6 +292,21 @@ module top_link_queue (
     end
   end
 
+  // Written bit of each bank's last link read, as a one-hot select so that it
+  // is ready with the link word
+  integer bank_bit;
+
+  always @* begin
+    bank_written = 8'd0;
+    for (bank_bit = 0; bank_bit < 2048; bank_bit = bank_bit + 1) begin
+      if (read_index[(bank_bit / 256) * 8 +: 8] == bank_bit[7:0]) begin
+        bank_written[bank_bit / 256] = bank_written[bank_bit / 256] | written[bank_bit];
+      end
+    end
+    bank_written = bank_written & read_valid;
+  end
+
+  // Written bits at the walkers' own locations, for a walker that waits
   assign written0 = written[lookup_loc0];
   assign written1 = written[lookup_loc1];
 

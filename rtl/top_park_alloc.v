@@ -1,12 +1,14 @@
 // Bank allocation for the heads of the eight park queues.
-// Port N may park into banks N-2 to N+2. Each cycle we try the offsets of that
-// window in five rounds, and in one round every port tries the bank at the
-// same offset from itself, so no two ports of a round meet on a bank and each
-// round is a single gate level or two. After the last round every waiting port
-// has seen each bank of its window taken or closed. The order of the offsets
-// rotates every cycle, which gives each contender of a bank the first turn
-// once in five cycles. Each bank keeps one free index ready, refreshed from
-// the lowest and the highest free bit of its bitmap.
+// Port N may park into banks N-2 to N+2. We try the offsets of that window in
+// five rounds, and in one round every port tries the bank at the same offset
+// from itself, so no two ports of a round meet on a bank and a round costs a
+// gate level or two. After the last round a port that waits has seen each bank
+// of its window taken or closed. The order of the offsets rotates every cycle,
+// which gives each contender of a bank the first turn once in five cycles and
+// spreads the flits of one chain over the banks of the window, so the two
+// walkers seldom meet on a link SRAM. Each bank keeps up to two free indices
+// ready, taken out of its bitmap one cycle ahead, so a bank can take a park
+// every cycle while the next index is found.
 module top_park_alloc (
   input  wire         clk,
   input  wire         rst_n,
@@ -18,6 +20,7 @@ module top_park_alloc (
 
   input  wire [7:0]   free_valid,
   input  wire [63:0]  free_index,
+  input  wire [7:0]   write_valid,
 
   output wire [7:0]   grant,
   output reg  [87:0]  grant_loc,
@@ -56,38 +59,10 @@ module top_park_alloc (
     end
   endfunction
 
-  // Lowest set bit of 16
-  function [3:0] lowest16;
-    input [15:0] bits;
-    integer i;
-    begin
-      lowest16 = 4'd0;
-      for (i = 15; i >= 0; i = i - 1) begin
-        if (bits[i]) begin
-          lowest16 = i[3:0];
-        end
-      end
-    end
-  endfunction
-
-  // Highest set bit of 16
-  function [3:0] highest16;
-    input [15:0] bits;
-    integer i;
-    begin
-      highest16 = 4'd0;
-      for (i = 0; i < 16; i = i + 1) begin
-        if (bits[i]) begin
-          highest16 = i[3:0];
-        end
-      end
-    end
-  endfunction
-
   // Free index candidates
   wire [63:0] candidate_index;
   wire [7:0]  candidate_valid;
-  reg  [2:0]  phase;
+  reg  [4:0]  phase;
 
   wire [7:0]  request = head_valid & (~head_link | link_room);
   wire [7:0]  open = candidate_valid & ~walk_bank;
@@ -118,16 +93,14 @@ module top_park_alloc (
     end
   end
 
-  reg [63:0] match;
+  reg  [63:0] match;
+  integer     phase_pick;
 
   always @* begin
-    case (phase)
-      3'd0:    match = choice_by_phase[63:0];
-      3'd1:    match = choice_by_phase[127:64];
-      3'd2:    match = choice_by_phase[191:128];
-      3'd3:    match = choice_by_phase[255:192];
-      default: match = choice_by_phase[319:256];
-    endcase
+    match = 64'd0;
+    for (phase_pick = 0; phase_pick < 5; phase_pick = phase_pick + 1) begin
+      match = match | ({64{phase[phase_pick]}} & choice_by_phase[phase_pick * 64 +: 64]);
+    end
   end
 
   // Grants by port and by bank
@@ -162,11 +135,9 @@ module top_park_alloc (
   // Phase
   always @(posedge clk) begin
     if (!rst_n) begin
-      phase <= 3'd0;
-    end else if (phase == 3'd4) begin
-      phase <= 3'd0;
+      phase <= 5'b00001;
     end else begin
-      phase <= phase + 3'd1;
+      phase <= {phase[3:0], phase[4]};
     end
   end
 
@@ -175,62 +146,87 @@ module top_park_alloc (
   generate
     for (b = 0; b < 8; b = b + 1) begin : g_bank
       reg  [255:0] free_map;
-      reg  [7:0]   candidate;
-      reg          candidate_ready;
-      wire [15:0]  group_free;
-      genvar k;
-      for (k = 0; k < 16; k = k + 1) begin : g_group
-        assign group_free[k] = |free_map[k * 16 +: 16];
+      reg  [7:0]   first;
+      reg  [7:0]   second;
+      reg  [1:0]   ready;
+      reg  [15:0]  group_free;
+      reg  [255:0] lowest_bit;
+      reg  [7:0]   lowest;
+      reg  [255:0] freed_bit;
+      reg          earlier;
+      integer      group;
+      integer      bit_index;
+
+      // Lowest free bit, one-hot, then its index
+      always @* begin
+        for (group = 0; group < 16; group = group + 1) begin
+          group_free[group] = |free_map[group * 16 +: 16];
+        end
+        for (group = 0; group < 16; group = group + 1) begin
+          earlier = 1'b0;
+          for (bit_index = 0; bit_index < group; bit_index = bit_index + 1) begin
+            earlier = earlier | group_free[bit_index];
+          end
+          for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin
+            lowest_bit[group * 16 + bit_index] = free_map[group * 16 + bit_index] & ~earlier;
+            earlier = earlier | free_map[group * 16 + bit_index];
+          end
+        end
+        lowest = 8'd0;
+        for (bit_index = 0; bit_index < 256; bit_index = bit_index + 1) begin
+          lowest = lowest | ({8{lowest_bit[bit_index]}} & bit_index[7:0]);
+        end
       end
 
-      wire [3:0]  low_group = lowest16(group_free);
-      wire [3:0]  high_group = highest16(group_free);
-      wire [15:0] low_bits = free_map[low_group * 16 +: 16];
-      wire [15:0] high_bits = free_map[high_group * 16 +: 16];
-      wire [7:0]  lowest = {low_group, lowest16(low_bits)};
-      wire [7:0]  highest = {high_group, highest16(high_bits)};
-      wire        any_free = |group_free;
+      always @* begin
+        freed_bit = 256'd0;
+        freed_bit[free_index[b * 8 +: 8]] = free_valid[b];
+      end
 
-      // The bitmap still shows the index taken this cycle, so skip it
-      wire        lowest_is_taken = lowest == candidate;
-      wire        highest_is_taken = highest == candidate;
-      wire        allocate = bank_write[b];
+      wire any_free = |group_free;
+      wire refill = ready != 2'd2 && any_free;
+      wire allocate = bank_write[b];
+      wire [7:0] first_taken = ready == 2'd2 ? second : lowest;
+      wire [7:0] first_kept = ready == 2'd0 ? lowest : first;
+      wire [1:0] ready_kept = ready + {1'b0, refill};
+      wire [1:0] ready_taken = ready_kept - 2'd1;
 
+      // The bitmap leaves out the indices held ready, so the next one found
+      // never repeats them.
       always @(posedge clk) begin
         if (!rst_n) begin
-          free_map <= {256{1'b1}};
-          candidate <= 8'd0;
-          candidate_ready <= 1'b1;
+          free_map <= {{254{1'b1}}, 2'b00};
+          first <= 8'd0;
+          second <= 8'd1;
+          ready <= 2'd2;
         end else begin
-          if (free_valid[b]) begin
-            free_map[free_index[b * 8 +: 8]] <= 1'b1;
+          free_map <= (free_map & ~({256{refill}} & lowest_bit)) | freed_bit;
+          if (ready != 2'd2) begin
+            second <= lowest;
           end
           if (allocate) begin
-            free_map[candidate] <= 1'b0;
-          end
-          if (allocate && lowest_is_taken) begin
-            candidate <= highest;
-            candidate_ready <= any_free && !highest_is_taken;
+            first <= first_taken;
+            ready <= ready_taken;
           end else begin
-            candidate <= lowest;
-            candidate_ready <= any_free;
+            first <= first_kept;
+            ready <= ready_kept;
           end
         end
       end
 
-      assign candidate_index[b * 8 +: 8] = candidate;
-      assign candidate_valid[b] = candidate_ready;
+      assign candidate_index[b * 8 +: 8] = first;
+      assign candidate_valid[b] = ready != 2'd0;
     end
   endgenerate
 
-  // Counts
+  // Counts, from the write registers because the grants come late
   reg [3:0] parks;
   reg [1:0] frees;
 
   always @* begin
     parks = 4'd0;
     for (count_bank = 0; count_bank < 8; count_bank = count_bank + 1) begin
-      parks = parks + {3'd0, bank_write[count_bank]};
+      parks = parks + {3'd0, write_valid[count_bank]};
     end
   end
 

@@ -26,35 +26,50 @@ module top_park_queue (
   output wire         park_credit
 );
 
-  localparam ENTRY_BITS = 256 + 16 + 6 + 1;
+  localparam ENTRY_BITS = 256 + 16 + 6;
 
   reg  [1:0] write_pointer;
   reg  [1:0] read_pointer;
   reg  [2:0] count;
+  reg  [3:0] link_flag;
+  reg        head_ready;
+  reg        head_linked;
 
-  wire push = flit_valid & flit_park;
+  wire       push = flit_valid & flit_park;
+  wire [2:0] count_pushed = count + {2'b00, push};
+  wire [1:0] read_after = read_pointer + 2'd1;
 
   // Pointers
   // The partition parks only against a credit, so a push never finds the
-  // queue full.
+  // queue full. The grant comes late in the cycle, so the head's flags for
+  // the next cycle are worked out both ways and the grant selects last.
   always @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
       count <= 3'd0;
+      head_ready <= 1'b0;
+      head_linked <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 2'd1;
+        link_flag[write_pointer] <= flit_link;
       end
       if (grant) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= read_after;
+        count <= count_pushed - 3'd1;
+        head_ready <= count_pushed > 3'd1;
+        head_linked <= count > 3'd1 ? link_flag[read_after] : flit_link;
+      end else begin
+        count <= count_pushed;
+        head_ready <= count_pushed != 3'd0;
+        head_linked <= count == 3'd0 ? flit_link : head_linked;
       end
-      count <= count + {2'b00, push} - {2'b00, grant};
     end
   end
 
   // Entries
-  wire [ENTRY_BITS-1:0] entry_in = {flit_link, flit_queue, flit_side, flit_data};
+  wire [ENTRY_BITS-1:0] entry_in = {flit_queue, flit_side, flit_data};
   wire [ENTRY_BITS-1:0] entry_out [0:3];
 
   genvar i;
@@ -83,9 +98,9 @@ module top_park_queue (
   wire [15:0]           head_side = head[271:256];
   wire [5:0]            head_queue = head[277:272];
 
-  assign head_valid = count != 3'd0;
+  assign head_valid = head_ready;
   assign head_data = head[255:0];
-  assign head_link = head[278];
+  assign head_link = head_linked;
 
   // Return of the location, in park order
   always @(posedge clk) begin

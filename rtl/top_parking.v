@@ -251,8 +251,12 @@ module top_parking (
   // Bank allocation
   wire [7:0]  link_room;
   wire [7:0]  walk_bank;
-  wire [7:0]  read_valid;
-  wire [63:0] read_index;
+  wire [7:0]  write_valid;
+  wire [63:0] write_index;
+  wire [63:0] follow_index;
+  wire [7:0]  bank_written;
+  wire [7:0]  free_valid;
+  wire [63:0] free_index;
   wire [7:0]  bank_write;
   wire [39:0] bank_select;
   wire [63:0] bank_index;
@@ -264,8 +268,9 @@ module top_parking (
     .head_link   (head_link),
     .link_room   (link_room),
     .walk_bank   (walk_bank),
-    .free_valid  (read_valid),
-    .free_index  (read_index),
+    .free_valid  (free_valid),
+    .free_index  (free_index),
+    .write_valid (write_valid),
     .grant       (grant),
     .grant_loc   (grant_loc),
     .bank_write  (bank_write),
@@ -280,33 +285,34 @@ module top_parking (
   wire [63:0]  stage_index;
   wire [255:0] stage_word;
   wire [7:0]   stage_done;
-  wire [7:0]   write_valid;
-  wire [63:0]  write_index;
   wire [10:0]  lookup_loc0;
   wire [10:0]  lookup_loc1;
   wire         written0;
   wire         written1;
 
   top_link_queue u_link_queue (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .link_valid  (link_valid),
-    .link_addr   (link_addr),
-    .link_next   (link_next),
-    .link_side   (link_side),
-    .reserve     (grant & head_link),
-    .link_room   (link_room),
-    .stage_valid (stage_valid),
-    .stage_index (stage_index),
-    .stage_word  (stage_word),
-    .stage_done  (stage_done),
-    .clear_valid (write_valid),
-    .clear_index (write_index),
-    .lookup_loc0 (lookup_loc0),
-    .lookup_loc1 (lookup_loc1),
-    .written0    (written0),
-    .written1    (written1)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (test_enable),
+    .link_valid   (link_valid),
+    .link_addr    (link_addr),
+    .link_next    (link_next),
+    .link_side    (link_side),
+    .reserve      (grant & head_link),
+    .link_room    (link_room),
+    .stage_valid  (stage_valid),
+    .stage_index  (stage_index),
+    .stage_word   (stage_word),
+    .stage_done   (stage_done),
+    .clear_valid  (write_valid),
+    .clear_index  (write_index),
+    .read_valid   (walk_bank),
+    .read_index   (follow_index),
+    .bank_written (bank_written),
+    .lookup_loc0  (lookup_loc0),
+    .lookup_loc1  (lookup_loc1),
+    .written0     (written0),
+    .written1     (written1)
   );
 
   // Walkers and drain streams
@@ -314,8 +320,6 @@ module top_parking (
   wire [2047:0] read_data;
   wire [7:0]    walk_read;
   wire [63:0]   walk_index;
-  wire [7:0]    hop_request;
-  wire [63:0]   hop_index;
 
   top_drain u_drain (
     .clk               (clk),
@@ -352,9 +356,9 @@ module top_parking (
     .read_data         (read_data),
     .walk_read         (walk_read),
     .walk_index        (walk_index),
-    .hop_request       (hop_request),
-    .hop_index         (hop_index),
-    .walk_bank         (walk_bank),
+    .free_valid        (free_valid),
+    .free_index        (free_index),
+    .bank_written      (bank_written),
     .lookup_loc0       (lookup_loc0),
     .lookup_loc1       (lookup_loc1),
     .written0          (written0),
@@ -483,10 +487,8 @@ module top_parking (
     .write_valid        (write_valid[0]),
     .write_index        (write_index[7:0]),
     .write_data         (write_data[255:0]),
-    .read_request       (hop_request[0]),
-    .read_request_index (hop_index[7:0]),
-    .read_valid         (read_valid[0]),
-    .read_index         (read_index[7:0]),
+    .follow_valid       (walk_bank[0]),
+    .follow_index       (follow_index[7:0]),
     .read_data          (read_data[255:0])
   );
 
@@ -503,10 +505,8 @@ module top_parking (
     .write_valid        (write_valid[1]),
     .write_index        (write_index[15:8]),
     .write_data         (write_data[511:256]),
-    .read_request       (hop_request[1]),
-    .read_request_index (hop_index[15:8]),
-    .read_valid         (read_valid[1]),
-    .read_index         (read_index[15:8]),
+    .follow_valid       (walk_bank[1]),
+    .follow_index       (follow_index[15:8]),
     .read_data          (read_data[511:256])
   );
 
@@ -523,10 +523,8 @@ module top_parking (
     .write_valid        (write_valid[2]),
     .write_index        (write_index[23:16]),
     .write_data         (write_data[767:512]),
-    .read_request       (hop_request[2]),
-    .read_request_index (hop_index[23:16]),
-    .read_valid         (read_valid[2]),
-    .read_index         (read_index[23:16]),
+    .follow_valid       (walk_bank[2]),
+    .follow_index       (follow_index[23:16]),
     .read_data          (read_data[767:512])
   );
 
@@ -543,10 +541,8 @@ module top_parking (
     .write_valid        (write_valid[3]),
     .write_index        (write_index[31:24]),
     .write_data         (write_data[1023:768]),
-    .read_request       (hop_request[3]),
-    .read_request_index (hop_index[31:24]),
-    .read_valid         (read_valid[3]),
-    .read_index         (read_index[31:24]),
+    .follow_valid       (walk_bank[3]),
+    .follow_index       (follow_index[31:24]),
     .read_data          (read_data[1023:768])
   );
 
@@ -563,10 +559,8 @@ module top_parking (
     .write_valid        (write_valid[4]),
     .write_index        (write_index[39:32]),
     .write_data         (write_data[1279:1024]),
-    .read_request       (hop_request[4]),
-    .read_request_index (hop_index[39:32]),
-    .read_valid         (read_valid[4]),
-    .read_index         (read_index[39:32]),
+    .follow_valid       (walk_bank[4]),
+    .follow_index       (follow_index[39:32]),
     .read_data          (read_data[1279:1024])
   );
 
@@ -583,10 +577,8 @@ module top_parking (
     .write_valid        (write_valid[5]),
     .write_index        (write_index[47:40]),
     .write_data         (write_data[1535:1280]),
-    .read_request       (hop_request[5]),
-    .read_request_index (hop_index[47:40]),
-    .read_valid         (read_valid[5]),
-    .read_index         (read_index[47:40]),
+    .follow_valid       (walk_bank[5]),
+    .follow_index       (follow_index[47:40]),
     .read_data          (read_data[1535:1280])
   );
 
@@ -603,10 +595,8 @@ module top_parking (
     .write_valid        (write_valid[6]),
     .write_index        (write_index[55:48]),
     .write_data         (write_data[1791:1536]),
-    .read_request       (hop_request[6]),
-    .read_request_index (hop_index[55:48]),
-    .read_valid         (read_valid[6]),
-    .read_index         (read_index[55:48]),
+    .follow_valid       (walk_bank[6]),
+    .follow_index       (follow_index[55:48]),
     .read_data          (read_data[1791:1536])
   );
 
@@ -623,10 +613,8 @@ module top_parking (
     .write_valid        (write_valid[7]),
     .write_index        (write_index[63:56]),
     .write_data         (write_data[2047:1792]),
-    .read_request       (hop_request[7]),
-    .read_request_index (hop_index[63:56]),
-    .read_valid         (read_valid[7]),
-    .read_index         (read_index[63:56]),
+    .follow_valid       (walk_bank[7]),
+    .follow_index       (follow_index[63:56]),
     .read_data          (read_data[2047:1792])
   );
 

@@ -69,9 +69,15 @@ reason = "DLLx1 lockup latches where a scan chain passes between clock trees and
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "ring_rst_n", "pcs*_rx_rst_n", "pcs*_tx_rst_n"]
+from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "raw resets; core and ring are released through ccu_reset_sync at the top, receive and transmit inside the partitions"
+reason = "raw core and ring resets, each released through a ccu_reset_sync at the top"
+
+[[crossing]]
+scheme = "other"
+from = ["pcs*_rx_rst_n", "pcs*_tx_rst_n"]
+modes = ["func"]
+reason = "raw receive and transmit resets pass straight to the partition pins; the partitions synchronise them, and their own runs check that"
 
 [[crossing]]
 scheme = "other"

@@ -13,9 +13,11 @@ const
   MAX_RUN: 3;
   MAX_OPEN: 2;
 
-  -- With this set, a grant never takes the tail in a cycle in which a park
-  -- of its queue is decided, because the park is counted first.
-  PARK_COUNTS_FIRST: true;
+  -- Park and grant of one queue in one cycle. With 1 the park is counted
+  -- first, so the grant cannot take the tail. With 2 the grant is counted
+  -- first, and a park after a grant with the tail has flit_link of 0.
+  -- With 0 neither, which loses the chain.
+  SAME_CYCLE_RULE: 2;
 
   -- The written bits are flops beside the link SRAM, set by the link write
   -- from the next cycle on. With this set, allocation clears them, because a
@@ -196,7 +198,7 @@ begin
       return false;
     endif;
     tail_free := v.returned = v.parked & n = v.parked;
-    if PARK_COUNTS_FIRST & park_now then
+    if SAME_CYCLE_RULE = 1 & park_now then
       tail_free := false;
     endif;
     return n < v.returned | tail_free;
@@ -615,7 +617,11 @@ ruleset arrive: 0..QUEUES;
       park_credits := park_credits - 1;
       bus.valid := true;
       bus.flit := f;
-      bus.link := old[f.queue].parked > 0;
+      if SAME_CYCLE_RULE = 2 & grant = 1 & grant_queue = f.queue then
+        bus.link := old[f.queue].parked > grant_length;
+      else
+        bus.link := old[f.queue].parked > 0;
+      endif;
       voq[f.queue].parked := voq[f.queue].parked + 1;
     endif;
 

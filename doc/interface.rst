@@ -179,8 +179,8 @@ flit stays at the FIFO head and is decided again in the next cycle.
 The decision, for a flit of queue q:
 
 * The flit would park if the queue has parked flits not yet granted to a run,
-  or a run whose last flit has not yet been reported taken, or if its token
-  bucket does not allow a flit. Otherwise it would be forwarded.
+  or runs not yet reported taken, or if its token bucket does not allow a
+  flit. Otherwise it would be forwarded.
 * It is held if it would park and the partition has no park credit, or it
   would be forwarded and the partition has no egress credit.
 * It is also held (recovery hold) if it would park only because of the
@@ -209,15 +209,20 @@ mailbox at the top. A run of queue q can be granted when:
 * no forwarded flit of q is still in the egress buffer (the partition counts
   forwards of q and ``egress_done`` reports of q);
 * the bucket holds at least 32 units;
-* if a run of q on the other stream has not yet been reported taken
-  (``run_acceptK``), the new run must wait; on the same stream it may go.
+* the partition counts the runs of q granted and not yet reported taken
+  (``run_acceptK``) and keeps the stream of the last one. While the count is
+  above 0, a new run must use that stream. A flag is not enough, because
+  several runs of one queue can be untaken on one stream and ``run_acceptK``
+  carries only the queue.
 
 The run's length is the lowest of: the flits that the bucket allows, 16, and the
 number of flits whose successor's location has come back. If every parked
 flit of the queue has its location back, the run may take them all, tail
 included, and then ``run_tail`` is 1 and ``run_tail_side`` carries the tail's
 sideband. A run that takes the tail empties the chain, and the next park of the
-queue starts a new chain, with ``flit_link`` at 0.
+queue starts a new chain, with ``flit_link`` at 0. This holds for a park
+decided in the same cycle as the grant: the grant is counted first. After a
+run with the tail the partition ignores ``run_endK_head``.
 
 Link writes. When a park with ``park_ret_link`` of 1 comes back, the partition
 sends a link write for the previous tail of its chain: ``link_addr`` is that
@@ -239,17 +244,21 @@ allocation reserves. The return goes back to the partition in the order of the
 port's parks.
 
 Link words. The link SRAM of the bank holds, at each index, the word
-``{valid, 4'b0, next[10:0], side[15:0]}``. Link writes are done in cycles in
-which no walker reads that link SRAM.
+``{valid, 4'b0, next[10:0], side[15:0]}``, whose valid bit is not used,
+because a freed location keeps its old word. The top keeps a written bit for
+every location in flops. It is cleared when the location is allocated, at the
+latest when the park writes its data, and set by the link write. Link writes
+are done in cycles in which no walker reads that link SRAM.
 
 Walkers. Walker K takes runs with ``run_stream`` K from the eight mailboxes,
 round robin. It follows the chain from ``run_head``, one hop a cycle: each hop
 reads the link word of the current location, and the data SRAMs of the same
 location two cycles later. The next location drives the link SRAM's address
 directly, so the walk does not lose a cycle per hop. A walker waits at a
-location whose link word is not yet written: each location has a written bit,
-set when its link write is issued and cleared when the location is allocated
-again or freed, so a stale word left by an earlier chain is never taken. When both walkers need the same
+location whose written bit is clear, except at the tail of a run with
+``run_tail``. A walker that finds the bit clear does not read that link SRAM
+again until the bit is set, so that the link write it waits for can be done.
+When both walkers need the same
 link SRAM in one cycle, the one that waited longer goes first (alternating on a
 tie). At the end of the run the walker reports ``run_endK`` with the next
 location, and each drained location returns to the free bitmap. The walker
@@ -320,9 +329,10 @@ Where requests meet
 ================================================ ===========================================================================
 case                                             outcome
 ================================================ ===========================================================================
-park and run of one queue in the same cycle      the park is counted first only if decided before the grant; a run never
-                                                 includes a flit whose location has not come back, and a park after a run
-                                                 with run_tail starts a new chain
+park and run of one queue in the same cycle      the grant is counted first: after a grant with run_tail the park has
+                                                 flit_link of 0 and starts a new chain, otherwise it joins the chain
+                                                 behind the granted flits; a run never includes a flit whose successor's
+                                                 location has not come back, the tail aside
 parks of several ports for one bank              one park a bank a cycle; the others wait in their park queues, round robin
 a walker and a link write on one link SRAM       the walker reads; the link write waits in its queue
 a walker and a park on one bank's data SRAMs     the park goes to another bank of its window or waits
@@ -352,11 +362,11 @@ core_rst_n 20 ns    all core state: buckets, queue state, parking        the rx 
                     buffers, registers, rate levels (back to 15)         access waits until the reset ends; every core valid
                                                                          output is low while core logic is in reset (see the
                                                                          end of this section); data outputs are undefined
-pcsN_rx_   20 ns    the rx side of port N's FIFO, and its core side      the core stops taking flits of port N; flits in the
-rst_n               read pointer; credits not yet returned               FIFO are lost; pcsN_tx_credit_valid stays low until
+rx reset   20 ns    the rx side of port N's FIFO, and its core side      the core stops taking flits of port N; flits in the
+                    read pointer; credits not yet returned           FIFO are lost; pcsN_tx_credit_valid stays low until
                                                                          the reset ends; other ports are unaffected
-pcsN_tx_   20 ns    the tx credit output of port N                       pops during the reset are not credited, so the PCS
-rst_n                                                                    must restart its credits with the rx reset (a link
+tx reset   20 ns    the tx credit output of port N                       pops during the reset are not credited, so the PCS
+                                                                         must restart its credits with the rx reset (a link
                                                                          restart resets both)
 ring_rst_n 100 ns   the ring node and any frame in progress              the registers keep their values; an access already
                                                                          passed to the core is done once at most

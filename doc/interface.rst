@@ -363,7 +363,7 @@ core_rst_n 20 ns    all core state: buckets, queue state, parking        the rx 
                                                                          output is low while core logic is in reset (see the
                                                                          end of this section); data outputs are undefined
 rx reset   20 ns    the rx side of port N's FIFO, and its core side      the core stops taking flits of port N; flits in the
-                    read pointer; credits not yet returned           FIFO are lost; pcsN_tx_credit_valid stays low until
+                    read pointer; credits not yet returned               FIFO are lost; pcsN_tx_credit_valid stays low until
                                                                          the reset ends; other ports are unaffected
 tx reset   20 ns    the tx credit output of port N                       pops during the reset are not credited, so the PCS
                                                                          must restart its credits with the rx reset (a link

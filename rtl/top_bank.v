@@ -17,7 +17,6 @@ module top_bank (
   input  wire [255:0] write_data,
 
   output reg          follow_valid,
-  output reg  [7:0]   follow_index,
   output wire [255:0] read_data
 );
 
@@ -42,8 +41,8 @@ module top_bank (
 
   // Data read address
   // Every link read is followed two edges later by a data read of the same
-  // index, whether or not the walker keeps the hop. The first register also
-  // gives the index whose written bit goes with the link word.
+  // index, whether or not the walker keeps the hop.
+  reg  [7:0] follow_index;
   reg        read_valid;
   reg  [7:0] read_index;
 

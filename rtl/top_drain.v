@@ -103,9 +103,14 @@ module top_drain (
   end
 
   // Walkers and their streams
-  wire [1:0]   request;
-  wire [21:0]  target;
-  wire [1:0]   held;
+  wire [1:0]   request_ok;
+  wire [15:0]  bank_ok;
+  wire [15:0]  index_ok;
+  wire [1:0]   request_no;
+  wire [15:0]  bank_no;
+  wire [15:0]  index_no;
+  wire [1:0]   held_no;
+  wire [1:0]   hop_ok_out;
   wire [1:0]   grant;
   wire [1:0]   confirm;
   wire [21:0]  confirm_loc;
@@ -197,6 +202,7 @@ module top_drain (
       // Walk state
       reg         active;
       reg  [10:0] pointer;
+      wire [7:0]  picked_bank = 8'd1 << picked[10:8];
       reg         read;
       reg  [4:0]  remain;
       reg  [2:0]  run_port;
@@ -209,12 +215,29 @@ module top_drain (
       reg  [2:0]  used;
 
       // Hop just read
-      // The valid bit and the spare bits of the link word are not used: the
-      // written bit of the location tells whether the word is current.
-      /* verilator lint_off UNUSEDSIGNAL */
-      wire [31:0] word = link_word[pointer[10:8] * 32 +: 32];
-      /* verilator lint_on UNUSEDSIGNAL */
-      wire [10:0] link_next = word[26:16];
+      // Each bank's next location is decoded to a one-hot bank before the
+      // select by the walker's bank, which keeps a compare off the path from
+      // one link SRAM to the next, and the walker's own bank is kept one-hot
+      // beside its pointer. The valid bit and the spare bits of the
+      // link word are not used: the written bit of the location tells whether
+      // the word is current.
+      reg  [7:0]  pointer_bank;
+      reg  [7:0]  next_bank;
+      reg  [10:0] link_next;
+      reg  [15:0] link_side;
+      integer     source;
+
+      always @* begin
+        next_bank = 8'd0;
+        link_next = 11'd0;
+        link_side = 16'd0;
+        for (source = 0; source < 8; source = source + 1) begin
+          next_bank = next_bank | ({8{pointer_bank[source]}} & (8'd1 << link_word[source * 32 + 24 +: 3]));
+          link_next = link_next | ({11{pointer_bank[source]}} & link_word[source * 32 + 16 +: 11]);
+          link_side = link_side | ({16{pointer_bank[source]}} & link_word[source * 32 +: 16]);
+        end
+      end
+
       wire        current = bank_written[pointer[10:8]];
       wire        last = remain == 5'd1;
       wire        tail_hop = last & run_tail_now;
@@ -228,11 +251,19 @@ module top_drain (
 
       // A walker that found a stale word asks again only once the written bit
       // of its location, looked up from its own register, is set.
-      wire        retry = holding & ~stale & (~waiting | (same_pointer & checked));
+      // Requests for both outcomes of the written bit, which comes late, so
+      // that it selects only at the end
+      wire        start_idle = ~active & found;
+      wire        retry_idle = active & ~read & (~waiting | (same_pointer & checked));
 
-      assign request[k] = room & (advance | start | retry);
-      assign target[k * 11 +: 11] = advance ? link_next : (start ? picked[10:0] : pointer);
-      assign held[k] = holding;
+      assign request_ok[k] = room & (~last | found);
+      assign bank_ok[k * 8 +: 8] = last ? picked_bank : next_bank;
+      assign index_ok[k * 8 +: 8] = last ? picked[7:0] : link_next[7:0];
+      assign request_no[k] = room & (start_idle | retry_idle);
+      assign bank_no[k * 8 +: 8] = start_idle ? picked_bank : pointer_bank;
+      assign index_no[k * 8 +: 8] = start_idle ? picked[7:0] : pointer[7:0];
+      assign held_no[k] = active;
+      assign hop_ok_out[k] = hop_ok;
       assign take_by_walker[k * 8 +: 8] = start ? (8'd1 << picked_port) : 8'd0;
       assign lookup_loc[k * 11 +: 11] = pointer;
 
@@ -240,6 +271,7 @@ module top_drain (
         if (!rst_n) begin
           active <= 1'b0;
           pointer <= 11'd0;
+          pointer_bank <= 8'd1;
           read <= 1'b0;
           remain <= 5'd0;
           waiting <= 1'b0;
@@ -252,10 +284,12 @@ module top_drain (
           if (start) begin
             active <= 1'b1;
             pointer <= picked[10:0];
+            pointer_bank <= picked_bank;
             remain <= picked[15:11];
             waiting <= 1'b0;
           end else if (advance) begin
             pointer <= link_next;
+            pointer_bank <= next_bank;
             remain <= remain - 5'd1;
             waiting <= 1'b0;
           end else if (finishing) begin
@@ -340,7 +374,7 @@ module top_drain (
       always @(posedge clk) begin
         if (hop_ok) begin
           hop1_loc <= pointer;
-          hop1_side <= tail_hop ? run_tail_side_now : word[15:0];
+          hop1_side <= tail_hop ? run_tail_side_now : link_side;
           hop1_queue <= run_queue_now;
           hop1_port <= run_port;
           hop1_last <= last;
@@ -470,37 +504,80 @@ module top_drain (
 
   // Walker priority on one link SRAM
   // A walker that is retrying from its own register goes before one that
-  // advances, and a tie alternates.
-  reg  toggle;
-  wire same_bank = target[10:8] == target[21:19];
-  wire collide = request[0] & request[1] & same_bank;
-  wire tie = held[0] == held[1];
-  wire first0 = (held[0] & ~held[1]) | (tie & ~toggle);
+  // advances, and a tie alternates. All four outcomes of the two walkers'
+  // written bits are worked out and the bits select the one that holds.
+  reg         toggle;
+  reg  [3:0]  case_grant0;
+  reg  [3:0]  case_grant1;
+  reg  [3:0]  case_flip;
+  reg  [31:0] case_read;
+  reg  [255:0] case_index;
+  reg         case_request0;
+  reg         case_request1;
+  reg  [7:0]  case_bank0;
+  reg  [7:0]  case_bank1;
+  reg  [7:0]  case_index0;
+  reg  [7:0]  case_index1;
+  reg         case_held0;
+  reg         case_held1;
+  reg         case_collide;
+  reg         case_first0;
+  reg         hit0;
+  reg         hit1;
+  integer     outcome;
+  integer     bank;
 
-  assign grant[0] = request[0] & ~(collide & ~first0);
-  assign grant[1] = request[1] & ~(collide & first0);
+  always @* begin
+    case_read = 32'd0;
+    case_index = 256'd0;
+    for (outcome = 0; outcome < 4; outcome = outcome + 1) begin
+      case_request0 = outcome[0] ? request_ok[0] : request_no[0];
+      case_bank0 = outcome[0] ? bank_ok[7:0] : bank_no[7:0];
+      case_index0 = outcome[0] ? index_ok[7:0] : index_no[7:0];
+      case_held0 = outcome[0] ? 1'b0 : held_no[0];
+      case_request1 = outcome[1] ? request_ok[1] : request_no[1];
+      case_bank1 = outcome[1] ? bank_ok[15:8] : bank_no[15:8];
+      case_index1 = outcome[1] ? index_ok[15:8] : index_no[15:8];
+      case_held1 = outcome[1] ? 1'b0 : held_no[1];
+      case_collide = case_request0 & case_request1 & |(case_bank0 & case_bank1);
+      case_first0 = (case_held0 & ~case_held1) | ((case_held0 == case_held1) & ~toggle);
+      case_grant0[outcome] = case_request0 & ~(case_collide & ~case_first0);
+      case_grant1[outcome] = case_request1 & ~(case_collide & case_first0);
+      case_flip[outcome] = case_collide & (case_held0 == case_held1);
+      for (bank = 0; bank < 8; bank = bank + 1) begin
+        hit0 = case_request0 & case_bank0[bank];
+        hit1 = case_request1 & case_bank1[bank];
+        case_read[outcome * 8 + bank] = hit0 | hit1;
+        case_index[outcome * 64 + bank * 8 +: 8] = (hit0 & (case_first0 | ~hit1)) ? case_index0 : case_index1;
+      end
+    end
+  end
+
+  wire [1:0] outcome_now = hop_ok_out;
+
+  assign grant[0] = case_grant0[outcome_now];
+  assign grant[1] = case_grant1[outcome_now];
+
+  always @* begin
+    case (outcome_now)
+      2'd0:    walk_read = case_read[7:0];
+      2'd1:    walk_read = case_read[15:8];
+      2'd2:    walk_read = case_read[23:16];
+      default: walk_read = case_read[31:24];
+    endcase
+    case (outcome_now)
+      2'd0:    walk_index = case_index[63:0];
+      2'd1:    walk_index = case_index[127:64];
+      2'd2:    walk_index = case_index[191:128];
+      default: walk_index = case_index[255:192];
+    endcase
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       toggle <= 1'b0;
-    end else if (collide & tie) begin
+    end else if (case_flip[outcome_now]) begin
       toggle <= ~toggle;
-    end
-  end
-
-  // Requests to the banks
-  integer bank;
-  reg     hit0;
-  reg     hit1;
-
-  always @* begin
-    walk_read = 8'd0;
-    walk_index = 64'd0;
-    for (bank = 0; bank < 8; bank = bank + 1) begin
-      hit0 = request[0] && target[10:8] == bank[2:0];
-      hit1 = request[1] && target[21:19] == bank[2:0];
-      walk_read[bank] = hit0 | hit1;
-      walk_index[bank * 8 +: 8] = (hit0 && (first0 || !hit1)) ? target[7:0] : target[18:11];
     end
   end
 

@@ -26,8 +26,8 @@ module top_link_queue (
   input  wire [7:0]   clear_valid,
   input  wire [63:0]  clear_index,
 
-  input  wire [7:0]   read_valid,
-  input  wire [63:0]  read_index,
+  input  wire [7:0]   walk_read,
+  input  wire [63:0]  walk_index,
   output reg  [7:0]   bank_written,
 
   input  wire [10:0]  lookup_loc0,
@@ -38,7 +38,8 @@ module top_link_queue (
 
   // Port queues
   wire [7:0]   head_valid;
-  wire [87:0]  head_addr;
+  wire [63:0]  head_banks;
+  wire [63:0]  head_index;
   wire [215:0] head_word;
   wire [7:0]   pop;
 
@@ -50,13 +51,20 @@ module top_link_queue (
       reg  [2:0] stored;
       reg  [2:0] claimed;
       reg        room;
+      reg        head_ready;
+      reg  [7:0] head_bank;
+      reg  [2:0] bank_of [0:3];
 
-      wire push = link_valid[n];
-      wire take = pop[n];
-      wire hold = reserve[n];
+      wire       push = link_valid[n];
+      wire       take = pop[n];
+      wire       hold = reserve[n];
       wire [2:0] claimed_kept = claimed - {2'b00, take};
+      wire [2:0] stored_pushed = stored + {2'b00, push};
+      wire [1:0] read_after = read_pointer + 2'd1;
+      wire [7:0] arriving_bank = 8'd1 << link_addr[n * 11 + 8 +: 3];
 
-      // claimed counts reservations and stored writes together
+      // claimed counts reservations and stored writes together. The head's
+      // bank is kept decoded, and the late pop selects it last.
       always @(posedge clk) begin
         if (!rst_n) begin
           write_pointer <= 2'd0;
@@ -64,14 +72,23 @@ module top_link_queue (
           stored <= 3'd0;
           claimed <= 3'd0;
           room <= 1'b1;
+          head_ready <= 1'b0;
+          head_bank <= 8'd0;
         end else begin
           if (push) begin
             write_pointer <= write_pointer + 2'd1;
+            bank_of[write_pointer] <= link_addr[n * 11 + 8 +: 3];
           end
           if (take) begin
-            read_pointer <= read_pointer + 2'd1;
+            read_pointer <= read_after;
+            stored <= stored_pushed - 3'd1;
+            head_ready <= stored_pushed > 3'd1;
+            head_bank <= stored > 3'd1 ? 8'd1 << bank_of[read_after] : arriving_bank;
+          end else begin
+            stored <= stored_pushed;
+            head_ready <= stored_pushed != 3'd0;
+            head_bank <= stored == 3'd0 ? arriving_bank : head_bank;
           end
-          stored <= stored + {2'b00, push} - {2'b00, take};
           if (hold) begin
             claimed <= claimed_kept + 3'd1;
             room <= claimed_kept != 3'd3;
@@ -84,13 +101,13 @@ module top_link_queue (
 
       assign link_room[n] = room;
 
-      wire [37:0] entry_in = {link_addr[n * 11 +: 11], link_next[n * 11 +: 11], link_side[n * 16 +: 16]};
-      wire [37:0] entry_out [0:3];
+      wire [34:0] entry_in = {link_addr[n * 11 +: 8], link_next[n * 11 +: 11], link_side[n * 16 +: 16]};
+      wire [34:0] entry_out [0:3];
 
       genvar e;
       for (e = 0; e < 4; e = e + 1) begin : g_entry
         wire        entry_clk;
-        reg  [37:0] entry;
+        reg  [34:0] entry;
 
         ccu_clock_gate u_gate (
           .clk         (clk),
@@ -106,10 +123,11 @@ module top_link_queue (
         assign entry_out[e] = entry;
       end
 
-      wire [37:0] head = entry_out[read_pointer];
+      wire [34:0] head = entry_out[read_pointer];
 
-      assign head_valid[n] = stored != 3'd0;
-      assign head_addr[n * 11 +: 11] = head[37:27];
+      assign head_valid[n] = head_ready;
+      assign head_banks[n * 8 +: 8] = head_bank;
+      assign head_index[n * 8 +: 8] = head[34:27];
       assign head_word[n * 27 +: 27] = head[26:0];
     end
   endgenerate
@@ -145,7 +163,7 @@ module top_link_queue (
         for (offer_slot = 0; offer_slot < 5; offer_slot = offer_slot + 1) begin
           offer_source = b + offer_slot - 2;
           if (offer_source >= 0 && offer_source < 8) begin
-            offer[offer_slot] = head_valid[offer_source] && head_addr[offer_source * 11 + 8 +: 3] == b;
+            offer[offer_slot] = head_valid[offer_source] & head_banks[offer_source * 8 + b];
           end
         end
       end
@@ -172,7 +190,7 @@ module top_link_queue (
         for (pick_slot = 0; pick_slot < 5; pick_slot = pick_slot + 1) begin
           pick_source = b + pick_slot - 2;
           if (pick_source >= 0 && pick_source < 8 && pick[pick_slot]) begin
-            picked_index = head_addr[pick_source * 11 +: 8];
+            picked_index = head_index[pick_source * 8 +: 8];
             picked_word = head_word[pick_source * 27 +: 27];
           end
         end
@@ -292,18 +310,41 @@ module top_link_queue (
     end
   end
 
-  // Written bit of each bank's last link read, as a one-hot select so that it
-  // is ready with the link word
-  integer bank_bit;
+  // Written bit of each bank's last link read
+  // The link SRAM address is kept decoded in two halves, so that the bit is
+  // picked by a plain AND-OR and is ready with the link word.
+  reg  [7:0]   look_valid;
+  reg  [127:0] look_high;
+  reg  [127:0] look_low;
+  integer      look_bank;
+  integer      look_bit;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      look_valid <= 8'd0;
+    end else begin
+      look_valid <= walk_read;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (look_bank = 0; look_bank < 8; look_bank = look_bank + 1) begin
+      if (walk_read[look_bank]) begin
+        look_high[look_bank * 16 +: 16] <= 16'd1 << walk_index[look_bank * 8 + 4 +: 4];
+        look_low[look_bank * 16 +: 16] <= 16'd1 << walk_index[look_bank * 8 +: 4];
+      end
+    end
+  end
 
   always @* begin
     bank_written = 8'd0;
-    for (bank_bit = 0; bank_bit < 2048; bank_bit = bank_bit + 1) begin
-      if (read_index[(bank_bit / 256) * 8 +: 8] == bank_bit[7:0]) begin
-        bank_written[bank_bit / 256] = bank_written[bank_bit / 256] | written[bank_bit];
-      end
+    for (look_bit = 0; look_bit < 2048; look_bit = look_bit + 1) begin
+      bank_written[look_bit / 256] = bank_written[look_bit / 256]
+                                   | (look_high[(look_bit / 256) * 16 + (look_bit % 256) / 16]
+                                      & look_low[(look_bit / 256) * 16 + look_bit % 16]
+                                      & written[look_bit]);
     end
-    bank_written = bank_written & read_valid;
+    bank_written = bank_written & look_valid;
   end
 
   // Written bits at the walkers' own locations, for a walker that waits

@@ -26,6 +26,7 @@ module top_park_alloc (
   output reg  [87:0]  grant_loc,
 
   output wire [7:0]   bank_write,
+  output reg  [7:0]   bank_offer,
   output reg  [39:0]  bank_select,
   output wire [63:0]  bank_index,
 
@@ -103,6 +104,21 @@ module top_park_alloc (
     end
   end
 
+  // Banks that may take a park this cycle, early enough for a clock gate
+  integer offer_bank;
+  integer offer_port;
+
+  always @* begin
+    bank_offer = 8'd0;
+    for (offer_bank = 0; offer_bank < 8; offer_bank = offer_bank + 1) begin
+      for (offer_port = offer_bank - 2; offer_port <= offer_bank + 2; offer_port = offer_port + 1) begin
+        if (offer_port >= 0 && offer_port < 8) begin
+          bank_offer[offer_bank] = bank_offer[offer_bank] | (open[offer_bank] & request[offer_port]);
+        end
+      end
+    end
+  end
+
   // Grants by port and by bank
   genvar g;
   generate
@@ -150,31 +166,37 @@ module top_park_alloc (
       reg  [7:0]   second;
       reg  [1:0]   ready;
       reg  [15:0]  group_free;
+      reg  [15:0]  group_first;
+      reg  [255:0] first_in_group;
+      reg  [63:0]  index_in_group;
       reg  [255:0] lowest_bit;
       reg  [7:0]   lowest;
       reg  [255:0] freed_bit;
-      reg          earlier;
       integer      group;
       integer      bit_index;
 
-      // Lowest free bit, one-hot, then its index
+      // Lowest free bit, one-hot, found in every group of 16 at once and then
+      // picked by the first group that has one
       always @* begin
         for (group = 0; group < 16; group = group + 1) begin
           group_free[group] = |free_map[group * 16 +: 16];
+          index_in_group[group * 4 +: 4] = 4'd0;
+          for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin
+            first_in_group[group * 16 + bit_index] = free_map[group * 16 + bit_index]
+                                                   & ~|(free_map[group * 16 +: 16] & ((16'd1 << bit_index) - 16'd1));
+            index_in_group[group * 4 +: 4] = index_in_group[group * 4 +: 4]
+                                           | ({4{first_in_group[group * 16 + bit_index]}} & bit_index[3:0]);
+          end
         end
         for (group = 0; group < 16; group = group + 1) begin
-          earlier = 1'b0;
-          for (bit_index = 0; bit_index < group; bit_index = bit_index + 1) begin
-            earlier = earlier | group_free[bit_index];
-          end
-          for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin
-            lowest_bit[group * 16 + bit_index] = free_map[group * 16 + bit_index] & ~earlier;
-            earlier = earlier | free_map[group * 16 + bit_index];
-          end
+          group_first[group] = group_free[group] & ~|(group_free & ((16'd1 << group) - 16'd1));
         end
         lowest = 8'd0;
-        for (bit_index = 0; bit_index < 256; bit_index = bit_index + 1) begin
-          lowest = lowest | ({8{lowest_bit[bit_index]}} & bit_index[7:0]);
+        for (group = 0; group < 16; group = group + 1) begin
+          lowest = lowest | ({8{group_first[group]}} & {group[3:0], index_in_group[group * 4 +: 4]});
+          for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin
+            lowest_bit[group * 16 + bit_index] = group_first[group] & first_in_group[group * 16 + bit_index];
+          end
         end
       end
 

@@ -253,11 +253,13 @@ module top_parking (
   wire [7:0]  walk_bank;
   wire [7:0]  write_valid;
   wire [63:0] write_index;
-  wire [63:0] follow_index;
+  wire [7:0]  walk_read;
+  wire [63:0] walk_index;
   wire [7:0]  bank_written;
   wire [7:0]  free_valid;
   wire [63:0] free_index;
   wire [7:0]  bank_write;
+  wire [7:0]  bank_offer;
   wire [39:0] bank_select;
   wire [63:0] bank_index;
 
@@ -274,6 +276,7 @@ module top_parking (
     .grant       (grant),
     .grant_loc   (grant_loc),
     .bank_write  (bank_write),
+    .bank_offer  (bank_offer),
     .bank_select (bank_select),
     .bank_index  (bank_index),
     .occupancy   (occupancy),
@@ -306,8 +309,8 @@ module top_parking (
     .stage_done   (stage_done),
     .clear_valid  (write_valid),
     .clear_index  (write_index),
-    .read_valid   (walk_bank),
-    .read_index   (follow_index),
+    .walk_read    (walk_read),
+    .walk_index   (walk_index),
     .bank_written (bank_written),
     .lookup_loc0  (lookup_loc0),
     .lookup_loc1  (lookup_loc1),
@@ -318,8 +321,6 @@ module top_parking (
   // Walkers and drain streams
   wire [255:0]  link_word;
   wire [2047:0] read_data;
-  wire [7:0]    walk_read;
-  wire [63:0]   walk_index;
 
   top_drain u_drain (
     .clk               (clk),
@@ -374,6 +375,7 @@ module top_parking (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
+    .offer       (bank_offer[0]),
     .write       (bank_write[0]),
     .select      (bank_select[4:0]),
     .index       (bank_index[7:0]),
@@ -387,6 +389,7 @@ module top_parking (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
+    .offer       (bank_offer[1]),
     .write       (bank_write[1]),
     .select      (bank_select[9:5]),
     .index       (bank_index[15:8]),
@@ -400,6 +403,7 @@ module top_parking (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
+    .offer       (bank_offer[2]),
     .write       (bank_write[2]),
     .select      (bank_select[14:10]),
     .index       (bank_index[23:16]),
@@ -413,6 +417,7 @@ module top_parking (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
+    .offer       (bank_offer[3]),
     .write       (bank_write[3]),
     .select      (bank_select[19:15]),
     .index       (bank_index[31:24]),
@@ -426,6 +431,7 @@ module top_parking (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
+    .offer       (bank_offer[4]),
     .write       (bank_write[4]),
     .select      (bank_select[24:20]),
     .index       (bank_index[39:32]),
@@ -439,6 +445,7 @@ module top_parking (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
+    .offer       (bank_offer[5]),
     .write       (bank_write[5]),
     .select      (bank_select[29:25]),
     .index       (bank_index[47:40]),
@@ -452,6 +459,7 @@ module top_parking (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
+    .offer       (bank_offer[6]),
     .write       (bank_write[6]),
     .select      (bank_select[34:30]),
     .index       (bank_index[55:48]),
@@ -465,6 +473,7 @@ module top_parking (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
+    .offer       (bank_offer[7]),
     .write       (bank_write[7]),
     .select      (bank_select[39:35]),
     .index       (bank_index[63:56]),
@@ -488,7 +497,6 @@ module top_parking (
     .write_index        (write_index[7:0]),
     .write_data         (write_data[255:0]),
     .follow_valid       (walk_bank[0]),
-    .follow_index       (follow_index[7:0]),
     .read_data          (read_data[255:0])
   );
 
@@ -506,7 +514,6 @@ module top_parking (
     .write_index        (write_index[15:8]),
     .write_data         (write_data[511:256]),
     .follow_valid       (walk_bank[1]),
-    .follow_index       (follow_index[15:8]),
     .read_data          (read_data[511:256])
   );
 
@@ -524,7 +531,6 @@ module top_parking (
     .write_index        (write_index[23:16]),
     .write_data         (write_data[767:512]),
     .follow_valid       (walk_bank[2]),
-    .follow_index       (follow_index[23:16]),
     .read_data          (read_data[767:512])
   );
 
@@ -542,7 +548,6 @@ module top_parking (
     .write_index        (write_index[31:24]),
     .write_data         (write_data[1023:768]),
     .follow_valid       (walk_bank[3]),
-    .follow_index       (follow_index[31:24]),
     .read_data          (read_data[1023:768])
   );
 
@@ -560,7 +565,6 @@ module top_parking (
     .write_index        (write_index[39:32]),
     .write_data         (write_data[1279:1024]),
     .follow_valid       (walk_bank[4]),
-    .follow_index       (follow_index[39:32]),
     .read_data          (read_data[1279:1024])
   );
 
@@ -578,7 +582,6 @@ module top_parking (
     .write_index        (write_index[47:40]),
     .write_data         (write_data[1535:1280]),
     .follow_valid       (walk_bank[5]),
-    .follow_index       (follow_index[47:40]),
     .read_data          (read_data[1535:1280])
   );
 
@@ -596,7 +599,6 @@ module top_parking (
     .write_index        (write_index[55:48]),
     .write_data         (write_data[1791:1536]),
     .follow_valid       (walk_bank[6]),
-    .follow_index       (follow_index[55:48]),
     .read_data          (read_data[1791:1536])
   );
 
@@ -614,7 +616,6 @@ module top_parking (
     .write_index        (write_index[63:56]),
     .write_data         (write_data[2047:1792]),
     .follow_valid       (walk_bank[7]),
-    .follow_index       (follow_index[63:56]),
     .read_data          (read_data[2047:1792])
   );
 

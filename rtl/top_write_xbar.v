@@ -4,6 +4,7 @@ module top_write_xbar (
   input  wire          rst_n,
   input  wire          test_enable,
 
+  input  wire          offer,
   input  wire          write,
   input  wire [4:0]    select,
   input  wire [7:0]    index,
@@ -26,11 +27,13 @@ module top_write_xbar (
   end
 
   // Write register
+  // The clock gate opens for any cycle in which a port of the window could
+  // park here, because the grant itself comes too late for the gate.
   wire write_clk;
 
   ccu_clock_gate u_gate (
     .clk         (clk),
-    .enable      (write),
+    .enable      (offer),
     .test_enable (test_enable),
     .gated_clk   (write_clk)
   );

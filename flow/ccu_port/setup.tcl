@@ -1,0 +1,43 @@
+# Port partition: views and settings of every stage
+source [file join [file dirname [info script]] .. common setup.tcl]
+
+set top_name ccu_port
+
+# Routing M1 to M5, clocks on the upper two
+proc level_settings {} {
+  set_routing_layers -signal M2-M5 -clock M4-M5
+}
+
+# Pins: the PCS side on the south edge, everything else on the north edge.
+# The three clocks sit at the middle of their edges.
+proc place_level_pins {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set width [expr {double([$die dx]) / $dbu}]
+  set height [expr {double([$die dy]) / $dbu}]
+  set south {}
+  set north {}
+  foreach port [get_ports *] {
+    set name [get_name $port]
+    if {$name in {rx_clk tx_clk core_clk}} {
+      continue
+    }
+    if {[string match rx_* $name] || [string match tx_* $name]} {
+      lappend south $name
+    } else {
+      lappend north $name
+    }
+  }
+  set middle [expr {$width / 2}]
+  place_pin -pin_name rx_clk -layer M5 -location [list [expr {$middle - 1.008}] 0] \
+    -pin_size {0.024 0.192} -force_to_die_boundary
+  place_pin -pin_name tx_clk -layer M5 -location [list [expr {$middle + 1.008}] 0] \
+    -pin_size {0.024 0.192} -force_to_die_boundary
+  place_pin -pin_name core_clk -layer M5 -location [list $middle $height] \
+    -pin_size {0.024 0.192} -force_to_die_boundary
+  set_io_pin_constraint -pin_names $south -region bottom:*
+  set_io_pin_constraint -pin_names $north -region top:*
+  place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks \
+    -corner_avoidance 1.0
+}

@@ -169,7 +169,7 @@ package ccu_model;
           continue;
         end
         for (int dest = 0; dest < DESTINATIONS; dest++) begin
-          foreach (expected[source][dest][index]) begin
+          for (int index = 0; index < expected[source][dest].size(); index++) begin
             ccu_flit flit = expected[source][dest][index];
             if (flit.loss_event == 0) begin
               flit.loss_event = number;
@@ -216,7 +216,7 @@ package ccu_model;
         return $sformatf("%s carries a flit of port %0d (seq %0d)", where, port, data[31:0]);
       end
       depth = -1;
-      foreach (expected[port][dest][index]) begin
+      for (int index = 0; index < expected[port][dest].size(); index++) begin
         ccu_flit flit = expected[port][dest][index];
         if (flit.data == data && flit.side == side) begin
           depth = index;
@@ -282,7 +282,7 @@ package ccu_model;
       int count = 0;
       for (int port = 0; port < PORTS; port++) begin
         for (int dest = 0; dest < DESTINATIONS; dest++) begin
-          foreach (expected[port][dest][index]) begin
+          for (int index = 0; index < expected[port][dest].size(); index++) begin
             if (expected[port][dest][index].loss_event == 0) begin
               count++;
             end

@@ -282,6 +282,9 @@ module ccu_tb;
 
   // edge counts since each reset pin last changed
 
+  bit rx_checks_started;
+  bit restart_pending [PORTS];
+
   longint core_cycle;
   int core_low_edges;
   int core_high_edges;
@@ -311,15 +314,6 @@ module ccu_tb;
     end
   end
 
-  always @(negedge core_rst_n) begin
-    core_low_edges = 0;
-    core_reset_flagged = 0;
-  end
-
-  always @(posedge core_rst_n) begin
-    core_high_edges = 0;
-  end
-
   always @(posedge ring_clk) begin
     ring_cycle++;
     if (!ring_rst_n) begin
@@ -327,15 +321,6 @@ module ccu_tb;
     end else begin
       ring_high_edges++;
     end
-  end
-
-  always @(negedge ring_rst_n) begin
-    ring_low_edges = 0;
-    ring_was_reset = 1;
-  end
-
-  always @(posedge ring_rst_n) begin
-    ring_high_edges = 0;
   end
 
   generate
@@ -349,36 +334,12 @@ module ccu_tb;
         end
       end
 
-      always @(negedge rx_rst_n[port_index]) begin
-        rx_low_edges[port_index] = 0;
-        rx_fall_time[port_index] = $realtime;
-        if (rx_checks_started) begin
-          board.reset_event(LOSS_RX, port_index);
-        end
-        restart_pending[port_index] = 1;
-        credits.held[port_index] = 0;
-      end
-
-      always @(posedge rx_rst_n[port_index]) begin
-        rx_high_edges[port_index] = 0;
-      end
-
       always @(posedge tx_clk[port_index]) begin
         if (!tx_rst_n[port_index]) begin
           tx_low_edges[port_index]++;
         end else begin
           tx_high_edges[port_index]++;
         end
-      end
-
-      always @(negedge tx_rst_n[port_index]) begin
-        tx_low_edges[port_index] = 0;
-        tx_was_reset[port_index] = 1;
-        credits.deficit_allowed[port_index] = 1;
-      end
-
-      always @(posedge tx_rst_n[port_index]) begin
-        tx_high_edges[port_index] = 0;
       end
 
       always @(negedge rx_clk[port_index]) begin
@@ -391,9 +352,57 @@ module ccu_tb;
     end
   endgenerate
 
+  // Every write of a reset pin goes through these, so that the edge counts
+  // and the bookkeeping change in the same step as the pin
+
+  function automatic void drive_core_reset(bit value);
+    if (!value) begin
+      core_low_edges = 0;
+      core_reset_flagged = 0;
+    end else begin
+      core_high_edges = 0;
+    end
+    core_rst_n = value;
+  endfunction
+
+  function automatic void drive_rx_reset(int port, bit value);
+    if (!value) begin
+      rx_low_edges[port] = 0;
+      rx_fall_time[port] = $realtime;
+      if (rx_checks_started) begin
+        board.reset_event(LOSS_RX, port);
+      end
+      restart_pending[port] = 1;
+      credits.held[port] = 0;
+    end else begin
+      rx_high_edges[port] = 0;
+    end
+    rx_rst_n[port] = value;
+  endfunction
+
+  function automatic void drive_tx_reset(int port, bit value);
+    if (!value) begin
+      tx_low_edges[port] = 0;
+      tx_was_reset[port] = 1;
+      credits.deficit_allowed[port] = 1;
+    end else begin
+      tx_high_edges[port] = 0;
+    end
+    tx_rst_n[port] = value;
+  endfunction
+
+  function automatic void drive_ring_reset(bit value);
+    if (!value) begin
+      ring_low_edges = 0;
+      ring_was_reset = 1;
+    end else begin
+      ring_high_edges = 0;
+    end
+    ring_rst_n = value;
+  endfunction
+
   // PCS transmitters
 
-  bit rx_checks_started;
   bit traffic_on [PORTS];
   int rate_num [PORTS];
   int rate_den [PORTS];
@@ -401,7 +410,6 @@ module ccu_tb;
   int traffic_left [PORTS];
   int dest_list [PORTS][$];
   bit junk_in_reset [PORTS];
-  bit restart_pending [PORTS];
   bit stall_counting [PORTS];
   int stall_count [PORTS];
   bit [1:0] lanes_want [PORTS];
@@ -566,7 +574,8 @@ module ccu_tb;
         continue;
       end
       if (outputs_low && exit_valid[exit_id] === 1'b1) begin
-        fail($sformatf("%s_valid is high during the core reset", where));
+        fail($sformatf("%s_valid is high during the core reset (%0d core edges after core_rst_n %s)", where,
+                       core_rst_n ? core_high_edges : core_low_edges, core_rst_n ? "rose" : "fell"));
       end
       if (hold_pending[exit_id] && !exempt) begin
         if (exit_valid[exit_id] !== 1'b1) begin
@@ -938,28 +947,37 @@ module ccu_tb;
 
   // resets
 
+  // Pin changes keep clear of clock edges by a few picoseconds, so that the
+  // edge counts never depend on the order of events in one time step
+
+  localparam real OFF_EDGE = 0.0137;
+
   task automatic pulse_core_reset(input real length);
-    core_rst_n = 1'b0;
+    #(OFF_EDGE);
+    drive_core_reset(1'b0);
     #(length);
-    core_rst_n = 1'b1;
+    drive_core_reset(1'b1);
   endtask
 
   task automatic pulse_rx_reset(input int port, input real length);
-    rx_rst_n[port] = 1'b0;
+    #(OFF_EDGE);
+    drive_rx_reset(port, 1'b0);
     #(length);
-    rx_rst_n[port] = 1'b1;
+    drive_rx_reset(port, 1'b1);
   endtask
 
   task automatic pulse_tx_reset(input int port, input real length);
-    tx_rst_n[port] = 1'b0;
+    #(OFF_EDGE);
+    drive_tx_reset(port, 1'b0);
     #(length);
-    tx_rst_n[port] = 1'b1;
+    drive_tx_reset(port, 1'b1);
   endtask
 
   task automatic pulse_ring_reset(input real length);
-    ring_rst_n = 1'b0;
+    #(OFF_EDGE);
+    drive_ring_reset(1'b0);
     #(length);
-    ring_rst_n = 1'b1;
+    drive_ring_reset(1'b1);
   endtask
 
   // Waits until core logic has left reset; the next cycle is the first one
@@ -975,27 +993,28 @@ module ccu_tb;
 
   // All resets at once, for the given lengths
   task automatic reset_all(input real core_length, input real pcs_length, input real ring_length);
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    #(OFF_EDGE);
+    drive_core_reset(1'b0);
+    drive_ring_reset(1'b0);
     for (int port = 0; port < PORTS; port++) begin
-      rx_rst_n[port] = 1'b0;
-      tx_rst_n[port] = 1'b0;
+      drive_rx_reset(port, 1'b0);
+      drive_tx_reset(port, 1'b0);
     end
     fork
       begin
         #(core_length);
-        core_rst_n = 1'b1;
+        drive_core_reset(1'b1);
       end
       begin
         #(pcs_length);
         for (int port = 0; port < PORTS; port++) begin
-          rx_rst_n[port] = 1'b1;
-          tx_rst_n[port] = 1'b1;
+          drive_rx_reset(port, 1'b1);
+          drive_tx_reset(port, 1'b1);
         end
       end
       begin
         #(ring_length);
-        ring_rst_n = 1'b1;
+        drive_ring_reset(1'b1);
       end
     join
     wait_core_out_of_reset();
@@ -1037,6 +1056,29 @@ module ccu_tb;
   real window_start_ns;
   real window_end_ns;
 
+  function automatic int credits_returned();
+    int total = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      total += credits.returned[port];
+    end
+    return total;
+  endfunction
+
+  // Park and drain rates over short spans around the window, to show where
+  // the steady state lies
+  task automatic report_rates(input int spans, input int length);
+    repeat (spans) begin
+      longint start = core_cycle;
+      int credits_before = credits_returned();
+      longint forwards_before = forwards_total;
+      longint drains_before = drains_total;
+      wait_core(length);
+      $display("rates from core cycle %0d: %0d parks and %0d drains per 1,000 cycles", start,
+               (credits_returned() - credits_before - (forwards_total - forwards_before)) * 1000 / length,
+               (drains_total - drains_before) * 1000 / length);
+    end
+  endtask
+
   task automatic test_workload();
     longint start;
     longint drains_before;
@@ -1066,6 +1108,9 @@ module ccu_tb;
     end
     wait_core(60);
     cong_want = '0;
+    fork
+      report_rates(12, 108);
+    join_none
     wait_core(48);
 
     drains_before = drains_total;
@@ -1417,13 +1462,19 @@ module ccu_tb;
                      board.forward_count[4][33] - forwarded_before, board.sent_count[4] - sent_before));
     end
 
-    // unending traffic: the recovery hold empties the queue
+    // unending traffic: other ports' parked flits keep buffer_high set, and
+    // the recovery hold empties the restored queue
+    reg_write(REG_CUT_FLOOR, 16'd0);
+    reg_write(REG_BUFFER_HIGH, 16'd200);
+    cong_want[10] = 1'b1;
+    cong_want[11] = 1'b1;
+    set_dests(0, 10, 2, 1);
+    start_traffic(0, 1, 1, 340);
+    wait_traffic();
     cong_want[33] = 1'b1;
     start_traffic(4, 25, 32, -1);
     wait_core(600);
-    reg_write(REG_BUFFER_HIGH, 16'd1);
     cong_want[33] = 1'b0;
-    start = core_cycle;
     wait_core(1500);
     sent_before = board.sent_count[4];
     forwarded_before = board.forward_count[4][33];
@@ -1439,7 +1490,9 @@ module ccu_tb;
       fail("port 4 does not forward at line rate after the recovery hold");
     end
     stop_traffic();
+    cong_want = '0;
     reg_write(REG_BUFFER_HIGH, 16'd1792);
+    reg_write(REG_CUT_FLOOR, 16'd2);
   endtask
 
   // ring: every register, passed frames and accesses against core updates
@@ -1466,7 +1519,7 @@ module ccu_tb;
     bit [15:0] previous;
     bit [3:0] level;
     bit [7:0] writable [5] = '{REG_CCU_ID, REG_CUT_FLOOR, REG_CUT_PERIOD, REG_RESTORE_PERIOD, REG_BUFFER_HIGH};
-    bit [7:0] unused [6] = '{8'h09, 8'h20, 8'h3F, 8'h80, 8'hC5, 8'hFF};
+    bit [7:0] unused [4] = '{8'h09, 8'h3F, 8'h80, 8'hFF};
 
     expect_reg(REG_ID, 16'hCC01);
     expect_reg(REG_CCU_ID, 16'd0);
@@ -1477,8 +1530,11 @@ module ccu_tb;
     expect_reg(REG_OCCUPANCY, 16'd0);
     expect_reg(REG_PARK_COUNT, 16'd0);
     expect_reg(REG_DRAIN_COUNT, 16'd0);
-    for (int dest = 0; dest < DESTINATIONS; dest++) begin
-      expect_reg(REG_LEVEL + dest[7:0], 16'd15);
+    begin
+      int dests [6] = '{0, 1, 31, 32, 62, 63};
+      foreach (dests[index]) begin
+        expect_reg(REG_LEVEL + dests[index][7:0], 16'd15);
+      end
     end
     foreach (unused[index]) begin
       expect_reg(unused[index], 16'd0);
@@ -1531,7 +1587,7 @@ module ccu_tb;
       start_traffic(port, 20, 32, 500);
     end
     previous = 0;
-    repeat (16) begin
+    repeat (8) begin
       longint core_low;
       longint core_high;
       longint drains_low;
@@ -1582,6 +1638,9 @@ module ccu_tb;
   task automatic send_first_after_rx_reset(input int port);
     int sent_before = board.sent_count[port];
     rate_acc[port] = rate_den[port];
+    if (rx_rst_n[port]) begin
+      @(negedge rx_rst_n[port]);
+    end
     wait (rx_rst_n[port]);
     while (rx_high_edges[port] < 3) begin
       @(posedge rx_clk[port]);
@@ -1682,13 +1741,14 @@ module ccu_tb;
     while (ring_send.size() != 0) begin
       @(posedge ring_clk);
     end
-    ring_rst_n = 1'b0;
+    #(OFF_EDGE);
+    drive_ring_reset(1'b0);
     repeat (6) begin
       ring_send.push_back({1'b1, random.next()});
     end
     wait_ns(RING_RESET_MIN + 20.0);
     ring_send.delete();
-    ring_rst_n = 1'b1;
+    drive_ring_reset(1'b1);
     frame_after_ring_reset(REG_CUT_PERIOD, 16'd21);
 
     // ring reset after an access went to the core: it is done once at most

@@ -61,12 +61,18 @@ set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_out_valid ring_out_
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Scan outputs
-# Until the flow stitches the chains and ends each in a scan_lockup_* latch, scan_out is tied low
-# and has no path to bound.
-if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
-  # scan_out carries no functional data, but its end latch switches, so one core period bounds it.
-  set_max_delay 740.7 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# scan_out[63:0] come straight from the partitions' chain ends. The top's own chains end on
+# scan_out[71:64] only once the flow has stitched them, each behind a scan_lockup_* latch, and
+# until then those bits are tied low.
+set chain_outputs {}
+for {set bit 0} {$bit < 64} {incr bit} {
+  lappend chain_outputs "scan_out\[$bit\]"
 }
+if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+  set chain_outputs {scan_out[*]}
+}
+# scan_out carries no functional data, but its chain ends switch, so one core period bounds it.
+set_max_delay 740.7 -ignore_clock_latency -to [get_ports $chain_outputs]
 
 # Clock domain crossings
 # ring_clk and core_clk are asynchronous. The ring node hands each access to the core domain by a

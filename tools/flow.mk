@@ -42,8 +42,8 @@ equiv_ref_cmd = $(SYNTH) ref --top $(1) --threads $(THREADS) \
 equiv_job_cmd = sed -e 's|@TOP@|$(1)|' \
 	-e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(LIBS_SS) $(SRAM_LIBS),'$(lib)'))|" \
 	-e "s|@CLOCKS@|$(subst $(eval) ,$(comma) ,$(foreach clock,$(CLOCKS_$(1)),'$(clock)'))|" \
-	-e 's|@WALL@|$(EQUIV_WALL)|' tools/equiv.yaml.in > $(2)/job.yaml
-equiv_cmd = cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml --threads $(THREADS) > eqcheck.log 2>&1
+	-e 's|@WALL@|$(EQUIV_WALL)|' -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml.in > $(2)/job.yaml
+equiv_cmd = cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml > eqcheck.log 2>&1
 comma := ,
 
 # Standard-cell area (without SRAMs and partitions) and register count of a

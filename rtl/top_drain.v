@@ -1,14 +1,11 @@
 // Chain walkers and drain streams.
 // Walker K takes the runs of stream K from the port mailboxes, round robin,
-// and follows each chain one hop a cycle: the link word read at one edge gives
-// the next location, which goes straight to the next link SRAM address without
-// a register. Each bank reads the data SRAMs of every link read two edges
-// later. The written bit of the location read comes from the bank's own copy
-// of the link SRAM address, so it is ready with the link word. A walker that
-// finds a word not yet written stops reading that location until its written
-// bit is set, so that the link write can get to the SRAM. A walker issues a
-// read only while its six-entry output buffer has room for every read in
-// flight.
+// and follows each chain one hop a cycle: the next location in the link word
+// drives the next link SRAM address with no register between, and the bank
+// reads the data SRAMs two edges after each link read. A walker that finds a
+// link word not yet written stops reading that location until its written bit
+// is set, so that the link write can get to the SRAM. Reads are issued only
+// while the six-entry output buffer has room for every read in flight.
 module top_drain (
   input  wire          clk,
   input  wire          rst_n,
@@ -53,10 +50,8 @@ module top_drain (
   output reg  [63:0]   free_index,
 
   input  wire [7:0]    bank_written,
-  output wire [10:0]   lookup_loc0,
-  output wire [10:0]   lookup_loc1,
-  input  wire          written0,
-  input  wire          written1
+  input  wire [7:0]    issued_valid,
+  input  wire [63:0]   issued_index
 );
 
   // Run mailboxes
@@ -114,7 +109,6 @@ module top_drain (
   wire [1:0]   grant;
   wire [1:0]   confirm;
   wire [21:0]  confirm_loc;
-  wire [1:0]   written = {written1, written0};
   wire [1:0]   drain_ready = {drain1_ready, drain0_ready};
   wire [1:0]   drain_valid;
   wire [511:0] drain_data;
@@ -126,7 +120,6 @@ module top_drain (
   wire [15:0]  accept_valid;
   wire [11:0]  accept_queue;
   wire [15:0]  take_by_walker;
-  wire [21:0]  lookup_loc;
 
   genvar k;
   generate
@@ -210,8 +203,7 @@ module top_drain (
       reg         run_tail_now;
       reg  [15:0] run_tail_side_now;
       reg         waiting;
-      reg         same_pointer;
-      reg         checked;
+      reg         heard;
       reg  [2:0]  used;
 
       // Hop just read
@@ -246,15 +238,25 @@ module top_drain (
       wire        advance = hop_ok & ~last;
       wire        finishing = hop_ok & last;
       assign start = (~active | finishing) & found;
-      wire        holding = active & ~hop_ok;
       wire        room = used != 3'd6;
 
-      // A walker that found a stale word asks again only once the written bit
-      // of its location, looked up from its own register, is set.
+      // A walker that found a stale word asks again only once its bank has
+      // issued the link write to its location.
+      reg         write_seen;
+      integer     issued_bank;
+
+      always @* begin
+        write_seen = 1'b0;
+        for (issued_bank = 0; issued_bank < 8; issued_bank = issued_bank + 1) begin
+          write_seen = write_seen | (pointer_bank[issued_bank] & issued_valid[issued_bank]
+                                     & issued_index[issued_bank * 8 +: 8] == pointer[7:0]);
+        end
+      end
+
       // Requests for both outcomes of the written bit, which comes late, so
       // that it selects only at the end
       wire        start_idle = ~active & found;
-      wire        retry_idle = active & ~read & (~waiting | (same_pointer & checked));
+      wire        retry_idle = active & ~read & (~waiting | heard);
 
       assign request_ok[k] = room & (~last | found);
       assign bank_ok[k * 8 +: 8] = last ? picked_bank : next_bank;
@@ -265,7 +267,6 @@ module top_drain (
       assign held_no[k] = active;
       assign hop_ok_out[k] = hop_ok;
       assign take_by_walker[k * 8 +: 8] = start ? (8'd1 << picked_port) : 8'd0;
-      assign lookup_loc[k * 11 +: 11] = pointer;
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -275,12 +276,10 @@ module top_drain (
           read <= 1'b0;
           remain <= 5'd0;
           waiting <= 1'b0;
-          same_pointer <= 1'b0;
-          checked <= 1'b0;
+          heard <= 1'b0;
         end else begin
           read <= grant[k];
-          checked <= written[k];
-          same_pointer <= holding;
+          heard <= ~stale & (heard | write_seen);
           if (start) begin
             active <= 1'b1;
             pointer <= picked[10:0];
@@ -603,8 +602,6 @@ module top_drain (
     end
   end
 
-  assign lookup_loc0 = lookup_loc[10:0];
-  assign lookup_loc1 = lookup_loc[21:11];
 
   // Reports and outputs
   assign run_end0_valid = end_valid[7:0];

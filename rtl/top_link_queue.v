@@ -1,10 +1,9 @@
 // Link writes from the partitions on their way to the link SRAMs.
 // Each port has a four-entry queue whose room is reserved when a park with a
-// link is given its bank, so the partition sends link writes without credit.
-// Each bank has a two-entry stage, filled round robin from the queue heads of
-// the ports in its window, that writes its SRAM in a cycle no walker claims.
-// A bit per location tells the walkers whether its link word has been written
-// since the location was last given to a park.
+// link gets its bank, and each bank a two-entry stage, filled round robin from
+// the queue heads of its window, that writes the SRAM in a cycle no walker
+// claims. A bit per location tells the walkers whether its link word has been
+// written since the location was last parked into.
 module top_link_queue (
   input  wire         clk,
   input  wire         rst_n,
@@ -29,11 +28,8 @@ module top_link_queue (
   input  wire [7:0]   walk_read,
   input  wire [63:0]  walk_index,
   output reg  [7:0]   bank_written,
-
-  input  wire [10:0]  lookup_loc0,
-  input  wire [10:0]  lookup_loc1,
-  output wire         written0,
-  output wire         written1
+  output wire [7:0]   issued_valid,
+  output wire [63:0]  issued_index
 );
 
   // Port queues
@@ -215,8 +211,6 @@ module top_link_queue (
           end
           if (issue) begin
             read_pointer <= ~read_pointer;
-          end
-          if (issue) begin
             count <= count_accepted - 2'd1;
           end else begin
             count <= count_accepted;
@@ -252,24 +246,25 @@ module top_link_queue (
       assign stage_index[b * 8 +: 8] = head[34:27];
       assign stage_word[b * 32 +: 32] = {1'b1, 4'b0000, head[26:0]};
 
-      // Issued write, applied to the written bits at the next edge
-      reg       issued;
-      reg [7:0] issued_index;
+      // Issued write, applied to the written bits at the next edge and shown to
+      // a walker that waits for it
+      reg       done;
+      reg [7:0] done_index;
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          issued <= 1'b0;
-          issued_index <= 8'd0;
+          done <= 1'b0;
+          done_index <= 8'd0;
         end else begin
-          issued <= issue;
+          done <= issue;
           if (issue) begin
-            issued_index <= head[34:27];
+            done_index <= head[34:27];
           end
         end
       end
 
-      assign set_valid[b] = issued;
-      assign set_index[b * 8 +: 8] = issued_index;
+      assign set_valid[b] = done;
+      assign set_index[b * 8 +: 8] = done_index;
     end
   endgenerate
 
@@ -347,8 +342,7 @@ module top_link_queue (
     bank_written = bank_written & look_valid;
   end
 
-  // Written bits at the walkers' own locations, for a walker that waits
-  assign written0 = written[lookup_loc0];
-  assign written1 = written[lookup_loc1];
+  assign issued_valid = set_valid;
+  assign issued_index = set_index;
 
 endmodule

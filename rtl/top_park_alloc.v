@@ -1,14 +1,10 @@
 // Bank allocation for the heads of the eight park queues.
-// Port N may park into banks N-2 to N+2. We try the offsets of that window in
-// five rounds, and in one round every port tries the bank at the same offset
-// from itself, so no two ports of a round meet on a bank and a round costs a
-// gate level or two. After the last round a port that waits has seen each bank
-// of its window taken or closed. The order of the offsets rotates every cycle,
-// which gives each contender of a bank the first turn once in five cycles and
-// spreads the flits of one chain over the banks of the window, so the two
-// walkers seldom meet on a link SRAM. Each bank keeps up to two free indices
-// ready, taken out of its bitmap one cycle ahead, so a bank can take a park
-// every cycle while the next index is found.
+// Port N parks into banks N-2 to N+2, and we try the five offsets of that
+// window in five rounds in which every port tries the same offset, so no two
+// ports of a round meet on a bank. The order of the offsets rotates each cycle,
+// which shares each bank among its contenders and spreads a chain over its
+// window, so the two walkers seldom meet on one link SRAM. Each bank keeps up
+// to two free indices ready, taken out of its bitmap a cycle ahead.
 module top_park_alloc (
   input  wire         clk,
   input  wire         rst_n,
@@ -60,11 +56,11 @@ module top_park_alloc (
     end
   endfunction
 
-  // Free index candidates
   wire [63:0] candidate_index;
   wire [7:0]  candidate_valid;
   reg  [4:0]  phase;
 
+  // Requests and open banks
   wire [7:0]  request = head_valid & (~head_link | link_room);
   wire [7:0]  open = candidate_valid & ~walk_bank;
 

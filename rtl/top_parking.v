@@ -288,10 +288,8 @@ module top_parking (
   wire [63:0]  stage_index;
   wire [255:0] stage_word;
   wire [7:0]   stage_done;
-  wire [10:0]  lookup_loc0;
-  wire [10:0]  lookup_loc1;
-  wire         written0;
-  wire         written1;
+  wire [7:0]   issued_valid;
+  wire [63:0]  issued_index;
 
   top_link_queue u_link_queue (
     .clk          (clk),
@@ -312,10 +310,8 @@ module top_parking (
     .walk_read    (walk_read),
     .walk_index   (walk_index),
     .bank_written (bank_written),
-    .lookup_loc0  (lookup_loc0),
-    .lookup_loc1  (lookup_loc1),
-    .written0     (written0),
-    .written1     (written1)
+    .issued_valid (issued_valid),
+    .issued_index (issued_index)
   );
 
   // Walkers and drain streams
@@ -360,10 +356,8 @@ module top_parking (
     .free_valid        (free_valid),
     .free_index        (free_index),
     .bank_written      (bank_written),
-    .lookup_loc0       (lookup_loc0),
-    .lookup_loc1       (lookup_loc1),
-    .written0          (written0),
-    .written1          (written1)
+    .issued_valid      (issued_valid),
+    .issued_index      (issued_index)
   );
 
   // Write selects and banks

@@ -104,7 +104,6 @@ module top_drain (
   wire [1:0]   request_no;
   wire [15:0]  bank_no;
   wire [15:0]  index_no;
-  wire [1:0]   held_no;
   wire [1:0]   hop_ok_out;
   wire [1:0]   grant;
   wire [1:0]   confirm;
@@ -264,7 +263,6 @@ module top_drain (
       assign request_no[k] = room & (start_idle | retry_idle);
       assign bank_no[k * 8 +: 8] = start_idle ? picked_bank : pointer_bank;
       assign index_no[k * 8 +: 8] = start_idle ? picked[7:0] : pointer[7:0];
-      assign held_no[k] = active;
       assign hop_ok_out[k] = hop_ok;
       assign take_by_walker[k * 8 +: 8] = start ? (8'd1 << picked_port) : 8'd0;
 
@@ -502,81 +500,45 @@ module top_drain (
   assign box_take = take_by_walker[7:0] | take_by_walker[15:8];
 
   // Walker priority on one link SRAM
-  // A walker that is retrying from its own register goes before one that
-  // advances, and a tie alternates. All four outcomes of the two walkers'
-  // written bits are worked out and the bits select the one that holds.
+  // A walker that lost the previous meeting goes first, and a tie alternates,
+  // both from registers. The written bit comes late, so each walker's request
+  // is worked out for both of its values and the bit selects last.
   reg         toggle;
-  reg  [3:0]  case_grant0;
-  reg  [3:0]  case_grant1;
-  reg  [3:0]  case_flip;
-  reg  [31:0] case_read;
-  reg  [255:0] case_index;
-  reg         case_request0;
-  reg         case_request1;
-  reg  [7:0]  case_bank0;
-  reg  [7:0]  case_bank1;
-  reg  [7:0]  case_index0;
-  reg  [7:0]  case_index1;
-  reg         case_held0;
-  reg         case_held1;
-  reg         case_collide;
-  reg         case_first0;
-  reg         hit0;
-  reg         hit1;
-  integer     outcome;
+  reg  [1:0]  lost;
+  reg  [7:0]  hit0;
+  reg  [7:0]  hit1;
   integer     bank;
 
+  wire       request0 = hop_ok_out[0] ? request_ok[0] : request_no[0];
+  wire       request1 = hop_ok_out[1] ? request_ok[1] : request_no[1];
+  wire [7:0] index0 = hop_ok_out[0] ? index_ok[7:0] : index_no[7:0];
+  wire [7:0] index1 = hop_ok_out[1] ? index_ok[15:8] : index_no[15:8];
+  wire       tie = lost[0] == lost[1];
+  wire       first0 = (lost[0] & ~lost[1]) | (tie & ~toggle);
+
   always @* begin
-    case_read = 32'd0;
-    case_index = 256'd0;
-    for (outcome = 0; outcome < 4; outcome = outcome + 1) begin
-      case_request0 = outcome[0] ? request_ok[0] : request_no[0];
-      case_bank0 = outcome[0] ? bank_ok[7:0] : bank_no[7:0];
-      case_index0 = outcome[0] ? index_ok[7:0] : index_no[7:0];
-      case_held0 = outcome[0] ? 1'b0 : held_no[0];
-      case_request1 = outcome[1] ? request_ok[1] : request_no[1];
-      case_bank1 = outcome[1] ? bank_ok[15:8] : bank_no[15:8];
-      case_index1 = outcome[1] ? index_ok[15:8] : index_no[15:8];
-      case_held1 = outcome[1] ? 1'b0 : held_no[1];
-      case_collide = case_request0 & case_request1 & |(case_bank0 & case_bank1);
-      case_first0 = (case_held0 & ~case_held1) | ((case_held0 == case_held1) & ~toggle);
-      case_grant0[outcome] = case_request0 & ~(case_collide & ~case_first0);
-      case_grant1[outcome] = case_request1 & ~(case_collide & case_first0);
-      case_flip[outcome] = case_collide & (case_held0 == case_held1);
-      for (bank = 0; bank < 8; bank = bank + 1) begin
-        hit0 = case_request0 & case_bank0[bank];
-        hit1 = case_request1 & case_bank1[bank];
-        case_read[outcome * 8 + bank] = hit0 | hit1;
-        case_index[outcome * 64 + bank * 8 +: 8] = (hit0 & (case_first0 | ~hit1)) ? case_index0 : case_index1;
-      end
+    for (bank = 0; bank < 8; bank = bank + 1) begin
+      hit0[bank] = hop_ok_out[0] ? request_ok[0] & bank_ok[bank] : request_no[0] & bank_no[bank];
+      hit1[bank] = hop_ok_out[1] ? request_ok[1] & bank_ok[8 + bank] : request_no[1] & bank_no[8 + bank];
+      walk_read[bank] = hit0[bank] | hit1[bank];
+      walk_index[bank * 8 +: 8] = (hit0[bank] & (first0 | ~hit1[bank])) ? index0 : index1;
     end
   end
 
-  wire [1:0] outcome_now = hop_ok_out;
+  wire collide = |(hit0 & hit1);
 
-  assign grant[0] = case_grant0[outcome_now];
-  assign grant[1] = case_grant1[outcome_now];
-
-  always @* begin
-    case (outcome_now)
-      2'd0:    walk_read = case_read[7:0];
-      2'd1:    walk_read = case_read[15:8];
-      2'd2:    walk_read = case_read[23:16];
-      default: walk_read = case_read[31:24];
-    endcase
-    case (outcome_now)
-      2'd0:    walk_index = case_index[63:0];
-      2'd1:    walk_index = case_index[127:64];
-      2'd2:    walk_index = case_index[191:128];
-      default: walk_index = case_index[255:192];
-    endcase
-  end
+  assign grant[0] = request0 & ~(collide & ~first0);
+  assign grant[1] = request1 & ~(collide & first0);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       toggle <= 1'b0;
-    end else if (case_flip[outcome_now]) begin
-      toggle <= ~toggle;
+      lost <= 2'b00;
+    end else begin
+      lost <= {request1 & ~grant[1], request0 & ~grant[0]};
+      if (collide & tie) begin
+        toggle <= ~toggle;
+      end
     end
   end
 

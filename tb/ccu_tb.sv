@@ -1072,8 +1072,10 @@ module ccu_tb;
       int credits_before = credits_returned();
       longint forwards_before = forwards_total;
       longint drains_before = drains_total;
+      int sent_before = board.sent_count.sum();
       wait_core(length);
-      $display("rates from core cycle %0d: %0d parks and %0d drains per 1,000 cycles", start,
+      $display("rates from core cycle %0d: %0d sent, %0d parks and %0d drains per 1,000 cycles", start,
+               (board.sent_count.sum() - sent_before) * 1000 / length,
                (credits_returned() - credits_before - (forwards_total - forwards_before)) * 1000 / length,
                (drains_total - drains_before) * 1000 / length);
     end
@@ -1118,9 +1120,19 @@ module ccu_tb;
     window_credits = 0;
     window_open = 1;
     window_start_ns = $realtime;
+    for (int port = 0; port < PORTS; port++) begin
+      stall_count[port] = 0;
+      stall_counting[port] = 1;
+    end
     wait_core(window_cycles);
     window_open = 0;
     window_end_ns = $realtime;
+    for (int port = 0; port < PORTS; port++) begin
+      stall_counting[port] = 0;
+    end
+    $display("rx cycles in which a PCS waited for a credit: %0d %0d %0d %0d %0d %0d %0d %0d",
+             stall_count[0], stall_count[1], stall_count[2], stall_count[3],
+             stall_count[4], stall_count[5], stall_count[6], stall_count[7]);
     drained = drains_total - drains_before;
     forwarded = forwards_total - forwards_before;
     parks = window_credits - forwarded;

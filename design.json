@@ -250,7 +250,8 @@
   "model": "model/ccu_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "ccu_port"
   ],
   "platform": "asap7",
   "flow": null,

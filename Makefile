@@ -1,0 +1,232 @@
+# Magnesite-CCU implementation flow
+#
+#   make place LEVEL=ccu_port      or   make ccu_port.place
+#   make ccu_top.place             builds the partition's abstract first
+#
+# Each stage keeps a stamp with the hash of its inputs, and reruns only when
+# that hash changes.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+LEVELS := ccu_port ccu_top
+LEVEL ?= ccu_port
+STAGES := synth floorplan place abstract image equiv early check
+QUEUES ?=
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SIGNOFF_DIR ?= /opt/signoff
+
+include tools/flow.mk
+
+# Kit views
+
+VT_FLAVOURS := LVT RVT SLVT
+cell_libs = $(foreach vt,$(VT_FLAVOURS),\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LIBS_SS := $(call cell_libs,SS)
+LIBS_TT := $(call cell_libs,TT)
+LIBS_FF := $(call cell_libs,FF)
+
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_NAMES := fakeram_256x128 fakeram7_256x32
+SRAM_LEFS := $(foreach sram,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(sram).lef)
+SRAM_LIBS := $(foreach sram,$(SRAM_NAMES),$(LIB_DIR)/$(sram).lib)
+
+# Cells barred in synthesis and layout. The platform bars the weakest sizes,
+# scan flops and clock gates (both come in by script). DFFHQx4 has no scan
+# twin, and flops stay LVT, as the timing budget assumes.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* \
+	$(foreach vt,R SL,DFF*_ASAP7_75t_$(vt) DH*_ASAP7_75t_$(vt) DL*_ASAP7_75t_$(vt))
+
+# In layout the scan flops and clock gates may be sized, and the flops may
+# change flavour where timing asks for it.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQx4*
+
+export FLOW_HOME PLATFORM_DIR SIGNOFF_DIR TECH_LEF CELL_LEFS DONT_USE LAYOUT_DONT_USE \
+	LIBS_SS LIBS_TT LIBS_FF
+
+# Design
+
+WRAPPERS := $(filter-out rtl/ccu_port.v rtl/ccu_top.v,$(sort $(wildcard rtl/ccu_*.v)))
+RTL_ccu_port := rtl/ccu_port.v $(sort $(wildcard rtl/port_*.v)) $(WRAPPERS)
+RTL_ccu_top := rtl/ccu_top.v $(sort $(wildcard rtl/top_*.v)) $(WRAPPERS) rtl/ccu_port.v
+PARAMS_ccu_port := $(if $(QUEUES),QUEUES=$(QUEUES))
+PARAMS_ccu_top := $(if $(QUEUES),QUEUES=$(QUEUES))
+BLACKBOXES_ccu_port :=
+BLACKBOXES_ccu_top := ccu_port
+CLOCKS_ccu_port := core_clk rx_clk tx_clk
+CLOCKS_ccu_top := core_clk ring_clk scan_clk $(foreach port,0 1 2 3 4 5 6 7,pcs$(port)_rx_clk pcs$(port)_tx_clk)
+
+SDC_FUNC_ccu_port ?= constraints/ccu_port.func.sdc
+SDC_FUNC_ccu_top ?= constraints/ccu_top.func.sdc
+SDC_VIEWS_ccu_port ?= constraints/ccu_port.views.sdc
+SDC_COMMON_ccu_port := constraints/ccu_port.common.sdc
+SDC_COMMON_ccu_top := constraints/ccu_top.common.sdc
+
+PORT := build/ccu_port
+PORT_CORNERS := SS TT FF
+PORT_VIEWS := $(PORT)/ccu_port.lef $(foreach corner,$(PORT_CORNERS),$(PORT)/ccu_port_$(corner).lib)
+
+MACRO_LEFS_ccu_port :=
+MACRO_LEFS_ccu_top := $(SRAM_LEFS) $(PORT)/ccu_port.lef
+MACRO_LIBS_ccu_port :=
+MACRO_LIBS_ccu_top := $(SRAM_LIBS) $(PORT)/ccu_port_SS.lib
+
+# Stage stamps
+
+# $(1): files, $(2): settings. The stamp is rewritten only when the hash of
+# their content changes, so a stage that depends on it reruns only then.
+stamp = @mkdir -p $(@D) && { sha256sum $(1) | cut -d' ' -f1; echo '$(strip $(2))'; } > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl)) $(sort $(wildcard tools/hooks/*.tcl))
+
+# Environment of a layout session for level $(1), stage $(2)
+layout_env = LEVEL=$(1) BUILD_DIR=build/$(1) STAGE=$(2) THREADS=$(THREADS) \
+	SDC_FUNC=$(SDC_FUNC_$(1)) MACRO_LEFS='$(MACRO_LEFS_$(1))' MACRO_LIBS='$(MACRO_LIBS_$(1))' \
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+
+.PHONY: FORCE
+FORCE:
+
+define level_rules
+build/$(1)/synth.stamp: FORCE
+	$$(call stamp,$$(RTL_$(1)) $$(SDC_FUNC_$(1)) $$(SDC_COMMON_$(1)) tools/synth.tcl,\
+		$$(PARAMS_$(1)) $$(BLACKBOXES_$(1)) $$(DONT_USE) $$(LIBS_SS) $$(MACRO_LIBS_$(1)))
+
+build/$(1)/synth.v: build/$(1)/synth.stamp
+	rm -rf build/$(1)/stages
+	SYNTH_MACRO_LIBS='$$(filter-out $$(PORT_VIEWS),$$(MACRO_LIBS_$(1)))' \
+		$$(call synth_cmd,$(1),build/$(1),$$(RTL_$(1)),$$(SDC_FUNC_$(1)),$$(PARAMS_$(1)),$$(BLACKBOXES_$(1)))
+	$$(call strip_box_parameters,$$(BLACKBOXES_$(1)),build/$(1)/synth.v)
+	grep -E '^(cells|registers|area|worst slack|total negative slack) ' build/$(1)/synth.log
+
+build/$(1)/floorplan.stamp: build/$(1)/synth.v FORCE
+	$$(call stamp,build/$(1)/synth.v build/ccu_top/synth.v $$(SDC_FUNC_$(1)) $$(SDC_COMMON_$(1)) $$(FLOW_COMMON) \
+		flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)))
+
+build/$(1)/floorplan.odb: build/$(1)/floorplan.stamp
+	TOP_SYNTH='$$(call synth_figures,build/ccu_top)' $$(call layout_env,$(1),floorplan) $$(call layout_cmd,flow/$(1)/floorplan.tcl,build/$(1)/floorplan.log)
+	grep -E '^(utilization|core|die)' build/$(1)/floorplan.log
+
+build/$(1)/place.stamp: build/$(1)/floorplan.odb FORCE
+	$$(call stamp,build/$(1)/floorplan.odb $$(SDC_FUNC_$(1)) $$(SDC_COMMON_$(1)) $$(FLOW_COMMON) \
+		flow/$(1)/setup.tcl flow/$(1)/place.tcl $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)))
+
+build/$(1)/place.odb: build/$(1)/place.stamp
+	$$(call layout_env,$(1),place) $$(call layout_cmd,flow/$(1)/place.tcl,build/$(1)/place.log)
+	grep -E '^(wns|tns|utilization|cells)' build/$(1)/place.log
+
+build/$(1)/image.stamp: build/$(1)/place.odb FORCE
+	$$(call stamp,build/$(1)/place.def flow/common/image.tcl)
+
+build/$(1)/place.png: build/$(1)/image.stamp
+	$$(call layout_env,$(1),image) $$(call viewer_cmd,flow/common/image.tcl,build/$(1)/image.log)
+
+build/$(1)/equiv.stamp: build/$(1)/place.odb FORCE
+	$$(call stamp,build/$(1)/place.odb build/$(1)/synth.v $$(RTL_$(1)) flow/common/equiv_netlist.tcl \
+		tools/equiv.yaml.in)
+
+build/$(1)/equiv/report.json: build/$(1)/equiv.stamp
+	rm -rf build/$(1)/equiv
+	mkdir -p build/$(1)/equiv/in
+	$$(call equiv_ref_cmd,$(1),build/$(1)/equiv/in)
+	EQUIV_NETLIST=build/$(1)/equiv/in/net.v $$(call layout_env,$(1),equiv) \
+		$$(call layout_cmd,flow/common/equiv_netlist.tcl,build/$(1)/equiv/netlist.log)
+	cp -r build/$(1)/stages build/$(1)/equiv/in/stages
+	$$(call equiv_job_cmd,$(1),build/$(1)/equiv)
+	$$(call equiv_cmd,build/$(1)/equiv)
+
+# Floorplan and scan check on the DEF of each stage
+$(1).check: build/$(1)/floorplan.odb build/$(1)/place.odb
+	for stage in floorplan place ; do \
+		$$(call layout_env,$(1),check) CHECK_STAGE=$$$$stage \
+		$$(call viewer_cmd,scripts/check_floorplan.tcl,build/$(1)/check_$$$$stage.log) ; status=$$$$? ; \
+		grep -E '^(PASS|FAIL|[0-9]+ passed)' build/$(1)/check_$$$$stage.log ; \
+		test $$$$status -eq 0 || exit 1 ; \
+	done
+
+# Sign-off's constraint and tap checks on the placed DEF
+$(1).early: build/$(1)/place.odb
+	signoff run signoff/$(1).toml --early build/$(1)/place.def --out build/signoff_early_$(1)
+
+$(1).synth: build/$(1)/synth.v
+$(1).floorplan: build/$(1)/floorplan.odb
+$(1).place: build/$(1)/place.odb
+$(1).image: build/$(1)/place.png
+$(1).equiv: build/$(1)/equiv/report.json
+.PHONY: $(1).synth $(1).floorplan $(1).place $(1).image $(1).equiv $(1).check $(1).early
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Partition views for the top: abstract LEF and one timing view per corner,
+# each corner in a session of its own
+
+$(PORT)/abstract.stamp: $(PORT)/place.odb FORCE
+	$(call stamp,$(PORT)/place.odb $(SDC_VIEWS_ccu_port) $(SDC_FUNC_ccu_port) $(SDC_COMMON_ccu_port) \
+		flow/common/setup.tcl flow/common/abstract.tcl)
+
+$(PORT_VIEWS) &: $(PORT)/abstract.stamp
+	$(foreach corner,$(PORT_CORNERS),\
+		$(call layout_env,ccu_port,abstract) CORNER=$(corner) SDC_VIEWS=$(SDC_VIEWS_ccu_port) \
+		$(call layout_cmd,flow/common/abstract.tcl,$(PORT)/abstract_$(corner).log) &&) true
+
+ccu_port.abstract: $(PORT_VIEWS)
+.PHONY: ccu_port.abstract
+
+build/ccu_top/floorplan.stamp build/ccu_top/place.stamp: $(PORT_VIEWS)
+
+# The top's area sets the logic band, and with it the partition's shape
+build/ccu_port/floorplan.stamp: build/ccu_top/synth.v
+
+# Targets for LEVEL
+
+$(filter-out check,$(STAGES)): %: $(LEVEL).%
+.PHONY: $(STAGES) all check check-cases model bench ci
+
+all: ccu_port.place ccu_top.place ccu_port.image ccu_top.image
+
+# The floorplan check at both levels, and on its own bad inputs under
+# tests/cases, each of which must fail the check that it names
+check: ccu_port.check ccu_top.check check-cases
+
+check-cases: ccu_port.place ccu_top.place
+	$(foreach level,$(LEVELS),\
+	for case in $(sort $(wildcard tests/cases/check_floorplan/$(level)/*.tcl)) ; do \
+		stage=$$(sed -n 's/^# stage: //p' $$case) ; fails=$$(sed -n 's/^# fails: //p' $$case) ; \
+		log=build/$(level)/check_case_$$(basename $$case .tcl).log ; \
+		$(call layout_env,$(level),check) CHECK_STAGE=$$stage CHECK_CASE=$$case \
+		$(call viewer_cmd,scripts/check_floorplan.tcl,$$log) && { echo "$$case passed the check" ; exit 1 ; } ; \
+		grep -q "^FAIL $$fails:" $$log || { echo "$$case did not fail $$fails" ; exit 1 ; } ; \
+		echo "$$case fails $$fails as it should" ; \
+	done ;) true
+
+model:
+	$(MAKE) -C model
+
+bench:
+	signoff run signoff/ccu_top.toml --only lock,design,bench --out build/signoff_bench_top
+
+ci:
+	bash .ci/run
+
+# QUEUES trial: the partition at each candidate value, synthesis only
+
+QUEUE_TRIALS ?= 64 48 32 16
+build/queues/q%/synth.v: $(RTL_ccu_port) $(SDC_FUNC_ccu_port) tools/synth.tcl
+	@mkdir -p $(@D)
+	SYNTH_MACRO_LIBS='' $(call synth_cmd,ccu_port,$(@D),$(RTL_ccu_port),$(SDC_FUNC_ccu_port),QUEUES=$*,)
+	grep -E '^(cells|registers|area|worst slack) ' $(@D)/synth.log
+
+queues: $(foreach q,$(QUEUE_TRIALS),build/queues/q$(q)/synth.v)
+.PHONY: queues

@@ -1,0 +1,208 @@
+# Top: outline, partitions, SRAM band, keep-outs, pins, taps, power grid and scan flops
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $build_dir/synth.v
+link_design $top_name
+read_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# The SRAMs must be the sizes the plan was drawn for
+foreach {name size} [list fakeram_256x128 $plan(data_sram) fakeram7_256x32 $plan(link_sram)] {
+  set master [$db findMaster $name]
+  if {abs([microns [$master getWidth]] - [lindex $size 0]) > 1e-3
+      || abs([microns [$master getHeight]] - [lindex $size 1]) > 1e-3} {
+    error "$name is not [join $size { x }] um"
+  }
+}
+lassign $plan(data_sram) data_width data_height
+lassign $plan(link_sram) link_width link_height
+
+# Outline from the partition's abstract
+set port_master [$db findMaster ccu_port]
+set part_width [microns [$port_master getWidth]]
+set part_height [microns [$port_master getHeight]]
+lassign [top_outline $part_width $part_height] width height band
+set margin $plan(top_margin)
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
+  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+level_settings
+puts [format "die %.3f x %.3f um, partitions %.3f x %.3f um, logic band %.2f um" \
+  $width $height $part_width $part_height $band]
+
+# Partitions in a row along the south edge, port N above its own PCS pins
+set part_y [expr {$margin + $plan(south_strip)}]
+set part_pitch [expr {$part_width + $plan(channel)}]
+for {set port 0} {$port < $plan(partitions)} {incr port} {
+  set inst [$block findInst u_port_$port]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne "ccu_port"} {
+    error "u_port_$port is not a ccu_port"
+  }
+  set part_x($port) [expr {$margin + $port * $part_pitch}]
+  place_macro -macro_name u_port_$port -location [list $part_x($port) $part_y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+
+# SRAM band along the north edge. The two data SRAMs of a bank face each
+# other across a pin channel, the west one mirrored. The link SRAMs of banks
+# 2p and 2p+1 stand in one column between those banks, pins to the west.
+set pin_channel 8.0
+set link_channel 4.0
+set pair_gap 2.0
+set centre_column 16.0
+set core_top [microns [[$block getCoreArea] yMax]]
+set sram_y [expr {$core_top - $plan(sram_band)}]
+
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {$master eq "fakeram_256x128" && [regexp {u_bank_(\d+)\.u_data_(lo|hi)} $name -> bank half]} {
+    set sram($bank,$half) $inst
+  } elseif {$master eq "fakeram7_256x32" && [regexp {u_bank_(\d+)\.u_link} $name -> bank]} {
+    set sram($bank,link) $inst
+  }
+}
+if {[array size sram] != 3 * $plan(banks)} {
+  error "found [array size sram] of [expr {3 * $plan(banks)}] SRAMs"
+}
+
+set bank_width [expr {2 * $data_width + $pin_channel}]
+set pair_width [expr {2 * $bank_width + $link_channel + $link_width + $pair_gap}]
+set centre [expr {$width / 2}]
+for {set pair 0} {$pair < $plan(banks) / 2} {incr pair} {
+  set west_bank [expr {2 * $pair}]
+  set east_bank [expr {$west_bank + 1}]
+  set middle [expr {($part_x($west_bank) + $part_x($east_bank) + $part_width) / 2}]
+  set x [expr {$middle - $pair_width / 2}]
+  if {$pair < $plan(banks) / 4} {
+    set x [expr {min($x, $centre - $centre_column / 2 - $pair_width)}]
+  } else {
+    set x [expr {max($x, $centre + $centre_column / 2)}]
+  }
+  set x [snap_down $x $plan(site)]
+  set pair_x($pair) $x
+
+  foreach bank [list $west_bank $east_bank] {
+    place_macro -macro_name [$sram($bank,lo) getName] -location [list $x $sram_y] -orientation MY -exact
+    set channel_x($bank) [expr {$x + $data_width}]
+    place_macro -macro_name [$sram($bank,hi) getName] \
+      -location [list [expr {$channel_x($bank) + $pin_channel}] $sram_y] -orientation R0 -exact
+    set x [expr {$x + $bank_width}]
+    if {$bank == $west_bank} {
+      set link_x [expr {$x + $link_channel}]
+      place_macro -macro_name [$sram($west_bank,link) getName] -location [list $link_x $sram_y] \
+        -orientation R0 -exact
+      place_macro -macro_name [$sram($east_bank,link) getName] \
+        -location [list $link_x [expr {$sram_y + $link_height}]] -orientation R0 -exact
+      set link_channel_x($pair) $x
+      set x [expr {$link_x + $link_width + $pair_gap}]
+    }
+  }
+}
+foreach key [array names sram] {
+  $sram($key) setPlacementStatus FIRM
+}
+
+# Keep-outs: a 2 um halo round every SRAM, and the pin channels kept for wires
+set halo 2.0
+foreach key [array names sram] {
+  set box [$sram($key) getBBox]
+  create_blockage -region [list [expr {[microns [$box xMin]] - $halo}] [expr {[microns [$box yMin]] - $halo}] \
+    [expr {[microns [$box xMax]] + $halo}] [expr {[microns [$box yMax]] + $halo}]]
+}
+for {set bank 0} {$bank < $plan(banks)} {incr bank} {
+  create_blockage -region [list $channel_x($bank) $sram_y [expr {$channel_x($bank) + $pin_channel}] \
+    [expr {$sram_y + $plan(sram_band)}]]
+}
+for {set pair 0} {$pair < $plan(banks) / 2} {incr pair} {
+  create_blockage -region [list $link_channel_x($pair) $sram_y \
+    [expr {$link_channel_x($pair) + $link_channel}] [expr {$sram_y + $plan(sram_band)}]]
+}
+
+# Channels between partitions and the south strip are kept for repeaters,
+# port buffers and clock multiplexers. Soft blockages keep global placement
+# out, and let repair and legalization put buffers there.
+set part_top [expr {$part_y + $part_height}]
+for {set port 1} {$port < $plan(partitions)} {incr port} {
+  create_blockage -soft -region [list [expr {$part_x($port) - $plan(channel)}] $part_y $part_x($port) $part_top]
+}
+create_blockage -soft -region [list $margin $margin [expr {$width - $margin}] $part_y]
+
+# Pins. PCS ports under their own partition, with the two clocks under the
+# partition's clock pins; egress of port N on the north edge above it, the
+# drain streams beside the centre, the congestion vector and the core clock
+# and reset at the north centre; ring and scan on the west edge.
+proc pin_names {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_name $port]
+  }
+  return $names
+}
+proc span {x0 x1} {
+  return [format "%.3f-%.3f" $x0 $x1]
+}
+set pin_size {0.024 0.192}
+for {set port 0} {$port < $plan(partitions)} {incr port} {
+  set x0 $part_x($port)
+  set x1 [expr {$x0 + $part_width}]
+  set middle [expr {$x0 + $part_width / 2}]
+  place_pin -pin_name pcs${port}_rx_clk -layer M5 -location [list [expr {$middle - 1.008}] 0] \
+    -pin_size $pin_size -force_to_die_boundary
+  place_pin -pin_name pcs${port}_tx_clk -layer M5 -location [list [expr {$middle + 1.008}] 0] \
+    -pin_size $pin_size -force_to_die_boundary
+  set south [lsearch -all -inline -not -regexp [pin_names pcs${port}_*] {_(rx|tx)_clk$}]
+  set_io_pin_constraint -pin_names $south -region bottom:[span $x0 $x1]
+  set_io_pin_constraint -pin_names [pin_names xbar${port}_*] -region top:[span $x0 $x1]
+}
+set west_middle [expr {$part_x(3) + $part_width / 2}]
+set east_middle [expr {$part_x(4) + $part_width / 2}]
+set_io_pin_constraint -pin_names [pin_names drain0_*] -region top:[span [expr {$west_middle - 30}] [expr {$centre - 14}]]
+set_io_pin_constraint -pin_names [pin_names drain1_*] -region top:[span [expr {$centre + 14}] [expr {$east_middle + 30}]]
+place_pin -pin_name core_clk -layer M5 -location [list $centre $height] -pin_size $pin_size \
+  -force_to_die_boundary
+set_io_pin_constraint -pin_names [concat [pin_names cong_vec*] [pin_names core_rst_n]] \
+  -region top:[span [expr {$centre - 12}] [expr {$centre + 12}]]
+set_io_pin_constraint -pin_names [concat [pin_names ring_*] [pin_names scan_*]] -region left:*
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks \
+  -corner_avoidance 2.0
+
+# Rows cut round the partitions and SRAMs and taken out of the pin
+# channels, then taps
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+set channels {}
+for {set bank 0} {$bank < $plan(banks)} {incr bank} {
+  lappend channels [list $channel_x($bank) [expr {$channel_x($bank) + $pin_channel}]]
+}
+for {set pair 0} {$pair < $plan(banks) / 2} {incr pair} {
+  lappend channels [list $link_channel_x($pair) [expr {$link_channel_x($pair) + $link_channel}]]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[microns [$box yMin]] < $sram_y - $halo} {
+    continue
+  }
+  foreach channel $channels {
+    lassign $channel x0 x1
+    if {[microns [$box xMin]] >= $x0 - $halo - 0.01 && [microns [$box xMax]] <= $x1 + $halo + 0.01} {
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 2.0 -halo_width_y 2.0
+
+source [file join [file dirname [info script]] pdn.tcl]
+
+source [file join [file dirname [info script]] .. common scan_swap.tcl]
+
+report_utilization
+save_stage floorplan

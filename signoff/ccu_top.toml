@@ -104,3 +104,7 @@ reason = "ring access acknowledge, a level of the four-phase handshake, back int
 scheme = "qualified"
 from = ["u_ring.core_response*"]
 reason = "response word, held while the acknowledge is high and taken on the synchronised acknowledge"
+
+[[mutants.keep]]
+module = "ccu_clock_mux"
+reason = "its scan_clk path acts only in shift mode, which no functional run enters; the scan shift simulation covers it"

@@ -19,24 +19,30 @@ module port_throttle #(
   output wire [5*QUEUES-1:0] flits_vec
 );
 
-  localparam [10:0] FULL = 11'd512;
+  localparam [9:0] FULL = 10'd512;
 
   genvar queue;
   generate
     for (queue = 0; queue < QUEUES; queue = queue + 1) begin : g_queue
 
-      // lowest level of the destinations of this queue
-      reg [3:0] lowest;
-      integer   destination;
+      // lowest level of the destinations of this queue, at most four, by a
+      // tree of two compare stages
+      reg [3:0] slot [0:3];
+      integer   index;
 
       always @* begin
-        lowest = 4'd15;
-        for (destination = queue; destination < 64; destination = destination + QUEUES) begin
-          if (rate_level_q[4*destination +: 4] < lowest) begin
-            lowest = rate_level_q[4*destination +: 4];
+        for (index = 0; index < 4; index = index + 1) begin
+          if (queue + index * QUEUES < 64) begin
+            slot[index] = rate_level_q[4*(queue+index*QUEUES) +: 4];
+          end else begin
+            slot[index] = 4'd15;
           end
         end
       end
+
+      wire [3:0] lower_01 = slot[1] < slot[0] ? slot[1] : slot[0];
+      wire [3:0] lower_23 = slot[3] < slot[2] ? slot[3] : slot[2];
+      wire [3:0] lowest = lower_23 < lower_01 ? lower_23 : lower_01;
 
       reg [3:0] level;
 
@@ -48,21 +54,29 @@ module port_throttle #(
         end
       end
 
-      // bucket
+      // bucket, as whole flits and a fraction of 32 units
       reg [9:0] bucket;
 
-      wire        unlimited = level == 4'd15;
-      wire        granted = run_valid_q && run_queue_q == queue;
-      wire [10:0] gained = {1'b0, bucket} + {7'd0, level};
-      wire [10:0] spent = granted ? {1'b0, run_length_q, 5'd0} : 11'd0;
-      wire [10:0] after_grant = gained - spent;
-      wire [10:0] after_forward = after_grant - 11'd32;
-      wire [9:0]  kept = after_grant > FULL ? FULL[9:0] : after_grant[9:0];
-      wire [9:0]  kept_forward = after_forward > FULL ? FULL[9:0] : after_forward[9:0];
+      wire       unlimited = level == 4'd15;
+      wire       granted = run_valid_q && run_queue_q == queue;
+      wire [5:0] fraction_sum = {1'b0, bucket[4:0]} + {2'd0, level};
+      wire [4:0] fraction = fraction_sum[4:0];
+      wire       carry = fraction_sum[5];
+
+      // The flit counts are built for both values of the carry, which comes
+      // last. A count of 16 or more is a full bucket, so the fraction is
+      // dropped there.
+      wire [4:0] flits_left = bucket[9:5] - (granted ? run_length_q : 5'd0);
+      wire [4:0] flits_more = flits_left + 5'd1;
+      wire [4:0] flits_less = flits_left - 5'd1;
+      wire [4:0] flits_kept = carry ? flits_more : flits_left;
+      wire [4:0] flits_forward = carry ? flits_left : flits_less;
+      wire [9:0] kept = flits_kept[4] ? FULL : {flits_kept, fraction};
+      wire [9:0] kept_forward = flits_forward[4] ? FULL : {flits_forward, fraction};
 
       always @(posedge core_clk) begin
         if (!core_reset_n || unlimited) begin
-          bucket <= FULL[9:0];
+          bucket <= FULL;
         end else if (forward && head_select[queue]) begin
           bucket <= kept_forward;
         end else begin

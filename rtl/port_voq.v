@@ -96,25 +96,38 @@ module port_voq #(
       reg [2:0]  egress;
 
       // parked flit counts
-      wire [10:0] located_next = located + {10'd0, returned} - (granted ? {6'd0, run_length_q} : 11'd0);
-      wire [4:0]  unlocated_kept = unlocated - {4'd0, returned};
-      wire [4:0]  unlocated_added = unlocated_kept + 5'd1;
+      // Each count is built for every mix of its updates, and the queue
+      // matches pick one at the end, because they arrive late from the
+      // decoders of the pin registers.
+      wire [10:0] located_up = located + 11'd1;
+      wire [10:0] located_run = located - {6'd0, run_length_q};
+      wire [10:0] located_run_up = located_run + 11'd1;
 
       always @(posedge core_clk) begin
         if (!core_reset_n) begin
           located <= 11'd0;
         end else begin
-          located <= located_next;
+          case ({granted, returned})
+            2'b01: located <= located_up;
+            2'b10: located <= located_run;
+            2'b11: located <= located_run_up;
+            default: located <= located;
+          endcase
         end
       end
+
+      wire [4:0] unlocated_up = unlocated + 5'd1;
+      wire [4:0] unlocated_down = unlocated - 5'd1;
 
       always @(posedge core_clk) begin
         if (!core_reset_n) begin
           unlocated <= 5'd0;
-        end else if (parked) begin
-          unlocated <= unlocated_added;
         end else begin
-          unlocated <= unlocated_kept;
+          case ({parked, returned})
+            2'b10: unlocated <= unlocated_up;
+            2'b01: unlocated <= unlocated_down;
+            default: unlocated <= unlocated;
+          endcase
         end
       end
 
@@ -176,25 +189,36 @@ module port_voq #(
         end
       end
 
+      wire [3:0] untaken_up = untaken + 4'd1;
+      wire [3:0] untaken_down = untaken - 4'd1;
+      wire [3:0] untaken_down2 = untaken - 4'd2;
+
       always @(posedge core_clk) begin
         if (!core_reset_n) begin
           untaken <= 4'd0;
         end else begin
-          untaken <= untaken + {3'd0, granted} - {3'd0, accepted0} - {3'd0, accepted1};
+          case ({granted, accepted0, accepted1})
+            3'b100: untaken <= untaken_up;
+            3'b010, 3'b001, 3'b111: untaken <= untaken_down;
+            3'b011: untaken <= untaken_down2;
+            default: untaken <= untaken;
+          endcase
         end
       end
 
       // forwards in the egress buffer
-      wire [2:0] egress_kept = egress - {2'd0, done};
-      wire [2:0] egress_added = egress_kept + 3'd1;
+      wire [2:0] egress_up = egress + 3'd1;
+      wire [2:0] egress_down = egress - 3'd1;
 
       always @(posedge core_clk) begin
         if (!core_reset_n) begin
           egress <= 3'd0;
-        end else if (forwarded) begin
-          egress <= egress_added;
         end else begin
-          egress <= egress_kept;
+          case ({forwarded, done})
+            2'b10: egress <= egress_up;
+            2'b01: egress <= egress_down;
+            default: egress <= egress;
+          endcase
         end
       end
 

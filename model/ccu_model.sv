@@ -1,12 +1,4 @@
-// Reference model of Magnesite-CCU as seen at the ports of ccu_top
-//
-// The model keeps, for every port and destination, the flits that the PCS has
-// sent in arrival order, the credits that each PCS holds, the rate level of
-// every destination as the rate loop computes it, and an upper bound on the
-// tokens of each (port, destination) bucket. It predicts order, data and
-// counts exactly, and levels and throttled rates within a window, because the
-// cycle in which a ring access or a level change lands is not fixed at the
-// ports.
+// Reference model of ccu_top at its ports: exact order and counts, levels and rates within a window
 package ccu_model;
 
   localparam int PORTS = 8;

@@ -1,12 +1,4 @@
-// Self-checking testbench of ccu_top
-//
-// Every PCS, the crossbar, the congestion source and the ring controller are
-// modelled here, and model/ccu_model.sv predicts what the ports must show.
-// The test named by +test=NAME drives traffic, congestion, lanes, readies,
-// ring frames and resets, and the checks below run in every test. The run
-// ends with BENCH PASS only if no check failed and every flit that the PCS
-// sent with a credit has left exactly once or was dropped by a reset as the
-// specification allows.
+// Self-checking testbench of ccu_top, with model/ccu_model.sv as reference
 module ccu_tb;
   import ccu_model::*;
 

@@ -25,7 +25,9 @@ side bits   meaning
 =========== =====================================================
 
 Destination ``d`` uses queue ``d mod QUEUES`` of the port that received the
-flit. ``QUEUES`` is a parameter of both levels, 16 to 64, default 64.
+flit. ``QUEUES`` is a parameter of ``ccu_port``, 16 to 64. The partition is
+hardened once with its default value and the top instantiates it with no
+override.
 
 Top-level ports
 ---------------
@@ -276,7 +278,12 @@ destination's level ``level[d]`` (reset value 15):
 * on the first cycle of congestion (congested now, not in the cycle before),
   ``level[d]`` becomes the larger of ``level[d] >> 1`` and CUT_FLOOR;
 * while congestion lasts, it is cut the same way once every CUT_PERIOD cycles;
-* while not congested, it rises by one every RESTORE_PERIOD cycles, up to 15.
+* while not congested, it rises by one every RESTORE_PERIOD cycles, up to 15,
+  the first step coming RESTORE_PERIOD cycles after the first clear cycle.
+
+Each destination has its own timer, restarted by a cut, a restore step and a
+change between congested and clear. A new period applies from the next cycle.
+After a core reset every bucket is full (512 units).
 
 The level sent to the partitions is the lower of ``level[d]`` and the cap. It
 is registered at the top's output (cycle 3) and at the partition pins (cycle
@@ -314,7 +321,9 @@ the core domain and answered with a response frame holding the address and the
 register's value (for a write, the value after the write). A write or read
 with a hop count above 0 is passed on with the count one lower, and a
 response, or a header with operation 2'b00, is passed on unchanged. A passed
-frame leaves one ring cycle after it arrives. The ring controller sends a
+frame leaves one ring cycle after it arrives. A response header is 8'hC0
+(hop count 0). For a read-only or unused address a write's response carries
+the register's unchanged value. The ring controller sends a
 frame only after the answer to its previous one has come back, and a response
 leaves within 32 ring cycles of the frame's last byte.
 

@@ -1,7 +1,5 @@
 // Magnesite-CCU top level
-module ccu_top #(
-  parameter QUEUES = 64
-) (
+module ccu_top (
   input  wire         core_clk,
   input  wire         core_rst_n,
   input  wire         pcs0_rx_clk,
@@ -218,9 +216,7 @@ module ccu_top #(
   wire          buffer_high;
 
   // Port partitions
-  ccu_port #(
-    .QUEUES (QUEUES)
-  ) u_port_0 (
+  ccu_port u_port_0 (
     .rx_clk            (port_rx_clk[0]),
     .rx_rst_n          (pcs0_rx_rst_n),
     .rx_valid          (pcs0_rx_valid),
@@ -278,9 +274,7 @@ module ccu_top #(
     .buffer_high       (buffer_high)
   );
 
-  ccu_port #(
-    .QUEUES (QUEUES)
-  ) u_port_1 (
+  ccu_port u_port_1 (
     .rx_clk            (port_rx_clk[1]),
     .rx_rst_n          (pcs1_rx_rst_n),
     .rx_valid          (pcs1_rx_valid),
@@ -338,9 +332,7 @@ module ccu_top #(
     .buffer_high       (buffer_high)
   );
 
-  ccu_port #(
-    .QUEUES (QUEUES)
-  ) u_port_2 (
+  ccu_port u_port_2 (
     .rx_clk            (port_rx_clk[2]),
     .rx_rst_n          (pcs2_rx_rst_n),
     .rx_valid          (pcs2_rx_valid),
@@ -398,9 +390,7 @@ module ccu_top #(
     .buffer_high       (buffer_high)
   );
 
-  ccu_port #(
-    .QUEUES (QUEUES)
-  ) u_port_3 (
+  ccu_port u_port_3 (
     .rx_clk            (port_rx_clk[3]),
     .rx_rst_n          (pcs3_rx_rst_n),
     .rx_valid          (pcs3_rx_valid),
@@ -458,9 +448,7 @@ module ccu_top #(
     .buffer_high       (buffer_high)
   );
 
-  ccu_port #(
-    .QUEUES (QUEUES)
-  ) u_port_4 (
+  ccu_port u_port_4 (
     .rx_clk            (port_rx_clk[4]),
     .rx_rst_n          (pcs4_rx_rst_n),
     .rx_valid          (pcs4_rx_valid),
@@ -518,9 +506,7 @@ module ccu_top #(
     .buffer_high       (buffer_high)
   );
 
-  ccu_port #(
-    .QUEUES (QUEUES)
-  ) u_port_5 (
+  ccu_port u_port_5 (
     .rx_clk            (port_rx_clk[5]),
     .rx_rst_n          (pcs5_rx_rst_n),
     .rx_valid          (pcs5_rx_valid),
@@ -578,9 +564,7 @@ module ccu_top #(
     .buffer_high       (buffer_high)
   );
 
-  ccu_port #(
-    .QUEUES (QUEUES)
-  ) u_port_6 (
+  ccu_port u_port_6 (
     .rx_clk            (port_rx_clk[6]),
     .rx_rst_n          (pcs6_rx_rst_n),
     .rx_valid          (pcs6_rx_valid),
@@ -638,9 +622,7 @@ module ccu_top #(
     .buffer_high       (buffer_high)
   );
 
-  ccu_port #(
-    .QUEUES (QUEUES)
-  ) u_port_7 (
+  ccu_port u_port_7 (
     .rx_clk            (port_rx_clk[7]),
     .rx_rst_n          (pcs7_rx_rst_n),
     .rx_valid          (pcs7_rx_valid),

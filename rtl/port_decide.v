@@ -1,8 +1,8 @@
 // Forward, park or hold decision for the flit at the FIFO output.
-// The decision is made in the flit's first cycle at the output from the state
-// of its queue: parked flits or untaken runs, or an empty bucket, make it park.
-// A flit is held without the credit for its exit, and in recovery while the
-// buffer is high. A held flit is decided again in the next cycle.
+// The flit is decided in its first cycle at the output. Parked flits or untaken
+// runs of its queue, or an empty bucket, make it park. It is held without a
+// credit for its exit, or in recovery while the buffer is high, and is then
+// decided again in the next cycle.
 module port_decide #(
   parameter QUEUES = 64
 ) (

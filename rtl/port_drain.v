@@ -1,9 +1,9 @@
 // Run requests: one queue at a time is granted a run of 1 to 16 parked flits.
 // The first stage picks a ready queue round robin. The second reads that
-// queue's state again, computes the length from the bucket, the cap of 16 and
-// the located flits, and sends the run when the mailbox credit is there. A run
-// goes on the stream of the queue's untaken runs, else on the other stream
-// than the port's previous run.
+// queue's state again, takes the length from the bucket, the cap of 16 and the
+// located flits, and sends the run when the mailbox credit is there. A run goes
+// on the stream of the queue's untaken runs, else on the stream that the port's
+// previous run did not use.
 module port_drain #(
   parameter QUEUES = 64
 ) (

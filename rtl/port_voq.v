@@ -1,9 +1,9 @@
 // State of the virtual output queues and the link writes of their chains.
 // Each queue counts its parks from the decision on, first as unlocated and then,
-// once the top returns the location, as located until a run takes them. It keeps
-// the chain's head and tail, its runs until they are taken at the drain exit,
-// and its forwards until they leave the egress buffer. Every source of update
-// has its own term, so any mix of them on one queue in one cycle adds up.
+// once the top returns the location, as located until a run takes them. It also
+// keeps the chain's head and tail, its runs until they are taken at the drain
+// exit, and its forwards until they leave the egress buffer. Updates from
+// different sources on one queue in one cycle are all applied.
 module port_voq #(
   parameter QUEUES = 64
 ) (
@@ -96,9 +96,8 @@ module port_voq #(
       reg [2:0]  egress;
 
       // parked flit counts
-      // Each count is built for every mix of its updates, and the queue
-      // matches pick one at the end, because they arrive late from the
-      // decoders of the pin registers.
+      // Every mix of updates has its own sum, and the queue matches select
+      // one at the end because they come late from the pin decoders.
       wire [10:0] located_up = located + 11'd1;
       wire [10:0] located_run = located - {6'd0, run_length_q};
       wire [10:0] located_run_up = located_run + 11'd1;
@@ -238,6 +237,25 @@ module port_voq #(
       assign tail_side_vec[16*queue +: 16] = tail_side;
       assign tail_loc_of[queue] = tail_loc;
       assign tail_side_of[queue] = tail_side;
+
+      // reports from the top match what this queue has outstanding
+      a_return_expected: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+        returned |-> unlocated != 5'd0);
+
+      a_run_end_expected: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+        ended0 || ended1 |-> run_open && !(ended0 && ended1));
+
+      a_accept_expected: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+        accepted0 || accepted1 |-> untaken != 4'd0 && !(accepted0 && accepted1));
+
+      a_egress_done_expected: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+        done |-> egress != 3'd0 || forwarded);
+
+      a_counts_in_range: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+        unlocated != 5'd31 && untaken != 4'd15 && egress <= 3'd4);
+
+      a_run_within_located: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+        granted |-> {6'd0, run_length_q} <= located);
 
     end
   endgenerate

@@ -105,16 +105,16 @@ module port_decide #(
   // The flit at the FIFO output is forwarded, parked or held in its first
   // cycle there, and a forwarded or parked flit is on the bus one cycle later,
   // inside the bound of four core cycles.
-  a_decision_within_bound: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  a_decision_within_bound: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     head_valid |-> forward || park || hold);
 
-  a_decision_exclusive: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  a_decision_exclusive: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     !(forward && park) && !(pop && hold));
 
-  a_flit_on_bus: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  a_flit_on_bus: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     pop |=> flit_valid);
 
-  a_credits_in_range: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  a_credits_in_range: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     park_credits <= 3'd4 && egress_credits <= 3'd4);
 
 endmodule

@@ -145,13 +145,13 @@ module port_drain #(
     end
   end
 
-  a_run_length_in_range: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  a_run_length_in_range: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     fire |-> length != 5'd0 && length <= 5'd16);
 
-  a_pick_one_hot: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  a_pick_one_hot: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     (pick & (pick - {{(QUEUES-1){1'b0}}, 1'b1})) == {QUEUES{1'b0}});
 
-  a_run_credit_single: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  a_run_credit_single: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
     !(credit && run_credit_q));
 
 endmodule

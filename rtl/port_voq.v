@@ -239,22 +239,22 @@ module port_voq #(
       assign tail_side_of[queue] = tail_side;
 
       // reports from the top match what this queue has outstanding
-      a_return_expected: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+      a_return_expected: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
         returned |-> unlocated != 5'd0);
 
-      a_run_end_expected: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+      a_run_end_expected: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
         ended0 || ended1 |-> run_open && !(ended0 && ended1));
 
-      a_accept_expected: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+      a_accept_expected: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
         accepted0 || accepted1 |-> untaken != 4'd0 && !(accepted0 && accepted1));
 
-      a_egress_done_expected: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+      a_egress_done_expected: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
         done |-> egress != 3'd0 || forwarded);
 
-      a_counts_in_range: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+      a_counts_in_range: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
         unlocated != 5'd31 && untaken != 4'd15 && egress <= 3'd4);
 
-      a_run_within_located: assert property (@(posedge core_clk) disable iff (!core_reset_n)
+      a_run_within_located: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
         granted |-> {6'd0, run_length_q} <= located);
 
     end

@@ -54,7 +54,7 @@ module top_backpressure (
   endgenerate
 
   // A change at the input register is in the congested bits one cycle later.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(rst_n) |-> (congested == $past(cong_vec, 2)));
 
 endmodule

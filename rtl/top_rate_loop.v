@@ -101,7 +101,7 @@ module top_rate_loop (
   // partition's pin register, a change of cong_vec reaches every throttle within 6 cycles.
   // The check stands outside the generate loop because a simulator resolved $past of a
   // signal inside it to the wrong iteration.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ($past(rst_n, 2) && $past(rst_n)) |-> cut_sent($past(first_all, 2), $past(cut_all, 2), $past(level_cap), rate_level));
 
 endmodule

@@ -1,0 +1,11 @@
+run,level,stage,rtl,queues,synth_cells,placed_cells,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
+001a,ccu_port,place,94f5f77,64,41196,46954,76.5,22.9,0,,,,7441.8,001-queues.rst
+001b,ccu_port,place,94f5f77,48,32995,36817,76.0,25.0,0,,,,6178.7,001-queues.rst
+001c,ccu_port,place,94f5f77,47,,36687,75.9,-77.5,-121.2,,,,6124.6,001-queues.rst
+001d,ccu_port,place,94f5f77,46,31997,35990,76.1,-79.0,-90.6,,,,6035.2,001-queues.rst
+001e,ccu_port,place,94f5f77,44,31080,34984,75.9,-77.5,-173.6,,,,5885.2,001-queues.rst
+001f,ccu_port,place,94f5f77,40,29000,32496,75.8,-77.5,-118.2,,,,5568.7,001-queues.rst
+002a,ccu_top,place,before 812ef7f,64,97218,144909,72.3,-824.1,-2076310,,,,23560.4,002-first-placement.rst
+002b,ccu_top,place,812ef7f,64,98438,138736,,-1440.8,-4762973,,,,,002-first-placement.rst
+002c,ccu_top,place,812ef7f,64,98438,157136,63.4,-444.6,-349172,,,,25689.9,002-first-placement.rst
+002d,ccu_top,place,94f5f77,64,94878,152194,64.4,-492.7,-296460,,,,25062.4,002-first-placement.rst

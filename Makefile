@@ -60,7 +60,7 @@ WRAPPERS := $(filter-out rtl/ccu_port.v rtl/ccu_top.v,$(sort $(wildcard rtl/ccu_
 RTL_ccu_port := rtl/ccu_port.v $(sort $(wildcard rtl/port_*.v)) $(WRAPPERS)
 RTL_ccu_top := rtl/ccu_top.v $(sort $(wildcard rtl/top_*.v)) $(WRAPPERS) rtl/ccu_port.v
 PARAMS_ccu_port := $(if $(QUEUES),QUEUES=$(QUEUES))
-PARAMS_ccu_top := $(if $(QUEUES),QUEUES=$(QUEUES))
+PARAMS_ccu_top :=
 BLACKBOXES_ccu_port :=
 BLACKBOXES_ccu_top := ccu_port
 CLOCKS_ccu_port := core_clk rx_clk tx_clk

@@ -6,9 +6,10 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $build_dir/place.def
 
-# About 1200 pixels along the longer side. Cells and macros stand out
-# better without the supply straps.
+# About 900 pixels along the longer side. Cells are too small to see at
+# that scale, so the placement density is drawn over them, without the
+# supply straps.
 set die [[ord::get_db_block] getDieArea]
-set width [expr {int(1200.0 * min(1.0, double([$die dx]) / [$die dy]))}]
+set width [expr {int(900.0 * min(1.0, double([$die dx]) / [$die dy]))}]
 save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $build_dir/place.png
+  -display_option {{Heat Maps/Placement Density} true} $build_dir/place.png

@@ -87,3 +87,12 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # core to ring: hold is not checked across asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# Scan lockup latches
+if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+  # A lockup latch drives only the next flop's SI pin, which scan_en low deselects in this mode, but
+  # a latch on one tree feeding a flop on another is timed as a crossing. One core period bounds it.
+  set_max_delay 740.7 -ignore_clock_latency -from [get_cells scan_lockup_*]
+  # Scan lockup latches: no functional data, so hold into SI is checked in shift mode only
+  set_false_path -hold -from [get_cells scan_lockup_*]
+}

@@ -1,6 +1,6 @@
 // Port partition: receive FIFO, throttle, queue state, decision and drain runs
 module ccu_port #(
-  parameter QUEUES = 64
+  parameter QUEUES = 46
 ) (
   input  wire         rx_clk,
   input  wire         rx_rst_n,

@@ -107,8 +107,22 @@ foreach inst [$block getInsts] {
   set along [expr {$band % 2 ? -$x : $x}]
   dict lappend flops_of $clock [list $band $along $inst]
 }
+# Receive clocks, then core, then transmit and the rest, so that a chain
+# crosses between trees only from rx to core and from core onwards, the
+# directions that the functional constraints bound. A lockup path the other
+# way would be timed as a synchronous path between unrelated clocks.
+proc clock_rank {clock} {
+  if {[string match *rx_clk $clock]} {
+    return 0
+  } elseif {$clock eq "core_clk"} {
+    return 1
+  } elseif {[string match *tx_clk $clock]} {
+    return 2
+  }
+  return 3
+}
 set clocks [lsort -command {apply {{a b} {
-  expr {[llength [dict get $::flops_of $a]] - [llength [dict get $::flops_of $b]]}}}} [dict keys $flops_of]]
+  expr {[clock_rank $a] - [clock_rank $b]}}}} [lsort [dict keys $flops_of]]]
 set order {}
 foreach clock $clocks {
   foreach entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $flops_of $clock]]] {

@@ -155,6 +155,12 @@ $(1).check: build/$(1)/floorplan.odb build/$(1)/place.odb
 		test $$$$status -eq 0 || exit 1 ; \
 	done
 
+# Placed setup slack at SS: negative slack fails unless signoff/pending
+# lists the level's slack as an open item
+$(1).slack: build/$(1)/place.odb
+	wns=$$$$(awk '/^wns / {print $$$$2}' build/$(1)/place.log) ; echo "$(1) placed WNS $$$$wns ps" ; \
+	awk -v wns="$$$$wns" 'BEGIN {exit !(wns != "" && wns >= 0)}' || grep -qE '^$(1):slack' signoff/pending
+
 # Sign-off's constraint and tap checks on the placed DEF
 $(1).early: build/$(1)/place.odb
 	signoff run signoff/$(1).toml --early build/$(1)/place.def --out build/signoff_early_$(1)
@@ -164,7 +170,7 @@ $(1).floorplan: build/$(1)/floorplan.odb
 $(1).place: build/$(1)/place.odb
 $(1).image: build/$(1)/place.png
 $(1).equiv: build/$(1)/equiv/report.json
-.PHONY: $(1).synth $(1).floorplan $(1).place $(1).image $(1).equiv $(1).check $(1).early
+.PHONY: $(1).synth $(1).floorplan $(1).place $(1).image $(1).equiv $(1).check $(1).early $(1).slack
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -480,7 +480,7 @@ if {$stage eq "place"} {
       }
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|HB)} $master]} {
+      if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
         set net [[$inst findITerm A] getNet]
         continue
       }
@@ -592,7 +592,7 @@ if {$stage eq "place"} {
           incr loads
           set inst [$iterm getInst]
           set master [[$inst getMaster] getName]
-          if {[regexp {^(BUF|INV|HB)} $master]} {
+          if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
             lappend next [[$inst findITerm Y] getNet]
           } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SE"} {
             incr reached

@@ -9,3 +9,6 @@ run,level,stage,rtl,queues,synth_cells,placed_cells,utilization_pct,wns_ps,tns_p
 002b,ccu_top,place,812ef7f,64,98438,138736,,-1440.8,-4762973,,,,,002-first-placement.rst
 002c,ccu_top,place,812ef7f,64,98438,157136,63.4,-444.6,-349172,,,,25689.9,002-first-placement.rst
 002d,ccu_top,place,94f5f77,64,94878,152194,64.4,-492.7,-296460,,,,25062.4,002-first-placement.rst
+003a,ccu_port,place,6ed23e9,46,31997,35990,76.1,-79.0,-90.6,,,,6035.2,003-chain-order.rst
+003b,ccu_port,place,6ed23e9,46,31997,35940,76.2,33.5,0,,,,6042.0,003-chain-order.rst
+003c,ccu_top,place,6ed23e9,46,94878,150900,64.3,-398.2,-224635,,,,24833.8,003-chain-order.rst

@@ -16,13 +16,12 @@ The groups now follow the bounded directions: receive clocks first, then
 core, then transmit and the rest. A chain crosses only from rx to core and
 from core to tx, where the lockup path falls under the existing bounds.
 
-========== ========= ============ ========== ========
-order      crossings placed cells WNS (ps)   TNS (ps)
-========== ========= ============ ========== ========
-by size    tx > core 35,990       -79.0      -90.6
-rx, core,  rx > core 35,940       +33.5      0
-tx         core > tx
-========== ========= ============ ========== ========
+============== ====================== ============ ========== ========
+group order    crossings              placed cells WNS (ps)   TNS (ps)
+============== ====================== ============ ========== ========
+smallest first tx to core             35,990       -79.0      -90.6
+rx, core, tx   rx to core, core to tx 35,940       +33.5      0
+============== ====================== ============ ========== ========
 
 The partition's worst path is now the output register of the flit bus
 (``u_decide.flit_data[127]`` to ``flit_data[127]``) against the 500 ps that

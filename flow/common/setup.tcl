@@ -77,7 +77,7 @@ proc report_stage {name} {
   set tns [sta::total_negative_slack -max]
   puts [format "wns %.1f ps" $wns]
   puts [format "tns %.1f ps" $tns]
-  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $::build_dir/$name.paths.rpt
   report_checks -path_delay max -group_path_count 200 -format end > $::build_dir/$name.ends.rpt
   report_design_area

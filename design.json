@@ -243,7 +243,9 @@
       "+test=ring",
       "+test=resets",
       "+test=reset_min",
-      "+test=ppm"
+      "+test=ppm",
+      "+test=link_reuse",
+      "+test=tail_park"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1928,6 +1928,205 @@ module ccu_tb;
     end
   endtask
 
+  // link_reuse: short chains in locations freed a few cycles before, with
+  // their link writes still queued behind the walkers
+
+  // Fills the banks from the first port's window up with flits of
+  // destinations held at level 0, one destination for each port from the
+  // first to the last
+  task automatic fill_banks(input int first_port, input int entries);
+    for (int port = first_port; port < PORTS; port++) begin
+      cong_want[56 + port - first_port] = 1'b1;
+    end
+    wait_core(20);
+    for (int port = first_port; port < PORTS; port++) begin
+      set_dests(port, 56 + port - first_port, 1, 1);
+      start_traffic(port, 1, 1, -1);
+    end
+    wait_occupancy(entries, 4000);
+    for (int port = first_port; port < PORTS; port++) begin
+      traffic_on[port] = 0;
+    end
+  endtask
+
+  // Waits until two ports have no flit outstanding, with the drain streams
+  // held ready, and fails when that takes longer than the limit
+  task automatic expect_ports_empty(input int first, input int second, input int limit);
+    longint start = core_cycle;
+    int left;
+    stop_traffic();
+    set_ready(PORTS, EXITS - 1, 100, 1);
+    do begin
+      wait_core(1);
+      left = 0;
+      for (int dest = 0; dest < DESTINATIONS; dest++) begin
+        left += board.expected[first][dest].size() + board.expected[second][dest].size();
+      end
+    end while (left != 0 && core_cycle - start < limit);
+    if (left != 0) begin
+      fail($sformatf("%0d flits of ports %0d and %0d are still parked %0d core cycles after the inputs stopped",
+                     left, first, second, limit));
+    end
+  endtask
+
+  task automatic test_link_reuse();
+    int reuse_dest = 37;
+    int pair [2] = '{37, 45};
+    int drained_before;
+    longint start;
+
+    // Ports 3 to 7 fill banks 1 to 7 with flits held at level 0, so that
+    // ports 0 and 1 park into bank 0 alone and both walkers read its link
+    // SRAM, which holds back the link writes
+    reg_write(REG_CUT_FLOOR, 16'd0);
+    reg_write(REG_CUT_PERIOD, 16'd1);
+    reg_write(REG_RESTORE_PERIOD, 16'd1);
+    reg_write(REG_BUFFER_HIGH, 16'h0FFF);
+    fill_banks(3, 7 * 256);
+
+    // Port 0 parks bursts of 2 to 4 flits and port 1 bursts of 2 or 3, and
+    // runs take a few flits each as their successors' locations come back.
+    // More parks than bank 0 holds, with the bank near empty, means that its
+    // locations are reused many times over.
+    set_ready(PORTS, EXITS - 1, 50, 8);
+    drained_before = board.drain_count[0][reuse_dest];
+    start = core_cycle;
+    while (board.drain_count[0][reuse_dest] - drained_before < 300 && core_cycle - start < 20000) begin
+      for (int port = 0; port < 2; port++) begin
+        if (traffic_left[port] == 0 && random.chance(300)) begin
+          set_dests(port, pair[port], 1, 1);
+          start_traffic(port, 25, 32, port == 0 ? 2 + random.below(3) : 2 + random.below(2));
+        end
+      end
+      foreach (pair[index]) begin
+        if (random.chance(60)) begin
+          cong_want[pair[index]] = !cong_want[pair[index]];
+        end
+      end
+      wait_core(2);
+    end
+    $display("link_reuse: port 0 drained %0d flits of destination %0d in %0d core cycles",
+             board.drain_count[0][reuse_dest] - drained_before, reuse_dest, core_cycle - start);
+    if (board.drain_count[0][reuse_dest] - drained_before < 300) begin
+      fail($sformatf("port 0 drained only %0d flits through bank 0", board.drain_count[0][reuse_dest] - drained_before));
+    end
+    cong_want = '0;
+    drain_all(5000);
+    check_counters();
+
+    // Ports 5 to 7 fill banks 3 to 7, so that ports 0 and 2 share banks 0
+    // to 2, while both streams carry runs of one and two flits. A walker that
+    // waits for a link write must not hold off that write, so once the inputs
+    // stop every parked flit leaves.
+    fill_banks(5, 5 * 256);
+    set_ready(PORTS, EXITS - 1, 50, 2);
+    start = core_cycle;
+    while (core_cycle - start < 2000) begin
+      for (int index = 0; index < 2; index++) begin
+        if (traffic_left[2 * index] == 0 && random.chance(300)) begin
+          set_dests(2 * index, 20 + 9 * index + random.below(2), 1, 1);
+          start_traffic(2 * index, 25, 32, 1 + random.below(3));
+        end
+      end
+      if (random.chance(60)) begin
+        int dest = 20 + 9 * random.below(2) + random.below(2);
+        cong_want[dest] = !cong_want[dest];
+      end
+      if (random.chance(20)) begin
+        set_ready(PORTS, EXITS - 1, 20 + random.below(60), 1 + random.below(4));
+      end
+      wait_core(2);
+    end
+    for (int dest = 20; dest < 32; dest++) begin
+      cong_want[dest] = 1'b0;
+    end
+    expect_ports_empty(0, 2, 2000);
+    cong_want = '0;
+    drain_all(5000);
+    check_counters();
+    reg_write(REG_BUFFER_HIGH, 16'd1792);
+  endtask
+
+  // tail_park: a park decided in the cycle of a grant that takes its queue's
+  // tail
+  //
+  // Destination 0 is port 0's local destination, so port 0's lanes set its
+  // level: with the link down it is 0, with four lanes unlimited. Sixteen
+  // forwards empty the full bucket, so the next flit parks and stays until
+  // the lanes come back, when a run takes it with the tail. A second flit
+  // arrives at an offset swept across that grant, in half-cycle steps. A
+  // core reset separates the trials.
+
+  localparam int TAIL_TRIALS = 7;
+  localparam int TAIL_ATTEMPTS = 6;
+
+  // lanes to grant, less flit arrival to decision, in core cycles
+  localparam real TAIL_CENTRE = 5.0;
+
+  task automatic tail_park_attempt(input real offset);
+    longint start;
+    longint sent_cycle;
+    int sent_before;
+    set_lanes(0, 2'b00);
+    wait_core(30);
+    set_dests(0, 0, 1, 1);
+    start_traffic(0, 1, 1, 16);
+    wait_traffic();
+    start = core_cycle;
+    while (board.pending() != 0 && core_cycle - start < 200) begin
+      wait_core(1);
+    end
+    start_traffic(0, 1, 1, 1);
+    wait_traffic();
+    wait_core(30);
+    if (board.pending() != 1) begin
+      fail($sformatf("%0d flits of port 0 outstanding with destination 0 at level 0, expected 1 parked",
+                     board.pending()));
+    end
+
+    sent_before = board.sent_count[0];
+    fork
+      begin
+        if (offset > 0.0) begin
+          wait_ns(offset * core_period);
+        end
+        start_traffic(0, 1, 1, 1);
+      end
+      begin
+        if (offset < 0.0) begin
+          wait_ns(-offset * core_period);
+        end
+        set_lanes(0, 2'b11);
+      end
+    join
+    while (board.sent_count[0] == sent_before) begin
+      @(negedge core_clk);
+    end
+    sent_cycle = core_cycle;
+    while (board.pending() != 0 && core_cycle - sent_cycle < 200) begin
+      wait_core(1);
+    end
+    if (board.pending() != 0) begin
+      fail($sformatf("second flit sent %0.1f core cycles after the lanes came back is not out within 200 cycles",
+                     offset));
+    end
+  endtask
+
+  task automatic test_tail_park();
+    int attempt = 0;
+    set_ready(0, EXITS - 1, 100, 1);
+    for (int trial = 0; trial < TAIL_TRIALS; trial++) begin
+      for (int index = 0; index < TAIL_ATTEMPTS; index++) begin
+        real offset = TAIL_CENTRE + 0.5 * (attempt - TAIL_TRIALS * TAIL_ATTEMPTS / 2);
+        tail_park_attempt(offset);
+        attempt++;
+      end
+      check_counters();
+      pulse_core_reset(CORE_RESET_MIN);
+      wait_core_out_of_reset();
+    end
+  endtask
+
   // xcheck: a short run for the four-state simulation from unknown state
 
   task automatic test_xcheck();
@@ -2027,6 +2226,8 @@ module ccu_tb;
       "resets": test_resets();
       "reset_min": test_reset_min();
       "ppm": test_ppm();
+      "link_reuse": test_link_reuse();
+      "tail_park": test_tail_park();
       "xcheck": test_xcheck();
       default: fail($sformatf("no test named %s", test_name));
     endcase

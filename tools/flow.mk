@@ -39,7 +39,11 @@ equiv_ref_cmd = $(SYNTH) ref --top $(1) --threads $(THREADS) \
 	$(foreach lib,$(LIBS_SS) $(SRAM_LIBS),--lib $(lib)) \
 	$(foreach param,$(PARAMS_$(1)),-G $(param)) $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) \
 	--remove-port scan_out --findings $(2)/ref.findings -o $(2)/ref.v $(RTL_$(1)) > $(2)/ref.log 2>&1
-equiv_job_cmd = sed -e 's|@TOP@|$(1)|' \
+# Where the reference holds x (reads past the end of an array that is no
+# power of two), the checker is told that x may be any value, as the
+# reference's findings ask.
+equiv_job_cmd = golden_x=free ; grep -q '^x ' $(2)/in/ref.findings && golden_x=dont_care ; \
+	sed -e 's|@TOP@|$(1)|' -e "s|@GOLDEN_X@|$$golden_x|" \
 	-e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(LIBS_SS) $(SRAM_LIBS),'$(lib)'))|" \
 	-e "s|@CLOCKS@|$(subst $(eval) ,$(comma) ,$(foreach clock,$(CLOCKS_$(1)),'$(clock)'))|" \
 	-e 's|@WALL@|$(EQUIV_WALL)|' -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml.in > $(2)/job.yaml

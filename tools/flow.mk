@@ -54,3 +54,10 @@ comma := ,
 # synthesized level, from its reports
 synth_figures = $(shell awk '$$3 ~ /_ASAP7_75t_/ {area += $$2} END {print area}' $(1)/cells.rpt) \
 	$(shell awk '/^registers / {print $$2}' $(1)/synth.log)
+
+# Every tool that the flow, the bench and sign-off call must be installed
+check-tools:
+	@for tool in $(SYNTH) $(LAYOUT) $(EQUIV) $(SIM) $(VIEWER) signoff ; do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool" ; exit 1 ; } ; \
+	done
+.PHONY: check-tools

@@ -198,7 +198,7 @@ build/ccu_port/floorplan.stamp: build/ccu_top/synth.v
 # Targets for LEVEL
 
 $(filter-out check,$(STAGES)): %: $(LEVEL).%
-.PHONY: $(STAGES) all check check-cases model bench ci
+.PHONY: $(STAGES) all check check-cases model bench four-state ci
 
 all: ccu_port.place ccu_top.place ccu_port.image ccu_top.image
 
@@ -222,6 +222,10 @@ model:
 
 bench:
 	signoff run signoff/ccu_top.toml --only lock,design,bench --out build/signoff_bench_top
+
+# Four-state simulation from unknown state: no control output unknown after reset
+four-state:
+	sh tools/four_state_sim.sh build/four_state 1
 
 ci:
 	bash .ci/run

@@ -7,9 +7,15 @@ package ccu_model;
   localparam int BUCKET_FULL = 512;
   localparam int FLIT_COST = 32;
 
-  // marker in data[63:48] of every flit that the bench sends
+  // Marker in data[63:48] of every flit that the bench sends, scrambled
+  // with the sequence number so that no data bit is the same in every flit
   localparam bit [15:0] FLIT_MARK = 16'h5EED;
   localparam bit [15:0] JUNK_MARK = 16'hBAD0;
+
+  function automatic bit [15:0] mark_of(bit [31:0] seq, bit [2:0] port);
+    bit [31:0] mixed = {seq[28:0], port} * 32'h9E37_79B1;
+    return FLIT_MARK ^ mixed[31:16];
+  endfunction
 
   // reset classes that may drop outstanding flits
   localparam int LOSS_NONE = 0;
@@ -117,8 +123,7 @@ package ccu_model;
       flit.data[31:0] = flit.seq;
       flit.data[34:32] = port[2:0];
       flit.data[40:35] = dest[5:0];
-      flit.data[47:41] = 7'd0;
-      flit.data[63:48] = FLIT_MARK;
+      flit.data[63:48] = mark_of(flit.seq, port[2:0]);
       user = random.next();
       flit.side = {user[7:0], eop, sop, dest[5:0]};
       flit.loss_event = 0;
@@ -195,11 +200,11 @@ package ccu_model;
       int depth;
       string where;
       where = exit_port >= 0 ? $sformatf("xbar%0d", exit_port) : $sformatf("drain%0d", exit_id - PORTS);
-      if (data[63:48] == JUNK_MARK) begin
+      if (data[63:48] != mark_of(data[31:0], data[34:32]) && data[63:48] == JUNK_MARK) begin
         return $sformatf("%s carries a flit that was presented during a reset (port %0d seq %0d)",
                          where, data[34:32], data[31:0]);
       end
-      if (data[63:48] != FLIT_MARK) begin
+      if (data[63:48] != mark_of(data[31:0], data[34:32])) begin
         return $sformatf("%s carries an unknown flit (data[63:0] %h side %h)", where, data[63:0], side);
       end
       port = data[34:32];

@@ -106,5 +106,5 @@ from = ["u_ring.core_response*"]
 reason = "response word, held while the acknowledge is high and taken on the synchronised acknowledge"
 
 [[mutants.keep]]
-module = "ccu_clock_mux"
-reason = "its scan_clk path acts only in shift mode, which no functional run enters; the scan shift simulation covers it"
+module = "top_clock_root"
+reason = "it holds only the clock multiplexers' scan_clk and scan_mode pins, which act in shift mode alone; the scan shift simulation covers them"

@@ -1333,13 +1333,77 @@ module ccu_tb;
     wait_core(300);
     set_lanes(2, 2'b11);
     wait_core(100);
+
+    // the top CCU_ID values, with every port on one lane
+    for (int port = 0; port < PORTS; port++) begin
+      set_lanes(port, 2'b01);
+    end
+    for (int id = 5; id < 8; id++) begin
+      reg_write(REG_CCU_ID, id);
+      wait_core(100);
+      expect_level(9 * id, level);
+      if (level != 3) fail($sformatf("LEVEL %0d is %0d with CCU_ID %0d and one lane, expected 3", 9 * id, level, id));
+      expect_level(9 * id - 40, level);
+      if (level != 15) fail($sformatf("LEVEL %0d is %0d with CCU_ID %0d, expected 15", 9 * id - 40, level, id));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      set_lanes(port, 2'b11);
+    end
+    reg_write(REG_CCU_ID, 16'd0);
+    wait_core(100);
     stop_traffic();
   endtask
 
   // order: readies held and toggled across park, drain and forward
 
+  // Every queue of every port forwards into stalled egress buffers, parks
+  // eight flits once its bucket is empty and drains them in one run
+  task automatic sweep_queues();
+    reg_write(REG_CUT_FLOOR, 16'd0);
+    reg_write(REG_CUT_PERIOD, 16'd1);
+    reg_write(REG_RESTORE_PERIOD, 16'd1);
+    for (int first = 0; first < DESTINATIONS; first += 16) begin
+      cong_want = '1;
+      set_ready(0, PORTS - 1, 50, 4);
+      wait_core(10);
+      for (int dest = first; dest < first + 16; dest++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          set_dests(port, dest, 1, 1);
+          start_traffic(port, 25, 32, 24);
+        end
+        wait_traffic();
+      end
+      wait_core(50);
+      cong_want = '0;
+      drain_all(3000);
+    end
+  endtask
+
+  // A run waits on the stream of its queue's untaken runs: each port parks
+  // one destination at a low level while one drain stream and then the
+  // other is held low
+  task automatic bound_streams();
+    reg_write(REG_CUT_FLOOR, 16'd4);
+    reg_write(REG_CUT_PERIOD, 16'd1);
+    for (int port = 0; port < PORTS; port++) begin
+      cong_want[24 + port] = 1'b1;
+      set_dests(port, 24 + port, 1, 1);
+      start_traffic(port, 25, 32, 60);
+    end
+    set_ready(PORTS, PORTS, 0, 1);
+    set_ready(PORTS + 1, PORTS + 1, 100, 1);
+    wait_core(200);
+    set_ready(PORTS, PORTS, 100, 1);
+    set_ready(PORTS + 1, PORTS + 1, 0, 1);
+    wait_core(200);
+    cong_want = '0;
+    drain_all(5000);
+  endtask
+
   task automatic test_order();
     int pool [6];
+    sweep_queues();
+    bound_streams();
     reg_write(REG_CUT_FLOOR, 16'd1);
     reg_write(REG_CUT_PERIOD, 16'd6);
     reg_write(REG_RESTORE_PERIOD, 16'd3);
@@ -1773,11 +1837,20 @@ module ccu_tb;
     end
     rates.cut_period = value[7:0];
 
-    // link restart of port 5 gives the PCS its 16 credits back
-    fork
-      pulse_rx_reset(5, 30.0);
-      pulse_tx_reset(5, 30.0);
-    join
+    // tx reset of every other port alone, then a link restart of every port
+    // gives each PCS its 16 credits back
+    for (int port = 0; port < PORTS; port++) begin
+      if (port != 5) begin
+        pulse_tx_reset(port, 30.0);
+        wait_core(60);
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      fork
+        pulse_rx_reset(port, 30.0);
+        pulse_tx_reset(port, 30.0);
+      join
+    end
     wait_core(400);
     cong_want = '0;
     stop_traffic();
@@ -2054,11 +2127,11 @@ module ccu_tb;
   // level: with the link down it is 0, with four lanes unlimited. Sixteen
   // forwards empty the full bucket, so the next flit parks and stays until
   // the lanes come back, when a run takes it with the tail. A second flit
-  // arrives at an offset swept across that grant, in half-cycle steps. A
+  // arrives at an offset swept across that grant, in steps of 0.75 cycles. A
   // core reset separates the trials.
 
   localparam int TAIL_TRIALS = 7;
-  localparam int TAIL_ATTEMPTS = 6;
+  localparam int TAIL_ATTEMPTS = 4;
 
   // lanes to grant, less flit arrival to decision, in core cycles
   localparam real TAIL_CENTRE = 5.0;
@@ -2117,7 +2190,7 @@ module ccu_tb;
     set_ready(0, EXITS - 1, 100, 1);
     for (int trial = 0; trial < TAIL_TRIALS; trial++) begin
       for (int index = 0; index < TAIL_ATTEMPTS; index++) begin
-        real offset = TAIL_CENTRE + 0.5 * (attempt - TAIL_TRIALS * TAIL_ATTEMPTS / 2);
+        real offset = TAIL_CENTRE + 0.75 * (attempt - TAIL_TRIALS * TAIL_ATTEMPTS / 2);
         tail_park_attempt(offset);
         attempt++;
       end

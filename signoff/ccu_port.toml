@@ -129,7 +129,3 @@ reason = "lane state handshake acknowledge, a level, back into rx_clk"
 scheme = "synchroniser"
 from = ["u_credit.pop_gray*"]
 reason = "FIFO pop count, Gray coded, into tx_clk for the credit return"
-
-[[mutants.keep]]
-module = "ccu_clock_mux"
-reason = "its scan_clk path acts only in shift mode, which no functional run enters; the scan shift simulation covers it"

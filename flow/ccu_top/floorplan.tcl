@@ -51,12 +51,17 @@ for {set port 0} {$port < $plan(partitions)} {incr port} {
 }
 
 # SRAM band along the north edge. The two data SRAMs of a bank face each
-# other across a pin channel, the west one mirrored. The link SRAMs of banks
-# 2p and 2p+1 stand in one column between those banks, pins to the west.
+# other across a pin channel, the west one mirrored.
+#
+# A walker's hop reads one bank's link SRAM and drives the address of any
+# bank's link SRAM in the same cycle, so the eight link SRAMs stand together
+# in the centre column. Banks 2c and 2c+1 share column c, and the columns
+# face each other in pairs across pin channels, as the data SRAMs do. The
+# gap between the two pairs of columns keeps rows for the clock trunk and
+# the cong_vec registers.
 set pin_channel 8.0
-set link_channel 4.0
 set pair_gap 2.0
-set centre_column 16.0
+set centre_gap 20.0
 set core_top [microns [[$block getCoreArea] yMax]]
 set sram_y [expr {$core_top - $plan(sram_band)}]
 
@@ -73,39 +78,56 @@ if {[array size sram] != 3 * $plan(banks)} {
   error "found [array size sram] of [expr {3 * $plan(banks)}] SRAMs"
 }
 
-set bank_width [expr {2 * $data_width + $pin_channel}]
-set pair_width [expr {2 * $bank_width + $link_channel + $link_width + $pair_gap}]
+# Link SRAMs
 set centre [expr {$width / 2}]
-for {set pair 0} {$pair < $plan(banks) / 2} {incr pair} {
-  set west_bank [expr {2 * $pair}]
-  set east_bank [expr {$west_bank + 1}]
-  set middle [expr {($part_x($west_bank) + $part_x($east_bank) + $part_width) / 2}]
-  set x [expr {$middle - $pair_width / 2}]
-  if {$pair < $plan(banks) / 4} {
-    set x [expr {min($x, $centre - $centre_column / 2 - $pair_width)}]
-  } else {
-    set x [expr {max($x, $centre + $centre_column / 2)}]
+set cluster_width [expr {4 * $link_width + 2 * $pin_channel + $centre_gap}]
+set cluster_x [snap_down [expr {$centre - $cluster_width / 2}] $plan(site)]
+set x $cluster_x
+set link_channels {}
+for {set column 0} {$column < $plan(banks) / 2} {incr column} {
+  set orientation [expr {$column % 2 ? "R0" : "MY"}]
+  foreach bank [list [expr {2 * $column}] [expr {2 * $column + 1}]] \
+      y [list $sram_y [expr {$sram_y + $link_height}]] {
+    place_macro -macro_name [$sram($bank,link) getName] -location [list $x $y] -orientation $orientation -exact
   }
-  set x [snap_down $x $plan(site)]
-  set pair_x($pair) $x
+  set x [expr {$x + $link_width}]
+  if {$column % 2 == 0} {
+    lappend link_channels $x
+    set x [expr {$x + $pin_channel}]
+  } elseif {$column == 1} {
+    set x [expr {$x + $centre_gap}]
+  }
+}
+set cluster_end $x
 
-  foreach bank [list $west_bank $east_bank] {
+# Data pairs, banks back to back in bank order. The inner pairs stand against
+# the outer ones, so the rest of the band widens the centre column on both
+# sides of the link SRAMs, where the walkers, the written bits and the drain
+# buffers are placed. The outer pairs keep 8 um from the core edges, so that
+# the ring and scan pins on M4 along the west edge can turn up before the
+# SRAMs' M4 blockage.
+set bank_width [expr {2 * $data_width + $pin_channel}]
+set pair_width [expr {2 * $bank_width + $pair_gap}]
+set edge_gap 8.0
+set pair_x(0) [snap_up [expr {$margin + $edge_gap}] $plan(site)]
+set pair_x(1) [expr {$pair_x(0) + $pair_width + $pair_gap}]
+set pair_x(3) [snap_down [expr {$width - $margin - $edge_gap - $pair_width}] $plan(site)]
+set pair_x(2) [expr {$pair_x(3) - $pair_gap - $pair_width}]
+if {$pair_x(1) + $pair_width + $pair_gap > $cluster_x || $pair_x(2) - $pair_gap < $cluster_end} {
+  error "the SRAM band is too narrow for the link SRAMs"
+}
+for {set pair 0} {$pair < $plan(banks) / 2} {incr pair} {
+  set x $pair_x($pair)
+  foreach bank [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
     place_macro -macro_name [$sram($bank,lo) getName] -location [list $x $sram_y] -orientation MY -exact
     set channel_x($bank) [expr {$x + $data_width}]
     place_macro -macro_name [$sram($bank,hi) getName] \
       -location [list [expr {$channel_x($bank) + $pin_channel}] $sram_y] -orientation R0 -exact
-    set x [expr {$x + $bank_width}]
-    if {$bank == $west_bank} {
-      set link_x [expr {$x + $link_channel}]
-      place_macro -macro_name [$sram($west_bank,link) getName] -location [list $link_x $sram_y] \
-        -orientation R0 -exact
-      place_macro -macro_name [$sram($east_bank,link) getName] \
-        -location [list $link_x [expr {$sram_y + $link_height}]] -orientation R0 -exact
-      set link_channel_x($pair) $x
-      set x [expr {$link_x + $link_width + $pair_gap}]
-    }
+    set x [expr {$x + $bank_width + $pair_gap}]
   }
 }
+puts [format "link SRAMs %.3f to %.3f um, centre column %.3f to %.3f um" $cluster_x $cluster_end \
+  [expr {$pair_x(1) + $pair_width}] $pair_x(2)]
 foreach key [array names sram] {
   $sram($key) setPlacementStatus FIRM
 }
@@ -121,9 +143,9 @@ for {set bank 0} {$bank < $plan(banks)} {incr bank} {
   create_blockage -region [list $channel_x($bank) $sram_y [expr {$channel_x($bank) + $pin_channel}] \
     [expr {$sram_y + $plan(sram_band)}]]
 }
-for {set pair 0} {$pair < $plan(banks) / 2} {incr pair} {
-  create_blockage -region [list $link_channel_x($pair) $sram_y \
-    [expr {$link_channel_x($pair) + $link_channel}] [expr {$sram_y + $plan(sram_band)}]]
+foreach link_channel $link_channels {
+  create_blockage -region [list $link_channel $sram_y [expr {$link_channel + $pin_channel}] \
+    [expr {$sram_y + $plan(sram_band)}]]
 }
 
 # Channels between partitions and the south strip are kept for repeaters,
@@ -181,8 +203,8 @@ set channels {}
 for {set bank 0} {$bank < $plan(banks)} {incr bank} {
   lappend channels [list $channel_x($bank) [expr {$channel_x($bank) + $pin_channel}]]
 }
-for {set pair 0} {$pair < $plan(banks) / 2} {incr pair} {
-  lappend channels [list $link_channel_x($pair) [expr {$link_channel_x($pair) + $link_channel}]]
+foreach link_channel $link_channels {
+  lappend channels [list $link_channel [expr {$link_channel + $pin_channel}]]
 }
 foreach row [$block getRows] {
   set box [$row getBBox]

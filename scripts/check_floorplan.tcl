@@ -269,8 +269,10 @@ if {$level eq "ccu_port"} {
     result [expr {[llength $problems] == 0}] partitions "[llength $partitions] in a row, [lrange $problems 0 3]"
   }
 
-  # SRAM band: facing data pairs across the pin channel, link pairs in one
-  # column, bank b near partition b, the centre column, flush with the north edge
+  # SRAM band: facing data pairs across the pin channel, banks in order with
+  # bank b near partition b, flush with the north edge; the link SRAMs two to
+  # a column in the centre column, the columns facing in pairs across pin
+  # channels, with room between the pairs for the clock trunk
   check sram_band {
     set problems {}
     foreach inst [$block getInsts] {
@@ -298,9 +300,8 @@ if {$level eq "ccu_port"} {
       if {abs($channel - 8.0) > $tolerance} {
         lappend problems [format "bank %d pin channel %.2f um" $bank $channel]
       }
-      foreach key {lo hi link} {
-        if {abs([um [[$sram($bank,$key) getBBox] yMax]] - [um [$core yMax]]) > $tolerance \
-            && $key ne "link"} {
+      foreach key {lo hi} {
+        if {abs([um [[$sram($bank,$key) getBBox] yMax]] - [um [$core yMax]]) > $tolerance} {
           lappend problems "bank $bank $key off the north edge"
         }
       }
@@ -311,22 +312,49 @@ if {$level eq "ccu_port"} {
         lappend problems [format "bank %d %.1f um from its partition" $bank [expr {$middle - $part_middle}]]
       }
       set bank_box($bank) [list [um [$lo xMin]] [um [$hi xMax]]]
-    }
-    for {set bank 0} {$bank < $plan(banks)} {incr bank 2} {
-      set south [$sram($bank,link) getBBox]
-      set north [$sram([expr {$bank + 1}],link) getBBox]
-      if {[$south xMin] != [$north xMin] || [$south yMax] != [$north yMin]
-          || [$sram($bank,link) getOrient] ne "R0" || [$sram([expr {$bank + 1}],link) getOrient] ne "R0"
-          || abs([um [$north yMax]] - [um [$core yMax]]) > $tolerance} {
-        lappend problems "link SRAMs of banks $bank and [expr {$bank + 1}] not one column"
+      if {$bank > 0 && [lindex $bank_box($bank) 0] < [lindex $bank_box([expr {$bank - 1}]) 1]} {
+        lappend problems "bank $bank out of order"
       }
     }
-    set centre [expr {[lindex $bank_box(4) 0] - [lindex $bank_box(3) 1]}]
-    if {$centre < 16.0 - $tolerance} {
-      lappend problems [format "centre column %.2f um" $centre]
+
+    set columns {}
+    for {set bank 0} {$bank < $plan(banks)} {incr bank 2} {
+      set south $sram($bank,link)
+      set north $sram([expr {$bank + 1}],link)
+      if {[[$south getBBox] xMin] != [[$north getBBox] xMin] || [[$south getBBox] yMax] != [[$north getBBox] yMin]
+          || [$south getOrient] ne [$north getOrient]
+          || abs([um [[$north getBBox] yMax]] - [um [$core yMax]]) > $tolerance} {
+        lappend problems "link SRAMs of banks $bank and [expr {$bank + 1}] not one column"
+      }
+      lappend columns [list [um [[$south getBBox] xMin]] [um [[$south getBBox] xMax]] [$south getOrient]]
     }
-    result [expr {[llength $problems] == 0}] sram_band [format "centre column %.2f um, %s" $centre \
-      [lrange $problems 0 3]]
+    set columns [lsort -real -index 0 $columns]
+    set orientations [lmap column $columns {lindex $column 2}]
+    if {$orientations ne {MY R0 MY R0}} {
+      lappend problems "link columns oriented $orientations, not facing in pairs"
+    }
+    foreach {west east} {0 1 2 3} {
+      set channel [expr {[lindex $columns $east 0] - [lindex $columns $west 1]}]
+      if {abs($channel - 8.0) > $tolerance} {
+        lappend problems [format "link pin channel %.2f um" $channel]
+      }
+    }
+    set trunk [expr {[lindex $columns 2 0] - [lindex $columns 1 1]}]
+    if {$trunk < 16.0 - $tolerance} {
+      lappend problems [format "%.2f um between the link column pairs" $trunk]
+    }
+    set link_west [lindex $columns 0 0]
+    set link_east [lindex $columns 3 1]
+    if {$link_west < [lindex $bank_box(3) 1] || $link_east > [lindex $bank_box(4) 0]} {
+      lappend problems "link SRAMs outside the centre column"
+    }
+    set offset [expr {($link_west + $link_east) / 2 - ([um [$core xMin]] + [um [$core xMax]]) / 2}]
+    if {abs($offset) > 1.0} {
+      lappend problems [format "link SRAMs %.2f um off the centre" $offset]
+    }
+    set centre [expr {[lindex $bank_box(4) 0] - [lindex $bank_box(3) 1]}]
+    result [expr {[llength $problems] == 0}] sram_band [format "centre column %.2f um, link SRAMs %.2f to %.2f um, %s" \
+      $centre $link_west $link_east [lrange $problems 0 3]]
   }
 
   # Keep-outs: no cell in a pin channel, in an SRAM's halo or on a partition
@@ -349,6 +377,24 @@ if {$level eq "ccu_port"} {
         set lo [$inst getBBox]
         set hi [[$block findInst [string map {u_data_lo u_data_hi} [$inst getName]]] getBBox]
         lappend keep_outs [list "$bank pin channel" [um [$lo xMax]] [um [$lo yMin]] [um [$hi xMin]] [um [$hi yMax]]]
+      }
+    }
+    set links {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [string match *u_link* [$inst getName]]} {
+        lappend links $inst
+      }
+    }
+    foreach west $links {
+      if {[$west getOrient] ne "MY"} {
+        continue
+      }
+      foreach east $links {
+        set gap [expr {[um [[$east getBBox] xMin]] - [um [[$west getBBox] xMax]]}]
+        if {[$east getOrient] eq "R0" && [[$east getBBox] yMin] == [[$west getBBox] yMin] && $gap > 0 && $gap < 12.0} {
+          lappend keep_outs [list "[$west getName] pin channel" [um [[$west getBBox] xMax]] [um [[$west getBBox] yMin]] \
+            [um [[$east getBBox] xMin]] [um [[$west getBBox] yMax]]]
+        }
       }
     }
     set intruders {}

@@ -12,3 +12,7 @@ run,level,stage,rtl,queues,synth_cells,placed_cells,utilization_pct,wns_ps,tns_p
 003a,ccu_port,place,6ed23e9,46,31997,35990,76.1,-79.0,-90.6,,,,6035.2,003-chain-order.rst
 003b,ccu_port,place,6ed23e9,46,31997,35940,76.2,33.5,0,,,,6042.0,003-chain-order.rst
 003c,ccu_top,place,6ed23e9,46,94878,150900,64.3,-398.2,-224635,,,,24833.8,003-chain-order.rst
+004a,ccu_top,place,6ed23e9,46,94878,152077,64.4,-297.8,-220928,,,,24901.3,004-link-cluster.rst
+004b,ccu_top,place,6ed23e9,46,94878,141917,64.2,-1166.9,-2015889,,,,24766.3,004-link-cluster.rst
+004c,ccu_top,place,6ed23e9,46,94878,138252,62.3,-256.8,-177591,,,,23285.7,004-link-cluster.rst
+004d,ccu_top,place,6ed23e9,46,94878,,62.1,-384.5,-226380,,,,23113.6,004-link-cluster.rst

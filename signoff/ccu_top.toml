@@ -35,6 +35,21 @@ module = "ccu_clock_mux"
 text = ["scan_mode ? scan_clk : func_clk"]
 reason = "shift mode is covered by the scan shift simulation, not by the functional bench"
 
+[[coverage.exclude]]
+module = "port_voq"
+text = ["3'b011: untaken <= untaken_down2;"]
+reason = "both streams never report runs of one queue as taken in the same cycle, because every untaken run of a queue is on one stream and a run on the other stream waits until the count is zero"
+
+[[coverage.exclude]]
+module = "port_throttle"
+text = ["slot[3] < slot[2] ? slot[3] : slot[2]", "lower_23 < lower_01 ? lower_23 : lower_01"]
+reason = "with QUEUES at its hardened value of 64, slots 1 to 3 have no destination and hold 15, so neither compare can pick its first operand"
+
+[[coverage.exclude]]
+module = "top_rate_loop"
+text = ["if (first[i] && (sent[4 * i +: 4] != lower(cap[4 * i +: 4], cut_value[4 * i +: 4]))) begin"]
+reason = "cut_sent is called only by the congestion latency assertion, and this arm is taken only when that check fails"
+
 # implementation
 
 [files]

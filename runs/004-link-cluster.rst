@@ -46,6 +46,13 @@ Run d put the whole centre column between the two pairs of columns (66 um)
 instead. That spread the cluster and left the loop at -263.6 ps, so run c is
 kept.
 
+Run e left 20 um of rows between the facing link columns in place of the 8 um
+pin channels, so that the select logic can stand between the pins at the
+SRAMs' height. It is the best of these runs, but it leaves the link pins only
+their 2 um halo for access, which is not checked before routing. Run f kept
+4 um of each side free for the pins and failed the placement check. We keep
+the pin channels of run c and will try run e again once the top routes.
+
 === ====================================== ========== =========== ========== ============
 run floorplan                              WNS (ps)   TNS (ns)    link loop  placed cells
 === ====================================== ========== =========== ========== ============
@@ -54,6 +61,8 @@ a   cluster, data pairs above partitions   -297.8     -220.9      -268.5     152
 b   a with a region for the loop           -1,166.9   -2,015.9               141,917
 c   cluster, data pairs packed outward     -256.8     -177.6      -167.5     138,252
 d   c with a 66 um gap in the cluster      -384.5     -226.4      -263.6
+e   c with rows between facing columns     -248.2     -131.7      -146.1     139,076
+f   e with 4 um pin strips                 -268.9     -178.4                 failed check
 === ====================================== ========== =========== ========== ============
 
 The link loop column is the worst path from any link SRAM's read data to any

@@ -16,3 +16,5 @@ run,level,stage,rtl,queues,synth_cells,placed_cells,utilization_pct,wns_ps,tns_p
 004b,ccu_top,place,6ed23e9,46,94878,141917,64.2,-1166.9,-2015889,,,,24766.3,004-link-cluster.rst
 004c,ccu_top,place,6ed23e9,46,94878,138252,62.3,-256.8,-177591,,,,23285.7,004-link-cluster.rst
 004d,ccu_top,place,6ed23e9,46,94878,,62.1,-384.5,-226380,,,,23113.6,004-link-cluster.rst
+004e,ccu_top,place,6ed23e9,46,94878,139076,62.5,-248.2,-131654,,,,23454.8,004-link-cluster.rst
+004f,ccu_top,place,6ed23e9,46,94878,,,-268.9,-178398,,,,,004-link-cluster.rst

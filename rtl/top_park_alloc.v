@@ -22,7 +22,6 @@ module top_park_alloc (
   output reg  [87:0]  grant_loc,
 
   output wire [7:0]   bank_write,
-  output reg  [7:0]   bank_offer,
   output reg  [39:0]  bank_select,
   output wire [63:0]  bank_index,
 
@@ -97,21 +96,6 @@ module top_park_alloc (
     match = 64'd0;
     for (phase_pick = 0; phase_pick < 5; phase_pick = phase_pick + 1) begin
       match = match | ({64{phase[phase_pick]}} & choice_by_phase[phase_pick * 64 +: 64]);
-    end
-  end
-
-  // Banks that may take a park this cycle, early enough for a clock gate
-  integer offer_bank;
-  integer offer_port;
-
-  always @* begin
-    bank_offer = 8'd0;
-    for (offer_bank = 0; offer_bank < 8; offer_bank = offer_bank + 1) begin
-      for (offer_port = offer_bank - 2; offer_port <= offer_bank + 2; offer_port = offer_port + 1) begin
-        if (offer_port >= 0 && offer_port < 8) begin
-          bank_offer[offer_bank] = bank_offer[offer_bank] | (open[offer_bank] & request[offer_port]);
-        end
-      end
     end
   end
 

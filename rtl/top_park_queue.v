@@ -12,8 +12,8 @@ module top_park_queue (
   input  wire         flit_link,
 
   output wire         head_valid,
-  output wire [255:0] head_data,
   output wire         head_link,
+  output wire [255:0] granted_data,
 
   input  wire         grant,
   input  wire [10:0]  grant_loc,
@@ -93,16 +93,14 @@ module top_park_queue (
     end
   endgenerate
 
-  // Head
-  wire [ENTRY_BITS-1:0] head = entry_out[read_pointer];
-  wire [15:0]           head_side = head[271:256];
-  wire [5:0]            head_queue = head[277:272];
-
   assign head_valid = head_ready;
-  assign head_data = head[255:0];
   assign head_link = head_linked;
 
   // Return of the location, in park order
+  // The fields load in every cycle, because the grant comes too late for an
+  // enable. The partition reads them only with park_ret_valid.
+  wire [21:0] head_tag = entry_out[read_pointer][277:256];
+
   always @(posedge clk) begin
     if (!rst_n) begin
       park_ret_valid <= 1'b0;
@@ -112,15 +110,44 @@ module top_park_queue (
       park_ret_link <= 1'b0;
     end else begin
       park_ret_valid <= grant;
-      if (grant) begin
-        park_ret_queue <= head_queue;
-        park_ret_loc <= grant_loc;
-        park_ret_side <= head_side;
-        park_ret_link <= head_link;
-      end
+      park_ret_queue <= head_tag[21:16];
+      park_ret_loc <= grant_loc;
+      park_ret_side <= head_tag[15:0];
+      park_ret_link <= head_linked;
     end
   end
 
   assign park_credit = park_ret_valid;
+
+  // Granted entry
+  // The grant comes too late to select the data in its own cycle, so the
+  // entry is read in the next one for the bank write. A push never lands on
+  // it before then, because its credit leaves only now.
+  reg [3:0] granted_slot [0:3];
+  integer   group;
+
+  // The slot is kept one-hot, once for every 64 bits of the data, to cut
+  // the fan-out of the select.
+  always @(posedge clk) begin
+    for (group = 0; group < 4; group = group + 1) begin
+      granted_slot[group] <= 4'd1 << read_pointer;
+    end
+  end
+
+  reg [255:0] granted_data_select;
+  integer     slot;
+  integer     bit_index;
+
+  always @* begin
+    granted_data_select = 256'd0;
+    for (slot = 0; slot < 4; slot = slot + 1) begin
+      for (bit_index = 0; bit_index < 256; bit_index = bit_index + 1) begin
+        granted_data_select[bit_index] = granted_data_select[bit_index]
+                                       | (granted_slot[bit_index / 64][slot] & entry_out[slot][bit_index]);
+      end
+    end
+  end
+
+  assign granted_data = granted_data_select;
 
 endmodule

@@ -59,8 +59,8 @@ module top_parking (
 
   // Park queues
   wire [7:0]    head_valid;
-  wire [2047:0] head_data;
   wire [7:0]    head_link;
+  wire [2047:0] granted_data;
   wire [7:0]    grant;
   wire [87:0]   grant_loc;
 
@@ -75,8 +75,8 @@ module top_parking (
     .flit_queue     (flit_queue[5:0]),
     .flit_link      (flit_link[0]),
     .head_valid     (head_valid[0]),
-    .head_data      (head_data[255:0]),
     .head_link      (head_link[0]),
+    .granted_data   (granted_data[255:0]),
     .grant          (grant[0]),
     .grant_loc      (grant_loc[10:0]),
     .park_ret_valid (park_ret_valid[0]),
@@ -98,8 +98,8 @@ module top_parking (
     .flit_queue     (flit_queue[11:6]),
     .flit_link      (flit_link[1]),
     .head_valid     (head_valid[1]),
-    .head_data      (head_data[511:256]),
     .head_link      (head_link[1]),
+    .granted_data   (granted_data[511:256]),
     .grant          (grant[1]),
     .grant_loc      (grant_loc[21:11]),
     .park_ret_valid (park_ret_valid[1]),
@@ -121,8 +121,8 @@ module top_parking (
     .flit_queue     (flit_queue[17:12]),
     .flit_link      (flit_link[2]),
     .head_valid     (head_valid[2]),
-    .head_data      (head_data[767:512]),
     .head_link      (head_link[2]),
+    .granted_data   (granted_data[767:512]),
     .grant          (grant[2]),
     .grant_loc      (grant_loc[32:22]),
     .park_ret_valid (park_ret_valid[2]),
@@ -144,8 +144,8 @@ module top_parking (
     .flit_queue     (flit_queue[23:18]),
     .flit_link      (flit_link[3]),
     .head_valid     (head_valid[3]),
-    .head_data      (head_data[1023:768]),
     .head_link      (head_link[3]),
+    .granted_data   (granted_data[1023:768]),
     .grant          (grant[3]),
     .grant_loc      (grant_loc[43:33]),
     .park_ret_valid (park_ret_valid[3]),
@@ -167,8 +167,8 @@ module top_parking (
     .flit_queue     (flit_queue[29:24]),
     .flit_link      (flit_link[4]),
     .head_valid     (head_valid[4]),
-    .head_data      (head_data[1279:1024]),
     .head_link      (head_link[4]),
+    .granted_data   (granted_data[1279:1024]),
     .grant          (grant[4]),
     .grant_loc      (grant_loc[54:44]),
     .park_ret_valid (park_ret_valid[4]),
@@ -190,8 +190,8 @@ module top_parking (
     .flit_queue     (flit_queue[35:30]),
     .flit_link      (flit_link[5]),
     .head_valid     (head_valid[5]),
-    .head_data      (head_data[1535:1280]),
     .head_link      (head_link[5]),
+    .granted_data   (granted_data[1535:1280]),
     .grant          (grant[5]),
     .grant_loc      (grant_loc[65:55]),
     .park_ret_valid (park_ret_valid[5]),
@@ -213,8 +213,8 @@ module top_parking (
     .flit_queue     (flit_queue[41:36]),
     .flit_link      (flit_link[6]),
     .head_valid     (head_valid[6]),
-    .head_data      (head_data[1791:1536]),
     .head_link      (head_link[6]),
+    .granted_data   (granted_data[1791:1536]),
     .grant          (grant[6]),
     .grant_loc      (grant_loc[76:66]),
     .park_ret_valid (park_ret_valid[6]),
@@ -236,8 +236,8 @@ module top_parking (
     .flit_queue     (flit_queue[47:42]),
     .flit_link      (flit_link[7]),
     .head_valid     (head_valid[7]),
-    .head_data      (head_data[2047:1792]),
     .head_link      (head_link[7]),
+    .granted_data   (granted_data[2047:1792]),
     .grant          (grant[7]),
     .grant_loc      (grant_loc[87:77]),
     .park_ret_valid (park_ret_valid[7]),
@@ -259,7 +259,6 @@ module top_parking (
   wire [7:0]  free_valid;
   wire [63:0] free_index;
   wire [7:0]  bank_write;
-  wire [7:0]  bank_offer;
   wire [39:0] bank_select;
   wire [63:0] bank_index;
 
@@ -274,9 +273,8 @@ module top_parking (
     .free_index  (free_index),
     .write_valid (write_valid),
     .grant       (grant),
-    .grant_loc   (grant_loc),
+    .grant_loc (grant_loc),
     .bank_write  (bank_write),
-    .bank_offer  (bank_offer),
     .bank_select (bank_select),
     .bank_index  (bank_index),
     .occupancy   (occupancy),
@@ -368,12 +366,10 @@ module top_parking (
   top_write_xbar u_write_xbar_0 (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .offer       (bank_offer[0]),
     .write       (bank_write[0]),
     .select      (bank_select[4:0]),
     .index       (bank_index[7:0]),
-    .window_data ({head_data[767:512], head_data[511:256], head_data[255:0], zero_data, zero_data}),
+    .window_data ({granted_data[767:512], granted_data[511:256], granted_data[255:0], zero_data, zero_data}),
     .write_valid (write_valid[0]),
     .write_index (write_index[7:0]),
     .write_data  (write_data[255:0])
@@ -382,12 +378,10 @@ module top_parking (
   top_write_xbar u_write_xbar_1 (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .offer       (bank_offer[1]),
     .write       (bank_write[1]),
     .select      (bank_select[9:5]),
     .index       (bank_index[15:8]),
-    .window_data ({head_data[1023:768], head_data[767:512], head_data[511:256], head_data[255:0], zero_data}),
+    .window_data ({granted_data[1023:768], granted_data[767:512], granted_data[511:256], granted_data[255:0], zero_data}),
     .write_valid (write_valid[1]),
     .write_index (write_index[15:8]),
     .write_data  (write_data[511:256])
@@ -396,12 +390,10 @@ module top_parking (
   top_write_xbar u_write_xbar_2 (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .offer       (bank_offer[2]),
     .write       (bank_write[2]),
     .select      (bank_select[14:10]),
     .index       (bank_index[23:16]),
-    .window_data ({head_data[1279:1024], head_data[1023:768], head_data[767:512], head_data[511:256], head_data[255:0]}),
+    .window_data ({granted_data[1279:1024], granted_data[1023:768], granted_data[767:512], granted_data[511:256], granted_data[255:0]}),
     .write_valid (write_valid[2]),
     .write_index (write_index[23:16]),
     .write_data  (write_data[767:512])
@@ -410,12 +402,10 @@ module top_parking (
   top_write_xbar u_write_xbar_3 (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .offer       (bank_offer[3]),
     .write       (bank_write[3]),
     .select      (bank_select[19:15]),
     .index       (bank_index[31:24]),
-    .window_data ({head_data[1535:1280], head_data[1279:1024], head_data[1023:768], head_data[767:512], head_data[511:256]}),
+    .window_data ({granted_data[1535:1280], granted_data[1279:1024], granted_data[1023:768], granted_data[767:512], granted_data[511:256]}),
     .write_valid (write_valid[3]),
     .write_index (write_index[31:24]),
     .write_data  (write_data[1023:768])
@@ -424,12 +414,10 @@ module top_parking (
   top_write_xbar u_write_xbar_4 (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .offer       (bank_offer[4]),
     .write       (bank_write[4]),
     .select      (bank_select[24:20]),
     .index       (bank_index[39:32]),
-    .window_data ({head_data[1791:1536], head_data[1535:1280], head_data[1279:1024], head_data[1023:768], head_data[767:512]}),
+    .window_data ({granted_data[1791:1536], granted_data[1535:1280], granted_data[1279:1024], granted_data[1023:768], granted_data[767:512]}),
     .write_valid (write_valid[4]),
     .write_index (write_index[39:32]),
     .write_data  (write_data[1279:1024])
@@ -438,12 +426,10 @@ module top_parking (
   top_write_xbar u_write_xbar_5 (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .offer       (bank_offer[5]),
     .write       (bank_write[5]),
     .select      (bank_select[29:25]),
     .index       (bank_index[47:40]),
-    .window_data ({head_data[2047:1792], head_data[1791:1536], head_data[1535:1280], head_data[1279:1024], head_data[1023:768]}),
+    .window_data ({granted_data[2047:1792], granted_data[1791:1536], granted_data[1535:1280], granted_data[1279:1024], granted_data[1023:768]}),
     .write_valid (write_valid[5]),
     .write_index (write_index[47:40]),
     .write_data  (write_data[1535:1280])
@@ -452,12 +438,10 @@ module top_parking (
   top_write_xbar u_write_xbar_6 (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .offer       (bank_offer[6]),
     .write       (bank_write[6]),
     .select      (bank_select[34:30]),
     .index       (bank_index[55:48]),
-    .window_data ({zero_data, head_data[2047:1792], head_data[1791:1536], head_data[1535:1280], head_data[1279:1024]}),
+    .window_data ({zero_data, granted_data[2047:1792], granted_data[1791:1536], granted_data[1535:1280], granted_data[1279:1024]}),
     .write_valid (write_valid[6]),
     .write_index (write_index[55:48]),
     .write_data  (write_data[1791:1536])
@@ -466,12 +450,10 @@ module top_parking (
   top_write_xbar u_write_xbar_7 (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_enable (test_enable),
-    .offer       (bank_offer[7]),
     .write       (bank_write[7]),
     .select      (bank_select[39:35]),
     .index       (bank_index[63:56]),
-    .window_data ({zero_data, zero_data, head_data[2047:1792], head_data[1791:1536], head_data[1535:1280]}),
+    .window_data ({zero_data, zero_data, granted_data[2047:1792], granted_data[1791:1536], granted_data[1535:1280]}),
     .write_valid (write_valid[7]),
     .write_index (write_index[63:56]),
     .write_data  (write_data[2047:1792])

@@ -97,6 +97,40 @@ module top_drain (
     box_stream <= (box_stream & ~run_valid) | (run_stream & run_valid);
   end
 
+  // Round robin pick, one-hot: the lowest offered port within the mask,
+  // else the lowest offered port
+  function [7:0] rotate_pick;
+    input [7:0] offers;
+    input [7:0] mask;
+    reg   [7:0] upper;
+    reg   [7:0] masked;
+    integer     index;
+    begin
+      upper = offers & mask;
+      masked = (upper != 8'd0) ? upper : offers;
+      for (index = 0; index < 8; index = index + 1) begin
+        rotate_pick[index] = masked[index] & ~|(masked & ((8'd1 << index) - 8'd1));
+      end
+    end
+  endfunction
+
+  function [7:0] ports_above;
+    input [7:0] choice;
+    integer     index;
+    begin
+      for (index = 0; index < 8; index = index + 1) begin
+        ports_above[index] = |(choice & ((8'd1 << index) - 8'd1));
+      end
+    end
+  endfunction
+
+  function [2:0] port_of;
+    input [7:0] choice;
+    begin
+      port_of = {|(choice & 8'hF0), |(choice & 8'hCC), |(choice & 8'hAA)};
+    end
+  endfunction
+
   // Walkers and their streams
   wire [1:0]   request_ok;
   wire [15:0]  bank_ok;
@@ -130,65 +164,79 @@ module top_drain (
       // does not, and the late start selects.
       reg         found;
       reg  [2:0]  picked_port;
+      reg  [7:0]  picked_choice;
+      reg  [7:0]  after_mask;
+      reg  [7:0]  turn_mask;
       reg  [38:0] picked;
       wire        start;
 
       wire [7:0] offered = box_valid & (k == 1 ? box_stream : ~box_stream);
-      wire [7:0] offered_after = offered & ~(found ? (8'd1 << picked_port) : 8'd0);
-      reg  [2:0] turn;
-      reg  [2:0] turn_port;
-      reg  [2:0] pick_port;
-      reg        pick_found;
-      reg  [2:0] after_port;
-      reg        after_found;
-      integer    step;
-      integer    after_step;
+      wire [7:0] offered_after = offered & ~picked_choice;
+      wire [7:0] pick_choice = rotate_pick(offered, turn_mask);
+      wire [7:0] after_choice = rotate_pick(offered_after, after_mask);
+      wire       pick_found = |pick_choice;
+      wire [2:0] pick_port = port_of(pick_choice);
+      wire       after_found = |after_choice;
+      wire [2:0] after_port = port_of(after_choice);
 
-      always @* begin
-        pick_found = 1'b0;
-        pick_port = 3'd0;
-        turn_port = turn;
-        for (step = 0; step < 8; step = step + 1) begin
-          if (!pick_found && offered[turn_port]) begin
-            pick_found = 1'b1;
-            pick_port = turn_port;
-          end
-          turn_port = turn_port + 3'd1;
-        end
-      end
-
-      always @* begin
-        after_found = 1'b0;
-        after_port = 3'd0;
-        for (after_step = 0; after_step < 8; after_step = after_step + 1) begin
-          if (!after_found && offered_after[picked_port + 3'd1 + after_step[2:0]]) begin
-            after_found = 1'b1;
-            after_port = picked_port + 3'd1 + after_step[2:0];
-          end
-        end
-      end
-
+      // The picked port is kept also one-hot, and the ports after it as a
+      // mask, so that the pick after a start needs no adder or decoder.
       always @(posedge clk) begin
         if (!rst_n) begin
           found <= 1'b0;
           picked_port <= 3'd0;
-          turn <= 3'd0;
+          picked_choice <= 8'd0;
+          after_mask <= 8'd0;
+          turn_mask <= 8'hFF;
         end else if (start) begin
           found <= after_found;
           picked_port <= after_port;
-          turn <= picked_port + 3'd1;
+          picked_choice <= after_choice;
+          after_mask <= ports_above(after_choice);
+          turn_mask <= after_mask;
         end else begin
           found <= pick_found;
           picked_port <= pick_port;
+          picked_choice <= pick_choice;
+          after_mask <= ports_above(pick_choice);
         end
       end
 
-      always @(posedge clk) begin
-        if (start) begin
-          picked <= box_run[after_port * 39 +: 39];
-        end else begin
-          picked <= box_run[pick_port * 39 +: 39];
+      // Each pick selects its mailbox by its one-hot port
+      reg  [38:0] pick_run;
+      reg  [38:0] after_run;
+      integer     box_index;
+
+      always @* begin
+        pick_run = 39'd0;
+        after_run = 39'd0;
+        for (box_index = 0; box_index < 8; box_index = box_index + 1) begin
+          pick_run = pick_run | ({39{pick_choice[box_index]}} & box_run[box_index * 39 +: 39]);
+          after_run = after_run | ({39{after_choice[box_index]}} & box_run[box_index * 39 +: 39]);
         end
+      end
+
+      // Both runs are registered, and the start of this cycle picks between
+      // them after the registers, so that it never reaches the mailbox select.
+      reg  [38:0] picked_after;
+      reg  [38:0] picked_kept;
+      reg         picked_from_after;
+
+      always @(posedge clk) begin
+        picked_after <= after_run;
+        picked_kept <= pick_run;
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          picked_from_after <= 1'b0;
+        end else begin
+          picked_from_after <= start;
+        end
+      end
+
+      always @* begin
+        picked = picked_from_after ? picked_after : picked_kept;
       end
 
       // Walk state
@@ -264,7 +312,7 @@ module top_drain (
       assign bank_no[k * 8 +: 8] = start_idle ? picked_bank : pointer_bank;
       assign index_no[k * 8 +: 8] = start_idle ? picked[7:0] : pointer[7:0];
       assign hop_ok_out[k] = hop_ok;
-      assign take_by_walker[k * 8 +: 8] = start ? (8'd1 << picked_port) : 8'd0;
+      assign take_by_walker[k * 8 +: 8] = start ? picked_choice : 8'd0;
 
       always @(posedge clk) begin
         if (!rst_n) begin

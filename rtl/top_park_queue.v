@@ -119,35 +119,26 @@ module top_park_queue (
 
   assign park_credit = park_ret_valid;
 
-  // Granted entry
-  // The grant comes too late to select the data in its own cycle, so the
-  // entry is read in the next one for the bank write. A push never lands on
-  // it before then, because its credit leaves only now.
-  reg [3:0] granted_slot [0:3];
-  integer   group;
+  // Head data register
+  // The grant comes too late to select the data in its own cycle, and the
+  // banks of the window are far, so the head is registered here in every
+  // cycle that has one. The bank selects it in the next cycle by its
+  // registered grant.
+  wire hold_clk;
 
-  // The slot is kept one-hot, once for every 64 bits of the data, to cut
-  // the fan-out of the select.
-  always @(posedge clk) begin
-    for (group = 0; group < 4; group = group + 1) begin
-      granted_slot[group] <= 4'd1 << read_pointer;
-    end
+  ccu_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (head_ready),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  reg [255:0] head_hold;
+
+  always @(posedge hold_clk) begin
+    head_hold <= entry_out[read_pointer][255:0];
   end
 
-  reg [255:0] granted_data_select;
-  integer     slot;
-  integer     bit_index;
-
-  always @* begin
-    granted_data_select = 256'd0;
-    for (slot = 0; slot < 4; slot = slot + 1) begin
-      for (bit_index = 0; bit_index < 256; bit_index = bit_index + 1) begin
-        granted_data_select[bit_index] = granted_data_select[bit_index]
-                                       | (granted_slot[bit_index / 64][slot] & entry_out[slot][bit_index]);
-      end
-    end
-  end
-
-  assign granted_data = granted_data_select;
+  assign granted_data = head_hold;
 
 endmodule

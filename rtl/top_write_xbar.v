@@ -14,11 +14,10 @@ module top_write_xbar (
 );
 
   // Grant register
-  // The grant comes late in its cycle, so only the grant is registered here
-  // and the data is selected after the register, from the granted entries
-  // of the window, straight into the SRAMs' data pins. The write keeps its
-  // edge. The select is kept once for each quarter of the word to cut its
-  // fan-out.
+  // The grant comes late in its cycle, so only the grant is registered here,
+  // and the data is selected after the register from the head registers of
+  // the window straight into the SRAMs' data pins. The write keeps its edge.
+  // The select is kept once for each quarter of the word to cut its fan-out.
   reg [4:0] select_copy [0:3];
   integer   quarter;
 

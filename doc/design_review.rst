@@ -112,7 +112,9 @@ fixes of S1 to S4 and to C1 to C5.
        path's setup.
      - major
      - Every SRAM input is driven by a top register in the band under its
-       bank, apart from the walker's link address (see S2). The SRAM clock is
+       bank, apart from the walker's link address (see S2) and the data SRAMs'
+       write data, which a 5:1 select of the park queues' head registers under
+       a registered grant drives (review of the change: not yet done). The SRAM clock is
        tapped at most 50 ps early at SS, which gives a worst spread of about
        110 ps.
      - skew across the hierarchy at every corner, placed and routed timing of

@@ -2,7 +2,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 open_stage floorplan
 
-set density [expr {[lindex [utilization] 0] + 0.06}]
+# Target density 0.15 over the utilization. The walkers, the written bits,
+# the link-write lookup and the drain buffers all want the centre column, and
+# at the average density they spread 150 um along the band, off the link loop.
+set density [expr {[lindex [utilization] 0] + 0.15}]
 
 # First placement only orders the scan chains
 global_placement -skip_io -density $density

@@ -1356,27 +1356,39 @@ module ccu_tb;
 
   // order: readies held and toggled across park, drain and forward
 
-  // Every queue of every port forwards into stalled egress buffers, parks
-  // eight flits once its bucket is empty and drains them in one run
+  // Every queue of every port forwards 14 flits, then two more that stay in
+  // the egress buffer behind a stalled crossbar, and parks eight once its
+  // bucket is empty. The run that the restored level allows must wait for
+  // the two forwarded flits, which the drain streams would otherwise pass.
   task automatic sweep_queues();
     reg_write(REG_CUT_FLOOR, 16'd0);
     reg_write(REG_CUT_PERIOD, 16'd1);
     reg_write(REG_RESTORE_PERIOD, 16'd1);
     for (int first = 0; first < DESTINATIONS; first += 16) begin
-      cong_want = '1;
-      set_ready(0, PORTS - 1, 50, 4);
-      wait_core(10);
       for (int dest = first; dest < first + 16; dest++) begin
+        cong_want[dest] = 1'b1;
+      end
+      wait_core(12);
+      for (int dest = first; dest < first + 16; dest++) begin
+        set_ready(0, PORTS - 1, 100, 1);
         for (int port = 0; port < PORTS; port++) begin
           set_dests(port, dest, 1, 1);
-          start_traffic(port, 25, 32, 24);
+          start_traffic(port, 25, 32, 14);
         end
         wait_traffic();
+        wait_core(12);
+        set_ready(0, PORTS - 1, 0, 1);
+        for (int port = 0; port < PORTS; port++) begin
+          start_traffic(port, 25, 32, 10);
+        end
+        wait_traffic();
+        wait_core(8);
+        cong_want[dest] = 1'b0;
+        wait_core(30);
       end
-      wait_core(50);
-      cong_want = '0;
-      drain_all(3000);
+      set_ready(0, PORTS - 1, 100, 1);
     end
+    drain_all(3000);
   endtask
 
   // A run waits on the stream of its queue's untaken runs: each port parks

@@ -70,8 +70,6 @@ link SRAM's address. Run c's floorplan check reads 56.5% utilization by the
 plan's definition (65.4% without the channels and the south strip), and 62.3%
 once placed.
 
-.. image:: 004-link-cluster.png
-
 Worst paths of run c
 --------------------
 
@@ -106,10 +104,50 @@ u_parking.u_bank_7.u_data_hi.u_ram/rd_out        u_parking.u_drain.g_walker[0].o
 u_parking.u_bank_1.u_link.u_ram/rd_out           u_parking.u_bank_7.u_link.u_ram/addr_in          -167.5     11
 ================================================ ================================================ ========== =====
 
-What is left is mostly in the RTL: the park-queue head to the write select,
-the written-bit and link-write lookups into the hop, and the drain's run
-pick. The far data read (bank 7 to the walker's slots, 268 um in 621 um of
-wire) is the one path that run c made longer.
+On the RTL of 6e51a19
+---------------------
 
-Not checked: hold, clock trees, routing and congestion. Seeds were not
-varied, and run d's cell count was not kept.
+The parking RTL then landed with registered park grants, registered park
+head data and a registered drain run pick (6e51a19, 95,339 cells). Placed on
+run c's floorplan (run g), the park-queue paths left the list, but the
+written bits, the link-write lookup and every ``follow_index`` were placed
+together 140 um east of the cluster, and the loop fell back to -264.1 ps.
+The walkers' 3,960 flops, most of them slot data, had taken the centre
+column's rows. Global placement spread all of this at a target density 0.06
+over the utilization, so run h raises the target to 0.15 over it. The centre logic
+then packs round the cluster.
+
+=== ============================ ========== =========== ========== ============
+run placement                    WNS (ps)   TNS (ns)    link loop  placed cells
+=== ============================ ========== =========== ========== ============
+g   run c on 6e51a19             -281.6     -114.1      -264.1     139,289
+h   g at density 0.15 over       -223.2     -87.8       -201.0     139,386
+=== ============================ ========== =========== ========== ============
+
+The placement density of run h, with the centre column and the logic band
+below it full and the band's ends left light:
+
+.. image:: 004-link-cluster.png
+
+Run h's worst paths:
+
+================================================ ================================================ ========== =====
+start                                            end                                              slack (ps) gates
+================================================ ================================================ ========== =====
+u_parking.u_link_queue.look_low                  u_parking.u_bank_1.u_link.u_ram/addr_in          -223.2     18
+u_parking.u_link_queue.look_low                  u_parking.u_bank_7.u_link.u_ram/addr_in          -202.5     17
+u_parking.u_bank_0.u_link.u_ram/rd_out           u_parking.u_bank_5.u_link.u_ram/addr_in          -201.0     13
+u_parking.u_drain.free_valid                     u_parking.u_alloc.occupancy                      -176.4     13
+u_parking.u_bank_0.u_data_lo.u_ram/rd_out        u_parking.u_drain.g_walker[0].out_flit           -169.1     3
+u_parking.u_link_queue.written                   u_parking.u_link_queue.look_low                  -141.2     19
+================================================ ================================================ ========== =====
+
+What is left is mostly in the RTL. The link-write lookup into the hop has 17
+to 19 gates and 400 to 470 ps of logic before any wire. The link loop itself
+has 13 gates (356 ps) and 5 buffers (151 ps). The far data read (bank 0 to
+the walker's slots, 252 um in 523 um of wire) grew when the data pairs were
+packed outward.
+
+Run h passes the floorplan check and sign-off's early run. Not checked:
+hold, clock trees, routing and congestion. Seeds were not varied, and run
+d's cell count was not kept.

@@ -18,3 +18,5 @@ run,level,stage,rtl,queues,synth_cells,placed_cells,utilization_pct,wns_ps,tns_p
 004d,ccu_top,place,6ed23e9,46,94878,,62.1,-384.5,-226380,,,,23113.6,004-link-cluster.rst
 004e,ccu_top,place,6ed23e9,46,94878,139076,62.5,-248.2,-131654,,,,23454.8,004-link-cluster.rst
 004f,ccu_top,place,6ed23e9,46,94878,,,-268.9,-178398,,,,,004-link-cluster.rst
+004g,ccu_top,place,6e51a19,46,95339,139289,62.4,-281.6,-114118,,,,23349.8,004-link-cluster.rst
+004h,ccu_top,place,6e51a19,46,95339,139386,62.5,-223.2,-87782,,,,23452.7,004-link-cluster.rst

@@ -12,7 +12,7 @@ buffers took 437 ps of it::
    -398.2   slack at u_parking.u_bank_1.u_link.u_ram/addr_in[6]
 
 The hop stays a one-cycle SRAM-to-SRAM path, so we moved the SRAMs instead.
-All runs below are on the top RTL of 6ed23e9 with the partition of run 003b,
+Runs a to f are on the top RTL of 6ed23e9 with the partition of run 003b,
 at SS in functional mode, with ideal clocks and estimated wires. The outline
 stays 489.132 x 305.670 um with a 56.16 um logic band.
 

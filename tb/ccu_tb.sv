@@ -1358,12 +1358,15 @@ module ccu_tb;
 
   // Every queue of every port forwards 14 flits, then two more that stay in
   // the egress buffer behind a stalled crossbar, and parks eight once its
-  // bucket is empty. The run that the restored level allows must wait for
-  // the two forwarded flits, which the drain streams would otherwise pass.
+  // bucket is empty. The first run that the slowly restored level allows
+  // must wait for the two forwarded flits, which the drain streams would
+  // otherwise pass, and later runs of one or two flits alternate streams.
+  // Afterwards every queue must forward again.
   task automatic sweep_queues();
+    longint drains_before;
     reg_write(REG_CUT_FLOOR, 16'd0);
     reg_write(REG_CUT_PERIOD, 16'd1);
-    reg_write(REG_RESTORE_PERIOD, 16'd1);
+    reg_write(REG_RESTORE_PERIOD, 16'd4);
     for (int first = 0; first < DESTINATIONS; first += 16) begin
       for (int dest = first; dest < first + 16; dest++) begin
         cong_want[dest] = 1'b1;
@@ -1384,11 +1387,24 @@ module ccu_tb;
         wait_traffic();
         wait_core(8);
         cong_want[dest] = 1'b0;
-        wait_core(30);
+        wait_core(40);
       end
       set_ready(0, PORTS - 1, 100, 1);
     end
     drain_all(3000);
+
+    drains_before = drains_total;
+    for (int dest = 0; dest < DESTINATIONS; dest++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        set_dests(port, dest, 1, 1);
+        start_traffic(port, 1, 1, 1);
+      end
+      wait_traffic();
+    end
+    drain_all(3000);
+    if (drains_total != drains_before) begin
+      fail($sformatf("%0d flits parked with no congestion once every queue had drained", drains_total - drains_before));
+    end
   endtask
 
   // A run waits on the stream of its queue's untaken runs: each port parks

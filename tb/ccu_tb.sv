@@ -1361,18 +1361,29 @@ module ccu_tb;
   // bucket is empty. The first run that the slowly restored level allows
   // must wait for the two forwarded flits, which the drain streams would
   // otherwise pass, and later runs of one or two flits alternate streams.
-  // Afterwards every queue must forward again.
+  // Flits of destination 63 held at level 0 take the low indices of every
+  // bank first, so that the sweep's chains sit above index 128. Afterwards
+  // every queue must forward again.
   task automatic sweep_queues();
     longint drains_before;
     reg_write(REG_CUT_FLOOR, 16'd0);
     reg_write(REG_CUT_PERIOD, 16'd1);
     reg_write(REG_RESTORE_PERIOD, 16'd4);
-    for (int first = 0; first < DESTINATIONS; first += 16) begin
-      for (int dest = first; dest < first + 16; dest++) begin
+    cong_want[63] = 1'b1;
+    wait_core(12);
+    for (int port = 0; port < PORTS; port++) begin
+      set_dests(port, 63, 1, 1);
+      start_traffic(port, 25, 32, 16 + 175);
+    end
+    wait_traffic();
+    set_ready(PORTS, EXITS - 1, 50, 4);
+    for (int first = 0; first < DESTINATIONS - 1; first += 16) begin
+      int last = first + 16 < DESTINATIONS - 1 ? first + 16 : DESTINATIONS - 1;
+      for (int dest = first; dest < last; dest++) begin
         cong_want[dest] = 1'b1;
       end
       wait_core(12);
-      for (int dest = first; dest < first + 16; dest++) begin
+      for (int dest = first; dest < last; dest++) begin
         set_ready(0, PORTS - 1, 100, 1);
         for (int port = 0; port < PORTS; port++) begin
           set_dests(port, dest, 1, 1);
@@ -1391,6 +1402,7 @@ module ccu_tb;
       end
       set_ready(0, PORTS - 1, 100, 1);
     end
+    cong_want[63] = 1'b0;
     drain_all(3000);
 
     drains_before = drains_total;

@@ -26,7 +26,7 @@ reason = "both streams never report runs of one queue as taken in the same cycle
 [[coverage.exclude]]
 module = "port_throttle"
 text = ["slot[3] < slot[2] ? slot[3] : slot[2]", "lower_23 < lower_01 ? lower_23 : lower_01"]
-reason = "with QUEUES at its hardened value of 64, slots 1 to 3 have no destination and hold 15, so neither compare can pick its first operand"
+reason = "with QUEUES at its hardened value of 46, slots 2 and 3 have no destination (d + 92 is above 63) and hold 15, so neither compare can pick its first operand"
 
 # implementation
 

@@ -217,6 +217,50 @@ check-cases: ccu_port.place ccu_top.place
 		echo "$$case fails $$fails as it should" ; \
 	done ;) true
 
+# Measurements that sign-off does not make, on each level's layout at
+# SCRIPT_STAGE. Figures and logs go to build/scripts.
+
+SCRIPT_STAGE ?= final
+SCRIPT_DIR := build/scripts
+SCRIPT_THREADS := 2
+SCRIPT_MODES := func shift
+TCL_SCRIPTS := clock_report
+
+script_env = $(call layout_env,$(1),scripts) SCRIPT_STAGE=$(SCRIPT_STAGE) SCRIPT_DIR=$(SCRIPT_DIR) \
+	FIGURES_DIR=$(SCRIPT_DIR) SCRIPT_THREADS=$(SCRIPT_THREADS)
+
+# $(1): level, $(2): script, $(3): log name, $(4): more settings. Prints the
+# log without the tool's notes, and sets status to 1 if the script fails.
+run_script = log=$(SCRIPT_DIR)/$(3).log ; mkdir -p $$(dirname $$log) ; \
+	$(call script_env,$(1)) $(4) $(call viewer_cmd,scripts/$(2).tcl,$$log) || status=1 ; \
+	grep -vE '^\[(INFO|WARNING) ' $$log
+
+# Clock report, each mode and corner in a session of its own. The top takes
+# the partition's own insertion from the partition's report of each corner,
+# so the partition goes first.
+$(LEVELS:%=%.clocks): %.clocks:
+	@status=0 ; $(foreach mode,$(SCRIPT_MODES),$(foreach corner,$(PORT_CORNERS),\
+		$(call run_script,$*,clock_report,clock_$*_$(mode)_$(corner),MODE=$(mode) CORNER=$(corner)) ;)) \
+	exit $$status
+
+# Bad inputs under tests/cases/SCRIPT/LEVEL, each of which must fail the
+# check that its header names. A case's figures stay in build/scripts/cases.
+scripts-cases:
+	@$(foreach script,$(TCL_SCRIPTS),$(foreach level,$(LEVELS),\
+	for case in $(sort $(wildcard tests/cases/$(script)/$(level)/*.tcl)) ; do \
+		header() { sed -n "s/^# $$1: //p" $$case ; } ; \
+		fails=$$(header fails) ; stage=$$(header stage) ; mode=$$(header mode) ; corner=$$(header corner) ; \
+		status=0 ; \
+		$(call run_script,$(level),$(script),cases/$(script)_$$(basename $$case .tcl),\
+			SCRIPT_STAGE=$${stage:-$(SCRIPT_STAGE)} MODE=$${mode:-func} CORNER=$${corner:-SS} \
+			SCRIPT_DIR=$(SCRIPT_DIR)/cases CHECK_CASE=$$case) ; \
+		test $$status -ne 0 || { echo "$$case passed the check" ; exit 1 ; } ; \
+		grep -q "^FAIL $$fails:" $$log || { echo "$$case did not fail $$fails" ; exit 1 ; } ; \
+		echo "$$case fails $$fails as it should" ; \
+	done ;)) true
+
+.PHONY: $(foreach level,$(LEVELS),$(level).clocks) scripts-cases
+
 model:
 	$(MAKE) -C model
 

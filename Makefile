@@ -224,7 +224,7 @@ SCRIPT_STAGE ?= final
 SCRIPT_DIR := build/scripts
 SCRIPT_THREADS := 2
 SCRIPT_MODES := func shift
-TCL_SCRIPTS := clock_report
+TCL_SCRIPTS := clock_report hold_buffers
 
 script_env = $(call layout_env,$(1),scripts) SCRIPT_STAGE=$(SCRIPT_STAGE) SCRIPT_DIR=$(SCRIPT_DIR) \
 	FIGURES_DIR=$(SCRIPT_DIR) SCRIPT_THREADS=$(SCRIPT_THREADS)
@@ -243,6 +243,10 @@ $(LEVELS:%=%.clocks): %.clocks:
 		$(call run_script,$*,clock_report,clock_$*_$(mode)_$(corner),MODE=$(mode) CORNER=$(corner)) ;)) \
 	exit $$status
 
+# Hold-buffer area, listed with the hold slack of the clock reports
+$(LEVELS:%=%.hold_buffers): %.hold_buffers:
+	@status=0 ; $(call run_script,$*,hold_buffers,hold_buffers_$*) ; exit $$status
+
 # Bad inputs under tests/cases/SCRIPT/LEVEL, each of which must fail the
 # check that its header names. A case's figures stay in build/scripts/cases.
 scripts-cases:
@@ -259,7 +263,7 @@ scripts-cases:
 		echo "$$case fails $$fails as it should" ; \
 	done ;)) true
 
-.PHONY: $(foreach level,$(LEVELS),$(level).clocks) scripts-cases
+.PHONY: $(foreach level,$(LEVELS),$(level).clocks $(level).hold_buffers) scripts-cases
 
 model:
 	$(MAKE) -C model

@@ -224,7 +224,7 @@ SCRIPT_STAGE ?= final
 SCRIPT_DIR := build/scripts
 SCRIPT_THREADS := 2
 SCRIPT_MODES := func shift
-TCL_SCRIPTS := clock_report hold_buffers
+TCL_SCRIPTS := clock_report hold_buffers vt_share
 
 script_env = $(call layout_env,$(1),scripts) SCRIPT_STAGE=$(SCRIPT_STAGE) SCRIPT_DIR=$(SCRIPT_DIR) \
 	FIGURES_DIR=$(SCRIPT_DIR) SCRIPT_THREADS=$(SCRIPT_THREADS)
@@ -247,6 +247,9 @@ $(LEVELS:%=%.clocks): %.clocks:
 $(LEVELS:%=%.hold_buffers): %.hold_buffers:
 	@status=0 ; $(call run_script,$*,hold_buffers,hold_buffers_$*) ; exit $$status
 
+$(LEVELS:%=%.vt_share): %.vt_share:
+	@status=0 ; $(call run_script,$*,vt_share,vt_share_$*) ; exit $$status
+
 # Bad inputs under tests/cases/SCRIPT/LEVEL, each of which must fail the
 # check that its header names. A case's figures stay in build/scripts/cases.
 scripts-cases:
@@ -263,7 +266,7 @@ scripts-cases:
 		echo "$$case fails $$fails as it should" ; \
 	done ;)) true
 
-.PHONY: $(foreach level,$(LEVELS),$(level).clocks $(level).hold_buffers) scripts-cases
+.PHONY: $(foreach level,$(LEVELS),$(level).clocks $(level).hold_buffers $(level).vt_share) scripts-cases
 
 model:
 	$(MAKE) -C model

@@ -224,7 +224,7 @@ SCRIPT_STAGE ?= final
 SCRIPT_DIR := build/scripts
 SCRIPT_THREADS := 2
 SCRIPT_MODES := func shift
-TCL_SCRIPTS := clock_report hold_buffers vt_share
+TCL_SCRIPTS := clock_report hold_buffers vt_share utilization
 
 script_env = $(call layout_env,$(1),scripts) SCRIPT_STAGE=$(SCRIPT_STAGE) SCRIPT_DIR=$(SCRIPT_DIR) \
 	FIGURES_DIR=$(SCRIPT_DIR) SCRIPT_THREADS=$(SCRIPT_THREADS)
@@ -250,6 +250,10 @@ $(LEVELS:%=%.hold_buffers): %.hold_buffers:
 $(LEVELS:%=%.vt_share): %.vt_share:
 	@status=0 ; $(call run_script,$*,vt_share,vt_share_$*) ; exit $$status
 
+# Utilization at floorplan, placement and SCRIPT_STAGE
+$(LEVELS:%=%.utilization): %.utilization:
+	@status=0 ; $(call run_script,$*,utilization,utilization_$*) ; exit $$status
+
 # Bad inputs under tests/cases/SCRIPT/LEVEL, each of which must fail the
 # check that its header names. A case's figures stay in build/scripts/cases.
 scripts-cases:
@@ -266,7 +270,7 @@ scripts-cases:
 		echo "$$case fails $$fails as it should" ; \
 	done ;)) true
 
-.PHONY: $(foreach level,$(LEVELS),$(level).clocks $(level).hold_buffers $(level).vt_share) scripts-cases
+.PHONY: $(foreach level,$(LEVELS),$(level).clocks $(level).hold_buffers $(level).vt_share $(level).utilization) scripts-cases
 
 model:
 	$(MAKE) -C model

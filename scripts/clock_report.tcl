@@ -36,7 +36,7 @@ if {[file exists $spef]} {
 set_propagated_clock [all_clocks]
 
 set figures [open $out_dir/clock_${level}_${mode}_$corner.txt w]
-puts $figures "stage $stage"
+puts $figures "stage $stage [file mtime $build_dir/$stage.def]"
 puts $figures "parasitics $parasitics"
 
 # Hold slack with the constraints' own derates
@@ -121,6 +121,9 @@ foreach clock [all_clocks] {
     set top_core $values
   }
   set missed [expr {[llength $unclocked] - $missed}]
+  if {[llength $values] + $missed == 0} {
+    continue
+  }
   lappend rows [concat [row "$name registers" $values] $missed]
   lassign [stats $values] count low mean high
   puts $figures "clock $name $count $low $mean $high $missed"
@@ -188,21 +191,28 @@ if {$level eq "ccu_top" && $mode eq "func"} {
   set own {}
   check partition_report {
     set file [open $partition_report]
+    set layout [list stage $stage [file mtime [file join [file dirname $build_dir] ccu_port $stage.def]]]
+    set present 0
+    set found {}
     foreach line [split [read $file] \n] {
-      if {[lindex $line 0] eq "stage" && [lindex $line 1] ne $stage} {
-        error "$partition_report is from the [lindex $line 1] layout"
+      if {$line eq $layout} {
+        set present 1
       }
       if {[lindex $line 0] eq "clock"} {
         lassign $line - name count low mean high
-        dict set own $name [list $low $mean $high]
+        dict set found $name [list $low $mean $high]
       }
     }
     close $file
+    if {!$present} {
+      error "$partition_report is not from the partition's present $stage layout"
+    }
     foreach name $partition_pins {
-      if {![dict exists $own $name] || ![string is double -strict [lindex [dict get $own $name] 2]]} {
+      if {![dict exists $found $name] || ![string is double -strict [lindex [dict get $found $name] 2]]} {
         error "no $name insertion in $partition_report"
       }
     }
+    set own $found
     result 1 partition_report "$partition_report"
   }
 
@@ -238,6 +248,10 @@ if {$level eq "ccu_top" && $mode eq "func"} {
     result [expr {$spread <= 120.0}] hierarchy_skew \
       [format "core_clk %.1f to %.1f ps over top registers, SRAM clock pins and partition registers, skew %.1f ps, limit 120 ps" \
         $low $high $spread]
+  } else {
+    foreach name {core_insertion rx_insertion tx_insertion hierarchy_skew} {
+      result 0 $name "not measured without the partition's own insertion"
+    }
   }
 
   # SRAM clock pins against the registers of their own bank

@@ -55,8 +55,9 @@ foreach mode {func shift} {
       set file [open $figures]
       set text [read $file]
       close $file
-      if {![regexp -line {^stage (\S+)$} $text -> figures_stage] || $figures_stage ne $stage} {
-        lappend missing "$mode $corner (not from the $stage layout)"
+      if {![regexp -line {^stage (\S+) (\d+)$} $text -> figures_stage time]
+          || $figures_stage ne $stage || $time != [file mtime $build_dir/$stage.def]} {
+        lappend missing "$mode $corner (not from the present $stage layout)"
       } elseif {![regexp -line {^hold (\S+) (\S+)$} $text -> slack total]} {
         lappend missing "$mode $corner (no hold line)"
       }

@@ -225,6 +225,8 @@ SCRIPT_DIR := build/scripts
 SCRIPT_THREADS := 2
 SCRIPT_MODES := func shift
 TCL_SCRIPTS := clock_report hold_buffers vt_share utilization
+IR_REPORT_ccu_port ?= build/signoff/ccu_port/report.json
+IR_REPORT_ccu_top ?= build/signoff/ccu_top/report.json
 
 script_env = $(call layout_env,$(1),scripts) SCRIPT_STAGE=$(SCRIPT_STAGE) SCRIPT_DIR=$(SCRIPT_DIR) \
 	FIGURES_DIR=$(SCRIPT_DIR) SCRIPT_THREADS=$(SCRIPT_THREADS)
@@ -254,6 +256,18 @@ $(LEVELS:%=%.vt_share): %.vt_share:
 $(LEVELS:%=%.utilization): %.utilization:
 	@status=0 ; $(call run_script,$*,utilization,utilization_$*) ; exit $$status
 
+# Static IR drop of both levels added per rail, from their sign-off reports
+ir-drop:
+	python3 scripts/ir_drop.py $(IR_REPORT_ccu_port) $(IR_REPORT_ccu_top) \
+		--layouts $(foreach level,$(LEVELS),build/$(level)/final.def)
+
+# The IR check alone, on one level's final layout
+$(LEVELS:%=%.ir): %.ir:
+	signoff run signoff/$*.toml --only ir --out $(SCRIPT_DIR)/ir_$*
+
+scripts: ccu_port.clocks ccu_top.clocks $(foreach level,$(LEVELS),$(level).hold_buffers $(level).vt_share \
+	$(level).utilization) ir-drop
+
 # Bad inputs under tests/cases/SCRIPT/LEVEL, each of which must fail the
 # check that its header names. A case's figures stay in build/scripts/cases.
 scripts-cases:
@@ -268,9 +282,18 @@ scripts-cases:
 		test $$status -ne 0 || { echo "$$case passed the check" ; exit 1 ; } ; \
 		grep -q "^FAIL $$fails:" $$log || { echo "$$case did not fail $$fails" ; exit 1 ; } ; \
 		echo "$$case fails $$fails as it should" ; \
-	done ;)) true
+	done ;)) \
+	for case in $(sort $(patsubst %/,%,$(wildcard tests/cases/ir_drop/*/))) ; do \
+		fails=$$(cat $$case/fails) ; log=$(SCRIPT_DIR)/cases/ir_drop_$$(basename $$case).log ; \
+		mkdir -p $(SCRIPT_DIR)/cases ; \
+		python3 scripts/ir_drop.py $$case/ccu_port.json $$case/ccu_top.json > $$log 2>&1 && \
+			{ cat $$log ; echo "$$case passed the check" ; exit 1 ; } ; \
+		cat $$log ; \
+		grep -q "^FAIL $$fails:" $$log || { echo "$$case did not fail $$fails" ; exit 1 ; } ; \
+		echo "$$case fails $$fails as it should" ; \
+	done
 
-.PHONY: $(foreach level,$(LEVELS),$(level).clocks $(level).hold_buffers $(level).vt_share $(level).utilization) scripts-cases
+.PHONY: $(foreach level,$(LEVELS),$(level).clocks $(level).hold_buffers $(level).vt_share $(level).utilization $(level).ir) ir-drop scripts scripts-cases
 
 model:
 	$(MAKE) -C model

@@ -265,8 +265,10 @@ ir-drop:
 $(LEVELS:%=%.ir): %.ir:
 	signoff run signoff/$*.toml --only ir --out $(SCRIPT_DIR)/ir_$*
 
-scripts: ccu_port.clocks ccu_top.clocks $(foreach level,$(LEVELS),$(level).hold_buffers $(level).vt_share \
-	$(level).utilization) ir-drop
+# Every measurement, in order, going on past a failure so that all are seen
+scripts:
+	$(MAKE) -k ccu_port.clocks ccu_top.clocks $(foreach level,$(LEVELS),$(level).hold_buffers $(level).vt_share \
+		$(level).utilization) ir-drop
 
 # Bad inputs under tests/cases/SCRIPT/LEVEL, each of which must fail the
 # check that its header names. A case's figures stay in build/scripts/cases.

@@ -5,10 +5,10 @@ source [file join [file dirname [info script]] measure.tcl]
 set stage $::env(SCRIPT_STAGE)
 read_layout $stage
 
-# The layout tool's hold repair names every buffer it inserts hold<N> (a
-# placed database after repair_timing -hold showed BUFx2, BUFx4 and HB1xp67
-# cells under that name only), and no other step uses the prefix, so the
-# name is the rule.
+# Hold repair names every buffer it inserts hold<N>, whichever cell it picks
+# (BUFx2, BUFx4 or an HB delay cell), and keeps the name through later
+# resizing. No other step of the flow uses that prefix, so the name is the
+# rule.
 set cells 0
 set cell_area 0.0
 set hold_cells {}

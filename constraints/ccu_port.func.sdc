@@ -24,8 +24,10 @@ source /opt/signoff/sdc.tcl
 # Port budgets
 # Every partition port is registered at the pin, and the delays count from the mean clock arrival
 # at the partition's registers. Core inputs come from top registers over long wires, so the top is
-# given 540 ps of the 740.7 ps cycle, and the partition keeps 200.7 ps for its input buffer, the
-# short wire to the pin register, setup (28 ps for an LVT flop at SS) and 22 ps of uncertainty.
+# given 500 ps of the 740.7 ps cycle. The partition keeps 240.7 ps for its input buffer, the short
+# wire to the pin register, setup (up to 48 ps for a scan flop at SS behind a slow port edge),
+# 22 ps of uncertainty, and the hold delay cells that inputs with a minimum delay of zero need
+# at the fast corner for the tree's own skew.
 # Core outputs leave the pin register after about 120 ps (82 ps clock to output with the derate,
 # plus the output buffer). The top gets 500 ps for the wire, its 5:1 bank select and setup, and the
 # partition keeps 218.7 ps, enough to meet the budget before the tree is built as well.
@@ -50,7 +52,7 @@ set_output_delay {*}$tx_outside -min 0 $tx_outputs
 set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {core_rst_n park_ret_* park_credit run_credit egress_done_* run_end0_* run_end1_* run_accept0_* run_accept1_* rate_level[*] buffer_high}]
 set core_outputs [get_ports {lanes[*] flit_* link_* run_valid run_queue[*] run_head[*] run_length[*] run_stream run_tail run_tail_side[*]}]
-set_input_delay {*}$core_outside -max 540 $core_inputs
+set_input_delay {*}$core_outside -max 500 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 500 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs

@@ -1,14 +1,24 @@
 # ccu_port, scan shift mode (ps, fF)
 
 # Clocks
-# In shift the top drives scan_clk onto all three clock pins, so one clock stands on all of them.
-create_clock -name scan_clk -period 10000 [get_ports {core_clk rx_clk tx_clk}]
+# In shift the top drives scan_clk onto all three clock pins, within 30 ps of each other. Each pin
+# gets a clock of the same waveform, so that each interface counts from the mean arrival of its
+# own tree, and the spread between pins is held as 30 ps of extra hold uncertainty on the paths
+# from one tree to another. The three are one clock at the top, so they are timed together.
+create_clock -name scan_clk -period 10000 [get_ports core_clk]
+create_clock -name scan_clk_rx -period 10000 [get_ports rx_clk]
+create_clock -name scan_clk_tx -period 10000 [get_ports tx_clk]
+set shift_clocks [get_clocks {scan_clk scan_clk_rx scan_clk_tx}]
 
-set_clock_uncertainty -setup 30 [get_clocks scan_clk]
-# The top delivers scan_clk to the three pins within 30 ps of each other, and that spread is
-# carried here as hold uncertainty on top of the usual 10 ps, because the trees inside are
-# balanced to each other only by the top.
-set_clock_uncertainty -hold 40 [get_clocks scan_clk]
+set_clock_uncertainty -setup 30 $shift_clocks
+set_clock_uncertainty -hold 10 $shift_clocks
+foreach from {scan_clk scan_clk_rx scan_clk_tx} {
+  foreach to {scan_clk scan_clk_rx scan_clk_tx} {
+    if {$from ne $to} {
+      set_clock_uncertainty -hold 40 -from [get_clocks $from] -to [get_clocks $to]
+    }
+  }
+}
 
 # Mode
 # Shift mode: scan_mode high holds the synchronised resets inactive.
@@ -23,15 +33,30 @@ source [file join [file dirname [info script]] ccu_port.common.sdc]
 source /opt/signoff/sdc.tcl
 
 # Port budgets
-# The tester drives and samples every data port on scan_clk with 4 ns in and 4 ns out.
-set scan_outside [at_mean_arrival scan_clk]
-set input_names {rx_valid rx_data[*] rx_side[*] rx_lanes[*] core_rst_n park_ret_* park_credit run_credit egress_done_* run_end0_* run_end1_* run_accept0_* run_accept1_* rate_level[*] buffer_high scan_in[*]}
+# The tester drives and samples every data port with 4 ns in and 4 ns out, counted from the mean
+# arrival of the tree behind the port: rx and tx ports on their trees, the rest on the core tree.
+set rx_inputs {rx_valid rx_data[*] rx_side[*] rx_lanes[*]}
+set core_inputs {core_rst_n park_ret_* park_credit run_credit egress_done_* run_end0_* run_end1_* run_accept0_* run_accept1_* rate_level[*] buffer_high scan_in[*]}
 if {[info exists scan_en_free] && $scan_en_free} {
-  lappend input_names scan_en
+  lappend core_inputs scan_en
 }
-set shift_inputs [get_ports $input_names]
-set shift_outputs [all_outputs]
-set_input_delay {*}$scan_outside -max 4000 $shift_inputs
-set_input_delay {*}$scan_outside -min 0 $shift_inputs
-set_output_delay {*}$scan_outside -max 4000 $shift_outputs
-set_output_delay {*}$scan_outside -min 0 $shift_outputs
+set tx_outputs {tx_credit_valid tx_credit_count[*]}
+set core_outputs {}
+foreach port [all_outputs] {
+  if {![string match tx_credit* [get_name $port]]} {
+    lappend core_outputs $port
+  }
+}
+
+foreach {clock inputs outputs} [list scan_clk [get_ports $core_inputs] $core_outputs \
+    scan_clk_rx [get_ports $rx_inputs] {} scan_clk_tx {} [get_ports $tx_outputs]] {
+  set outside [at_mean_arrival $clock]
+  if {[llength $inputs] > 0} {
+    set_input_delay {*}$outside -max 4000 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+  }
+  if {[llength $outputs] > 0} {
+    set_output_delay {*}$outside -max 4000 $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+  }
+}

@@ -92,8 +92,9 @@ fixes of S1 to S4 and to C1 to C5.
        partition's own run.
      - major
      - The top delivers scan_clk to the three pins of each partition within
-       30 ps at every corner, and the partition's shift constraints carry
-       30 ps of extra hold uncertainty.
+       30 ps at every corner, and the partition's shift constraints give
+       each clock pin a clock of its own, with 30 ps of extra hold
+       uncertainty between them.
      - flat timing in shift at SS, TT and FF, skew at the partition pins in
        shift
    * - R8

@@ -1,6 +1,10 @@
 include = "signoff/ccu_port.limits.toml"
 design = "designs/ccu_port.json"
 
+# In shift, scan_clk comes from the top onto all three clock pins; the
+# constraints give each pin a clock of its own, of one phase
+related_clocks = [["scan_clk", "scan_clk_rx", "scan_clk_tx"]]
+
 # SRAMs of the parking buffer, simulated by their own models
 
 [[macro]]
@@ -60,7 +64,7 @@ output_ns = [0.0, 0.540]           # the top's 500 ps plus its port buffer and w
 [[timing.port]]
 name = ["core_rst_n", "park_ret_*", "park_credit", "run_credit", "egress_done_*", "run_end*", "run_accept*", "rate_level*", "buffer_high"]
 modes = ["func"]
-input_ns = [0.0, 0.540]            # from top registers; 200.7 ps stay inside
+input_ns = [0.0, 0.500]            # from top registers; 240.7 ps stay inside, for setup and shift hold
 
 [[timing.port]]
 name = ["lanes*", "flit_*", "link_*", "run_valid", "run_queue*", "run_head*", "run_length*", "run_stream", "run_tail*"]

@@ -40,6 +40,8 @@ CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 SRAM_NAMES := fakeram_256x128 fakeram7_256x32
 SRAM_LEFS := $(foreach sram,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(sram).lef)
 SRAM_LIBS := $(foreach sram,$(SRAM_NAMES),$(LIB_DIR)/$(sram).lib)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
 
 # Cells barred in synthesis and layout. The platform bars the weakest sizes,
 # scan flops and clock gates (both come in by script). DFFHQx4 has no scan
@@ -68,9 +70,14 @@ CLOCKS_ccu_top := core_clk ring_clk scan_clk $(foreach port,0 1 2 3 4 5 6 7,pcs$
 
 SDC_FUNC_ccu_port ?= constraints/ccu_port.func.sdc
 SDC_FUNC_ccu_top ?= constraints/ccu_top.func.sdc
+SDC_SHIFT_ccu_port ?= constraints/ccu_port.shift.sdc
+SDC_SHIFT_ccu_top ?= constraints/ccu_top.shift.sdc
 SDC_VIEWS_ccu_port ?= constraints/ccu_port.views.sdc
 SDC_COMMON_ccu_port := constraints/ccu_port.common.sdc
 SDC_COMMON_ccu_top := constraints/ccu_top.common.sdc
+
+# Repairs after placement time both modes at the slow and fast corners
+REPAIR_CORNERS := SS FF
 
 PORT := build/ccu_port
 PORT_CORNERS := SS TT FF
@@ -92,7 +99,7 @@ FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl)) $(sort $(wildcard tools/hoo
 
 # Environment of a layout session for level $(1), stage $(2)
 layout_env = LEVEL=$(1) BUILD_DIR=build/$(1) STAGE=$(2) THREADS=$(THREADS) \
-	SDC_FUNC=$(SDC_FUNC_$(1)) MACRO_LEFS='$(MACRO_LEFS_$(1))' MACRO_LIBS='$(MACRO_LIBS_$(1))' \
+	SDC_FUNC=$(SDC_FUNC_$(1)) SDC_SHIFT=$(SDC_SHIFT_$(1)) MACRO_LEFS='$(MACRO_LEFS_$(1))' MACRO_LIBS='$(MACRO_LIBS_$(1))' \
 	LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 .PHONY: FORCE
@@ -125,6 +132,50 @@ build/$(1)/place.stamp: build/$(1)/floorplan.odb FORCE
 build/$(1)/place.odb: build/$(1)/place.stamp
 	$$(call layout_env,$(1),place) $$(call layout_cmd,flow/$(1)/place.tcl,build/$(1)/place.log)
 	grep -E '^(wns|tns|utilization|cells)' build/$(1)/place.log
+
+SDC_$(1) := $$(SDC_FUNC_$(1)) $$(SDC_SHIFT_$(1)) $$(SDC_COMMON_$(1))
+
+build/$(1)/cts.stamp: build/$(1)/place.odb FORCE
+	$$(call stamp,build/$(1)/place.odb $$(SDC_$(1)) $$(FLOW_COMMON) \
+		flow/$(1)/setup.tcl flow/$(1)/cts.tcl $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)))
+
+build/$(1)/cts.odb: build/$(1)/cts.stamp
+	CORNERS='$$(REPAIR_CORNERS)' $$(call layout_env,$(1),cts) $$(call layout_cmd,flow/$(1)/cts.tcl,build/$(1)/cts.log)
+	grep -E '^(wns|tns|whs|ths|utilization|cells)' build/$(1)/cts.log
+
+build/$(1)/route.stamp: build/$(1)/cts.odb FORCE
+	$$(call stamp,build/$(1)/cts.odb $$(SDC_$(1)) $$(FLOW_COMMON) \
+		flow/$(1)/setup.tcl flow/$(1)/route.tcl $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)))
+
+build/$(1)/route.odb: build/$(1)/route.stamp
+	CORNERS='$$(REPAIR_CORNERS)' $$(call layout_env,$(1),route) $$(call layout_cmd,flow/$(1)/route.tcl,build/$(1)/route.log)
+	grep -E '^(wns|tns|whs|ths|utilization|cells|router)' build/$(1)/route.log
+
+build/$(1)/eco.stamp: build/$(1)/route.odb FORCE
+	$$(call stamp,build/$(1)/route.odb $$(SDC_$(1)) $$(FLOW_COMMON) \
+		flow/$(1)/setup.tcl $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)))
+
+build/$(1)/eco.odb: build/$(1)/eco.stamp
+	CORNERS='$$(REPAIR_CORNERS)' $$(call layout_env,$(1),eco) $$(call layout_cmd,flow/common/eco.tcl,build/$(1)/eco.log)
+	grep -E '^(wns|tns|whs|ths|cells)' build/$(1)/eco.log
+
+build/$(1)/final.stamp: build/$(1)/eco.odb FORCE
+	$$(call stamp,build/$(1)/eco.odb $$(SDC_$(1)) $$(FLOW_COMMON) \
+		flow/$(1)/setup.tcl $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)))
+
+build/$(1)/final.odb: build/$(1)/final.stamp
+	CORNERS='$$(REPAIR_CORNERS)' $$(call layout_env,$(1),final) $$(call layout_cmd,flow/common/final.tcl,build/$(1)/final.log)
+	grep -E '^(wns|tns|whs|ths|utilization|cells)' build/$(1)/final.log
+
+build/$(1)/gds.stamp: build/$(1)/final.odb FORCE
+	$$(call stamp,build/$(1)/final.def scripts/def_to_gds.py $$(MACRO_LEFS_$(1)) \
+		$$(if $$(filter ccu_top,$(1)),$(PORT)/final.gds))
+
+build/$(1)/final.gds: build/$(1)/gds.stamp
+	$$(PYTHON_EXE) scripts/def_to_gds.py --def build/$(1)/final.def --out $$@ \
+		--lef $$(TECH_LEF) $$(foreach lef,$$(CELL_LEFS) $$(MACRO_LEFS_$(1)),--lef $$(lef)) \
+		$$(foreach gds,$$(CELL_GDS) $$(if $$(filter ccu_top,$(1)),$(PORT)/final.gds),--gds $$(gds)) \
+		--allow-empty 'fakeram*' > build/$(1)/gds.log 2>&1
 
 build/$(1)/image.stamp: build/$(1)/place.odb FORCE
 	$$(call stamp,build/$(1)/place.def flow/common/image.tcl)
@@ -168,9 +219,14 @@ $(1).early: build/$(1)/place.odb
 $(1).synth: build/$(1)/synth.v
 $(1).floorplan: build/$(1)/floorplan.odb
 $(1).place: build/$(1)/place.odb
+$(1).cts: build/$(1)/cts.odb
+$(1).route: build/$(1)/route.odb
+$(1).eco: build/$(1)/eco.odb
+$(1).final: build/$(1)/final.odb
+$(1).gds: build/$(1)/final.gds
 $(1).image: build/$(1)/place.png
 $(1).equiv: build/$(1)/equiv/report.json
-.PHONY: $(1).synth $(1).floorplan $(1).place $(1).image $(1).equiv $(1).check $(1).early $(1).slack
+.PHONY: $(1).synth $(1).floorplan $(1).place $(1).cts $(1).route $(1).eco $(1).final $(1).gds $(1).image $(1).equiv $(1).check $(1).early $(1).slack
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -178,8 +234,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Partition views for the top: abstract LEF and one timing view per corner,
 # each corner in a session of its own
 
-$(PORT)/abstract.stamp: $(PORT)/place.odb FORCE
-	$(call stamp,$(PORT)/place.odb $(SDC_VIEWS_ccu_port) $(SDC_FUNC_ccu_port) $(SDC_COMMON_ccu_port) \
+$(PORT)/abstract.stamp: $(PORT)/final.odb FORCE
+	$(call stamp,$(PORT)/final.odb $(SDC_VIEWS_ccu_port) $(SDC_FUNC_ccu_port) $(SDC_COMMON_ccu_port) \
 		flow/common/setup.tcl flow/common/abstract.tcl)
 
 $(PORT_VIEWS) &: $(PORT)/abstract.stamp
@@ -309,6 +365,53 @@ four-state:
 
 ci:
 	bash .ci/run
+
+# Scan flush: every chain shifted through at the partition, at the top with
+# stand-ins for the partitions, and flat (LEVEL=partition, top or flat). A
+# level's final netlist is used once the flow has written it, and until then
+# one written here from the placed database.
+SCAN_DIR := build/scan_sim
+SCAN_LEVEL := $(patsubst ccu_port,partition,$(patsubst ccu_top,top,$(LEVEL)))
+scan_netlist = $(or $(wildcard build/$(1)/final.v),$(SCAN_DIR)/$(1).v)
+
+$(SCAN_DIR)/ccu_port.v $(SCAN_DIR)/ccu_top.v: THREADS = 4
+$(SCAN_DIR)/ccu_port.v $(SCAN_DIR)/ccu_top.v: $(SCAN_DIR)/%.v: FORCE
+	@mkdir -p $(@D)
+	if [ ! -e build/$*/final.v ] && [ ! $@ -nt build/$*/place.odb ] ; then \
+		$(call layout_env,$*,scan) SCAN_NETLIST=$@ \
+		$(call layout_cmd,tb/scan/write_netlist.tcl,$(SCAN_DIR)/$*.log) ; \
+	fi
+
+scan-flush: scan-flush-$(SCAN_LEVEL)
+
+scan-flush-partition: $(SCAN_DIR)/ccu_port.v
+	sh tb/scan/prepare.sh partition $(SCAN_DIR)/partition $(call scan_netlist,ccu_port) -
+	sh tools/scan_flush.sh partition $(SCAN_DIR)/partition
+
+# The stand-ins take the chain lengths that the partition's flush measures
+scan-flush-top: scan-flush-partition $(SCAN_DIR)/ccu_top.v
+	sh tb/scan/prepare.sh top $(SCAN_DIR)/top - $(call scan_netlist,ccu_top)
+	sh tools/scan_flush.sh top $(SCAN_DIR)/top
+
+scan-flush-flat: $(SCAN_DIR)/ccu_port.v $(SCAN_DIR)/ccu_top.v
+	sh tb/scan/prepare.sh flat $(SCAN_DIR)/flat $(call scan_netlist,ccu_port) $(call scan_netlist,ccu_top)
+	sh tools/scan_flush.sh flat $(SCAN_DIR)/flat
+
+# The partition's flush on its own broken copies under tests/cases, each of
+# which must fail with the reason that it names
+scan-flush-cases: scan-flush-partition
+	for case in $(sort $(wildcard tests/cases/scan_flush/*.case)) ; do \
+		dir=$(SCAN_DIR)/case_$$(basename $$case .case) ; fails=$$(sed -n 's/^# fails: //p' $$case) ; \
+		mkdir -p $$dir && cp $(SCAN_DIR)/partition/chains.txt $$dir/ && \
+		python3 tests/cases/scan_flush/break_chain.py $$(sed -n 's/^# break: //p' $$case) \
+			$(SCAN_DIR)/partition/netlist.v $$dir/netlist.v || exit 1 ; \
+		sh tools/scan_flush.sh partition $$dir && { echo "$$case passed the scan flush" ; exit 1 ; } ; \
+		grep -qE "FAIL $$fails" $$dir/sim.log || { echo "$$case did not fail with: $$fails" ; exit 1 ; } ; \
+		echo "$$case fails as it should" ; \
+	done
+
+.PHONY: scan-flush scan-flush-partition scan-flush-top scan-flush-flat scan-flush-cases
+
 
 # QUEUES trial: the partition at each candidate value, synthesis only
 

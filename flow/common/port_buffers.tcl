@@ -31,3 +31,14 @@ foreach bterm [$block getBTerms] {
   insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
     -buffer_name port_buffer_$base -net_name port_net_$base
 }
+
+# Every port that switches keeps its buffer: later repairs may resize the
+# cells behind it, but must not take the buffer out
+set port_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(input|output)[0-9]+$|^port_buffer_} [$inst getName]]} {
+    lappend port_buffers [$inst getName]
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers [llength $port_buffers]"

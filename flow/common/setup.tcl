@@ -13,23 +13,47 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+
+# A partition's timing view comes per corner; the SRAMs have one view only
+proc corner_libs {corner} {
+  set libs $::env(LIBS_$corner)
+  foreach lib $::env(MACRO_LIBS) {
+    lappend libs [regsub {_SS\.lib$} $lib "_$corner.lib"]
+  }
+  return $libs
+}
+
+# Repair stages load the slow corner and the fast one, and time both modes
+# in scenes of their own, so that hold is mended at the fast corner and in
+# shift. Views and reports load one corner a session.
+set corners [list $corner]
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+foreach lib_corner $corners {
+  foreach lib [corner_libs $lib_corner] {
+    read_liberty $lib
+  }
 }
 
 source [file join [file dirname [info script]] plan.tcl]
 
 # Hooks with the layout tool's own commands, if it has any
-proc run_hook {name} {
+proc run_hook {name {required 0}} {
   set hook [file join $::env(LAYOUT_HOOKS) $name.tcl]
   if {[file exists $hook]} {
     source $hook
+  } elseif {$required} {
+    error "no hook $name for this layout tool"
   }
 }
 
-proc read_constraints {} {
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(SDC_FUNC)
+  }
   set_dont_use $::env(LAYOUT_DONT_USE)
-  read_sdc $::env(SDC_FUNC)
+  read_sdc $sdc
   # 5% on-chip variation, 10% on the SRAMs, which have a typical view only
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
@@ -41,10 +65,33 @@ proc read_constraints {} {
   source $::platform/setRC.tcl
 }
 
-proc open_stage {name} {
-  read_db $::build_dir/$name.odb
+# Both modes in every corner of the session. Shift holds scan_en high, as
+# sign-off does, so that hold repair there pads only the chains.
+proc read_modes {} {
+  set_mode shift
+  read_constraints $::env(SDC_SHIFT)
+  set_propagated_clock [all_clocks]
+  set_mode func
   read_constraints
+  set_propagated_clock [all_clocks]
+  foreach mode {func shift} {
+    foreach scene_corner $::corners {
+      define_scene ${mode}_$scene_corner -mode $mode -liberty [corner_libs $scene_corner]
+    }
+  }
+  set_mode func
+}
+
+# After the clock tree, port budgets count from the mean arrival at the
+# registers, which the constraints find as they are read. Stages from then on
+# estimate or extract the wires first and read the constraints after.
+proc open_stage {name {constraints 1}} {
+  read_db $::build_dir/$name.odb
+  source $::platform/setRC.tcl
   level_settings
+  if {$constraints} {
+    read_constraints
+  }
 }
 
 proc save_stage {name} {
@@ -52,13 +99,13 @@ proc save_stage {name} {
   write_def $::build_dir/$name.def
 }
 
-# Placed cells without taps and end caps, and their threshold flavours
+# Placed cells without taps, end caps and fillers, and their threshold flavours
 proc report_cells {} {
   set cells 0
   set flavours {L 0 R 0 SL 0}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER)} [$master getName]]} {
       continue
     }
     incr cells
@@ -84,6 +131,18 @@ proc report_stage {name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build_dir/$name.drv.rpt
 }
 
+proc report_hold {name} {
+  puts [format "whs %.1f ps" [sta::worst_slack -min]]
+  puts [format "ths %.1f ps" [sta::total_negative_slack -min]]
+  report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+    -digits 1 > $::build_dir/$name.hold.rpt
+}
+
+proc report_clocks {name} {
+  report_clock_skew -digits 1 > $::build_dir/$name.skew.rpt
+  report_clock_latency -digits 1 >> $::build_dir/$name.skew.rpt
+}
+
 # Utilization as the plan defines it: cells and SRAMs over the core less the
 # partitions' footprints (a partition has none of either, so there it is
 # cells over core)
@@ -98,7 +157,9 @@ proc utilization {} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master getName] eq "ccu_port"} {
+    if {[string match FILLER* [$master getName]]} {
+      continue
+    } elseif {[$master getName] eq "ccu_port"} {
       set partition_area [expr {$partition_area + $area}]
     } elseif {[$master isBlock]} {
       set sram_area [expr {$sram_area + $area}]

@@ -3,8 +3,8 @@ module top_bank (
   input  wire         clk,
   input  wire         rst_n,
 
-  input  wire         walk_read,
-  input  wire [7:0]   walk_index,
+  input  wire [1:0]   walk_select,
+  input  wire [15:0]  walk_index,
   output wire [31:0]  link_word,
 
   input  wire         stage_valid,
@@ -17,16 +17,21 @@ module top_bank (
   input  wire [255:0] write_data,
 
   output reg          follow_valid,
-  output wire [255:0] read_data
+  output wire [255:0] read_data,
+  output reg  [1:0]   read_walker
 );
 
   // Link SRAM
   // A walker read always wins, and the staged link write is issued only in
-  // a cycle that no walker claims. walk_read comes late in the cycle, straight
-  // from the previous hop's link word.
+  // a cycle that no walker claims. The walker's select comes late in the
+  // cycle, straight from the previous hop's link word, so the address is
+  // one AND-OR of the two walkers' indices and the stage's.
+  wire       walk_read = |walk_select;
   wire       link_enable = walk_read | stage_valid;
   wire       link_write = stage_valid & ~walk_read;
-  wire [7:0] link_address = walk_read ? walk_index : stage_index;
+  wire [7:0] link_address = ({8{walk_select[0]}} & walk_index[7:0])
+                          | ({8{walk_select[1]}} & walk_index[15:8])
+                          | ({8{~walk_read}} & stage_index);
 
   assign stage_done = link_write;
 
@@ -41,28 +46,32 @@ module top_bank (
 
   // Data read address
   // Every link read is followed two edges later by a data read of the same
-  // index, whether or not the walker keeps the hop.
+  // index, whether or not the walker keeps the hop. The index and walker
+  // registers load in every cycle, because the select comes too late for an
+  // enable, and are used only with their valid bits.
   reg  [7:0] follow_index;
+  reg        follow_walker;
   reg        read_valid;
   reg  [7:0] read_index;
+  reg        read_for;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       follow_valid <= 1'b0;
       read_valid <= 1'b0;
+      read_walker <= 2'b00;
     end else begin
       follow_valid <= walk_read;
       read_valid <= follow_valid;
+      read_walker <= {read_valid & read_for, read_valid & ~read_for};
     end
   end
 
   always @(posedge clk) begin
-    if (walk_read) begin
-      follow_index <= walk_index;
-    end
-    if (follow_valid) begin
-      read_index <= follow_index;
-    end
+    follow_index <= walk_select[0] ? walk_index[7:0] : walk_index[15:8];
+    follow_walker <= walk_select[1];
+    read_index <= follow_index;
+    read_for <= follow_walker;
   end
 
   // Data SRAMs

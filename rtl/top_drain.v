@@ -43,11 +43,13 @@ module top_drain (
 
   input  wire [255:0]  link_word,
   input  wire [2047:0] read_data,
+  input  wire [15:0]   read_walker,
 
-  output reg  [7:0]    walk_read,
-  output reg  [63:0]   walk_index,
+  output reg  [15:0]   walk_select,
+  output wire [15:0]   walk_index,
   output reg  [7:0]    free_valid,
   output reg  [63:0]   free_index,
+  output reg  [1:0]    free_count,
 
   input  wire [7:0]    bank_written,
   input  wire [7:0]    issued_valid,
@@ -132,12 +134,11 @@ module top_drain (
   endfunction
 
   // Walkers and their streams
-  wire [1:0]   request_ok;
-  wire [15:0]  bank_ok;
-  wire [15:0]  index_ok;
-  wire [1:0]   request_no;
-  wire [15:0]  bank_no;
-  wire [15:0]  index_no;
+  wire [1:0]   late_request;
+  wire [15:0]  late_bank;
+  wire [1:0]   early_request;
+  wire [15:0]  early_bank;
+  wire [15:0]  walker_index;
   wire [1:0]   hop_ok_out;
   wire [1:0]   grant;
   wire [1:0]   confirm;
@@ -277,7 +278,7 @@ module top_drain (
         end
       end
 
-      wire        current = bank_written[pointer[10:8]];
+      wire        current = |(pointer_bank & bank_written);
       wire        last = remain == 5'd1;
       wire        tail_hop = last & run_tail_now;
       wire        hop_ok = active & read & (current | tail_hop);
@@ -300,17 +301,22 @@ module top_drain (
         end
       end
 
-      // Requests for both outcomes of the written bit, which comes late, so
-      // that it selects only at the end
+      // Requests
+      // A walker whose read has come back asks for the next location (or the
+      // next run's head after the last hop) only if the hop is good, and the
+      // written bit behind that comes late. That request is kept apart from
+      // the one of a walker with no read back, which comes from registers,
+      // so that the hop only enables its banks at the end. Its index does not
+      // depend on the hop, because without the hop there is no request.
       wire        start_idle = ~active & found;
       wire        retry_idle = active & ~read & (~waiting | heard);
+      wire        next_run = read | ~active;
 
-      assign request_ok[k] = room & (~last | found);
-      assign bank_ok[k * 8 +: 8] = last ? picked_bank : next_bank;
-      assign index_ok[k * 8 +: 8] = last ? picked[7:0] : link_next[7:0];
-      assign request_no[k] = room & (start_idle | retry_idle);
-      assign bank_no[k * 8 +: 8] = start_idle ? picked_bank : pointer_bank;
-      assign index_no[k * 8 +: 8] = start_idle ? picked[7:0] : pointer[7:0];
+      assign late_request[k] = read & room & (~last | found);
+      assign late_bank[k * 8 +: 8] = {8{read & room}} & (last ? {8{found}} & picked_bank : next_bank);
+      assign early_request[k] = room & (start_idle | retry_idle);
+      assign early_bank[k * 8 +: 8] = {8{room}} & (start_idle ? picked_bank : {8{retry_idle}} & pointer_bank);
+      assign walker_index[k * 8 +: 8] = (read & ~last) ? link_next[7:0] : next_run ? picked[7:0] : pointer[7:0];
       assign hop_ok_out[k] = hop_ok;
       assign take_by_walker[k * 8 +: 8] = start ? picked_choice : 8'd0;
 
@@ -400,7 +406,6 @@ module top_drain (
       reg  [2:0]  hop1_port;
       reg         hop1_last;
       reg         hop_valid;
-      reg  [2:0]  hop_bank;
       reg  [15:0] hop_side;
       reg  [5:0]  hop_queue;
       reg  [2:0]  hop_port;
@@ -425,7 +430,6 @@ module top_drain (
           hop1_last <= last;
         end
         if (hop1_valid) begin
-          hop_bank <= hop1_loc[10:8];
           hop_side <= hop1_side;
           hop_queue <= hop1_queue;
           hop_port <= hop1_port;
@@ -436,8 +440,22 @@ module top_drain (
       assign confirm[k] = hop1_valid;
       assign confirm_loc[k * 11 +: 11] = hop1_loc;
 
+      // Data of this walker's read
+      // Each bank registers which walker its data read is for, so the data
+      // is gated at every bank by a register of its own and the banks are
+      // ORed, with no bank select fanned out over the word.
+      reg  [255:0] walker_data;
+      integer      data_bank;
+
+      always @* begin
+        walker_data = 256'd0;
+        for (data_bank = 0; data_bank < 8; data_bank = data_bank + 1) begin
+          walker_data = walker_data | ({256{read_walker[data_bank * 2 + k]}} & read_data[data_bank * 256 +: 256]);
+        end
+      end
+
       // Output buffer: output register and five entries behind it
-      wire [281:0] arriving = {hop_last, hop_port, hop_queue, hop_side, read_data[hop_bank * 256 +: 256]};
+      wire [281:0] arriving = {hop_last, hop_port, hop_queue, hop_side, walker_data};
       wire         ready = drain_ready[k];
       reg          out_valid;
       reg  [281:0] out_flit;
@@ -549,32 +567,40 @@ module top_drain (
 
   // Walker priority on one link SRAM
   // A walker that lost the previous meeting goes first, and a tie alternates,
-  // both from registers. The written bit comes late, so each walker's request
-  // is worked out for both of its values and the bit selects last.
+  // both from registers. The hop of a walker with a read back comes late,
+  // so each bank and the meeting of the two walkers are worked out for
+  // every pair of hop outcomes, and the hops select last.
   reg         toggle;
   reg  [1:0]  lost;
   reg  [7:0]  hit0;
   reg  [7:0]  hit1;
   integer     bank;
 
-  wire       request0 = hop_ok_out[0] ? request_ok[0] : request_no[0];
-  wire       request1 = hop_ok_out[1] ? request_ok[1] : request_no[1];
-  wire [7:0] index0 = hop_ok_out[0] ? index_ok[7:0] : index_no[7:0];
-  wire [7:0] index1 = hop_ok_out[1] ? index_ok[15:8] : index_no[15:8];
   wire       tie = lost[0] == lost[1];
   wire       first0 = (lost[0] & ~lost[1]) | (tie & ~toggle);
+  wire [7:0] late0 = late_bank[7:0];
+  wire [7:0] late1 = late_bank[15:8];
+  wire [7:0] early0 = early_bank[7:0];
+  wire [7:0] early1 = early_bank[15:8];
+  wire       meet_none = |(early0 & early1);
+  wire       meet_first = |((late0 | early0) & early1);
+  wire       meet_second = |(early0 & (late1 | early1));
+  wire       meet_both = |((late0 | early0) & (late1 | early1));
+  wire       collide = hop_ok_out[0] ? (hop_ok_out[1] ? meet_both : meet_first)
+                                     : (hop_ok_out[1] ? meet_second : meet_none);
+  wire       request0 = (hop_ok_out[0] & late_request[0]) | early_request[0];
+  wire       request1 = (hop_ok_out[1] & late_request[1]) | early_request[1];
 
   always @* begin
     for (bank = 0; bank < 8; bank = bank + 1) begin
-      hit0[bank] = hop_ok_out[0] ? request_ok[0] & bank_ok[bank] : request_no[0] & bank_no[bank];
-      hit1[bank] = hop_ok_out[1] ? request_ok[1] & bank_ok[8 + bank] : request_no[1] & bank_no[8 + bank];
-      walk_read[bank] = hit0[bank] | hit1[bank];
-      walk_index[bank * 8 +: 8] = (hit0[bank] & (first0 | ~hit1[bank])) ? index0 : index1;
+      hit0[bank] = (hop_ok_out[0] & late0[bank]) | early0[bank];
+      hit1[bank] = (hop_ok_out[1] & late1[bank]) | early1[bank];
+      walk_select[bank * 2] = hit0[bank] & (first0 | ~hit1[bank]);
+      walk_select[bank * 2 + 1] = hit1[bank] & (~first0 | ~hit0[bank]);
     end
   end
 
-  wire collide = |(hit0 & hit1);
-
+  assign walk_index = walker_index;
   assign grant[0] = request0 & ~(collide & ~first0);
   assign grant[1] = request1 & ~(collide & first0);
 
@@ -597,7 +623,9 @@ module top_drain (
     if (!rst_n) begin
       free_valid <= 8'd0;
       free_index <= 64'd0;
+      free_count <= 2'd0;
     end else begin
+      free_count <= {confirm[0] & confirm[1], confirm[0] ^ confirm[1]};
       for (free_bank = 0; free_bank < 8; free_bank = free_bank + 1) begin
         free_valid[free_bank] <= 1'b0;
         if (confirm[0] && confirm_loc[10:8] == free_bank[2:0]) begin

@@ -25,8 +25,8 @@ module top_link_queue (
   input  wire [7:0]   clear_valid,
   input  wire [63:0]  clear_index,
 
-  input  wire [7:0]   walk_read,
-  input  wire [63:0]  walk_index,
+  input  wire [15:0]  walk_select,
+  input  wire [15:0]  walk_index,
   output reg  [7:0]   bank_written,
   output wire [7:0]   issued_valid,
   output wire [63:0]  issued_index
@@ -307,39 +307,49 @@ module top_link_queue (
 
   // Written bit of each bank's last link read
   // The link SRAM address is kept decoded in two halves, so that the bit is
-  // picked by a plain AND-OR and is ready with the link word.
+  // picked by a plain AND-OR and is ready with the link word. Each walker's
+  // index is decoded once, and the bank's walker select picks the decoded
+  // halves in every cycle, because the select comes too late for an enable.
+  // They are used only with look_valid.
+  wire [15:0]  walker_high [0:1];
+  wire [15:0]  walker_low [0:1];
   reg  [7:0]   look_valid;
   reg  [127:0] look_high;
   reg  [127:0] look_low;
+  reg  [127:0] look_row;
   integer      look_bank;
   integer      look_bit;
+
+  assign walker_high[0] = 16'd1 << walk_index[7:4];
+  assign walker_low[0] = 16'd1 << walk_index[3:0];
+  assign walker_high[1] = 16'd1 << walk_index[15:12];
+  assign walker_low[1] = 16'd1 << walk_index[11:8];
 
   always @(posedge clk) begin
     if (!rst_n) begin
       look_valid <= 8'd0;
     end else begin
-      look_valid <= walk_read;
+      for (look_bank = 0; look_bank < 8; look_bank = look_bank + 1) begin
+        look_valid[look_bank] <= |walk_select[look_bank * 2 +: 2];
+      end
     end
   end
 
   always @(posedge clk) begin
     for (look_bank = 0; look_bank < 8; look_bank = look_bank + 1) begin
-      if (walk_read[look_bank]) begin
-        look_high[look_bank * 16 +: 16] <= 16'd1 << walk_index[look_bank * 8 + 4 +: 4];
-        look_low[look_bank * 16 +: 16] <= 16'd1 << walk_index[look_bank * 8 +: 4];
-      end
+      look_high[look_bank * 16 +: 16] <= walk_select[look_bank * 2] ? walker_high[0] : walker_high[1];
+      look_low[look_bank * 16 +: 16] <= walk_select[look_bank * 2] ? walker_low[0] : walker_low[1];
     end
   end
 
+  // Row by the low half, then bank bit by the high half
   always @* begin
-    bank_written = 8'd0;
-    for (look_bit = 0; look_bit < 2048; look_bit = look_bit + 1) begin
-      bank_written[look_bit / 256] = bank_written[look_bit / 256]
-                                   | (look_high[(look_bit / 256) * 16 + (look_bit % 256) / 16]
-                                      & look_low[(look_bit / 256) * 16 + look_bit % 16]
-                                      & written[look_bit]);
+    for (look_bank = 0; look_bank < 8; look_bank = look_bank + 1) begin
+      for (look_bit = 0; look_bit < 16; look_bit = look_bit + 1) begin
+        look_row[look_bank * 16 + look_bit] = |(look_low[look_bank * 16 +: 16] & written[look_bank * 256 + look_bit * 16 +: 16]);
+      end
+      bank_written[look_bank] = look_valid[look_bank] & |(look_high[look_bank * 16 +: 16] & look_row[look_bank * 16 +: 16]);
     end
-    bank_written = bank_written & look_valid;
   end
 
   assign issued_valid = set_valid;

@@ -16,7 +16,7 @@ module top_park_alloc (
 
   input  wire [7:0]   free_valid,
   input  wire [63:0]  free_index,
-  input  wire [7:0]   write_valid,
+  input  wire [1:0]   free_count,
 
   output wire [7:0]   grant,
   output reg  [87:0]  grant_loc,
@@ -38,7 +38,6 @@ module top_park_alloc (
   integer grant_bank;
   integer slot;
   integer count_bank;
-  integer free_bank;
 
   // Offsets of a round
   function integer round_offset;
@@ -221,21 +220,25 @@ module top_park_alloc (
     end
   endgenerate
 
-  // Counts, from the write registers because the grants come late
+  // Counts
+  // The grants come late, so the banks written are counted from a copy of
+  // the write registers kept here, and the frees from the drain's own count
+  // of them, which keeps the wires from the banks off the adder.
+  reg [7:0] park_banks;
   reg [3:0] parks;
-  reg [1:0] frees;
 
-  always @* begin
-    parks = 4'd0;
-    for (count_bank = 0; count_bank < 8; count_bank = count_bank + 1) begin
-      parks = parks + {3'd0, write_valid[count_bank]};
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      park_banks <= 8'd0;
+    end else begin
+      park_banks <= bank_write;
     end
   end
 
   always @* begin
-    frees = 2'd0;
-    for (free_bank = 0; free_bank < 8; free_bank = free_bank + 1) begin
-      frees = frees + {1'b0, free_valid[free_bank]};
+    parks = 4'd0;
+    for (count_bank = 0; count_bank < 8; count_bank = count_bank + 1) begin
+      parks = parks + {3'd0, park_banks[count_bank]};
     end
   end
 
@@ -244,7 +247,7 @@ module top_park_alloc (
       occupancy <= 12'd0;
       park_count <= 4'd0;
     end else begin
-      occupancy <= occupancy + {8'd0, parks} - {10'd0, frees};
+      occupancy <= occupancy + {8'd0, parks} - {10'd0, free_count};
       park_count <= parks;
     end
   end

@@ -253,11 +253,12 @@ module top_parking (
   wire [7:0]  walk_bank;
   wire [7:0]  write_valid;
   wire [63:0] write_index;
-  wire [7:0]  walk_read;
-  wire [63:0] walk_index;
+  wire [15:0] walk_select;
+  wire [15:0] walk_index;
   wire [7:0]  bank_written;
   wire [7:0]  free_valid;
   wire [63:0] free_index;
+  wire [1:0]  free_count;
   wire [7:0]  bank_write;
   wire [39:0] bank_select;
   wire [63:0] bank_index;
@@ -271,7 +272,7 @@ module top_parking (
     .walk_bank   (walk_bank),
     .free_valid  (free_valid),
     .free_index  (free_index),
-    .write_valid (write_valid),
+    .free_count  (free_count),
     .grant       (grant),
     .grant_loc (grant_loc),
     .bank_write  (bank_write),
@@ -305,7 +306,7 @@ module top_parking (
     .stage_done   (stage_done),
     .clear_valid  (write_valid),
     .clear_index  (write_index),
-    .walk_read    (walk_read),
+    .walk_select  (walk_select),
     .walk_index   (walk_index),
     .bank_written (bank_written),
     .issued_valid (issued_valid),
@@ -315,6 +316,7 @@ module top_parking (
   // Walkers and drain streams
   wire [255:0]  link_word;
   wire [2047:0] read_data;
+  wire [15:0]   read_walker;
 
   top_drain u_drain (
     .clk               (clk),
@@ -349,10 +351,12 @@ module top_parking (
     .drain_count       (drain_count),
     .link_word         (link_word),
     .read_data         (read_data),
-    .walk_read         (walk_read),
+    .read_walker       (read_walker),
+    .walk_select       (walk_select),
     .walk_index        (walk_index),
     .free_valid        (free_valid),
     .free_index        (free_index),
+    .free_count        (free_count),
     .bank_written      (bank_written),
     .issued_valid      (issued_valid),
     .issued_index      (issued_index)
@@ -462,8 +466,8 @@ module top_parking (
   top_bank u_bank_0 (
     .clk                (clk),
     .rst_n              (rst_n),
-    .walk_read          (walk_read[0]),
-    .walk_index         (walk_index[7:0]),
+    .walk_select        (walk_select[1:0]),
+    .walk_index         (walk_index),
     .link_word          (link_word[31:0]),
     .stage_valid        (stage_valid[0]),
     .stage_index        (stage_index[7:0]),
@@ -473,14 +477,15 @@ module top_parking (
     .write_index        (write_index[7:0]),
     .write_data         (write_data[255:0]),
     .follow_valid       (walk_bank[0]),
-    .read_data          (read_data[255:0])
+    .read_data          (read_data[255:0]),
+    .read_walker        (read_walker[1:0])
   );
 
   top_bank u_bank_1 (
     .clk                (clk),
     .rst_n              (rst_n),
-    .walk_read          (walk_read[1]),
-    .walk_index         (walk_index[15:8]),
+    .walk_select        (walk_select[3:2]),
+    .walk_index         (walk_index),
     .link_word          (link_word[63:32]),
     .stage_valid        (stage_valid[1]),
     .stage_index        (stage_index[15:8]),
@@ -490,14 +495,15 @@ module top_parking (
     .write_index        (write_index[15:8]),
     .write_data         (write_data[511:256]),
     .follow_valid       (walk_bank[1]),
-    .read_data          (read_data[511:256])
+    .read_data          (read_data[511:256]),
+    .read_walker        (read_walker[3:2])
   );
 
   top_bank u_bank_2 (
     .clk                (clk),
     .rst_n              (rst_n),
-    .walk_read          (walk_read[2]),
-    .walk_index         (walk_index[23:16]),
+    .walk_select        (walk_select[5:4]),
+    .walk_index         (walk_index),
     .link_word          (link_word[95:64]),
     .stage_valid        (stage_valid[2]),
     .stage_index        (stage_index[23:16]),
@@ -507,14 +513,15 @@ module top_parking (
     .write_index        (write_index[23:16]),
     .write_data         (write_data[767:512]),
     .follow_valid       (walk_bank[2]),
-    .read_data          (read_data[767:512])
+    .read_data          (read_data[767:512]),
+    .read_walker        (read_walker[5:4])
   );
 
   top_bank u_bank_3 (
     .clk                (clk),
     .rst_n              (rst_n),
-    .walk_read          (walk_read[3]),
-    .walk_index         (walk_index[31:24]),
+    .walk_select        (walk_select[7:6]),
+    .walk_index         (walk_index),
     .link_word          (link_word[127:96]),
     .stage_valid        (stage_valid[3]),
     .stage_index        (stage_index[31:24]),
@@ -524,14 +531,15 @@ module top_parking (
     .write_index        (write_index[31:24]),
     .write_data         (write_data[1023:768]),
     .follow_valid       (walk_bank[3]),
-    .read_data          (read_data[1023:768])
+    .read_data          (read_data[1023:768]),
+    .read_walker        (read_walker[7:6])
   );
 
   top_bank u_bank_4 (
     .clk                (clk),
     .rst_n              (rst_n),
-    .walk_read          (walk_read[4]),
-    .walk_index         (walk_index[39:32]),
+    .walk_select        (walk_select[9:8]),
+    .walk_index         (walk_index),
     .link_word          (link_word[159:128]),
     .stage_valid        (stage_valid[4]),
     .stage_index        (stage_index[39:32]),
@@ -541,14 +549,15 @@ module top_parking (
     .write_index        (write_index[39:32]),
     .write_data         (write_data[1279:1024]),
     .follow_valid       (walk_bank[4]),
-    .read_data          (read_data[1279:1024])
+    .read_data          (read_data[1279:1024]),
+    .read_walker        (read_walker[9:8])
   );
 
   top_bank u_bank_5 (
     .clk                (clk),
     .rst_n              (rst_n),
-    .walk_read          (walk_read[5]),
-    .walk_index         (walk_index[47:40]),
+    .walk_select        (walk_select[11:10]),
+    .walk_index         (walk_index),
     .link_word          (link_word[191:160]),
     .stage_valid        (stage_valid[5]),
     .stage_index        (stage_index[47:40]),
@@ -558,14 +567,15 @@ module top_parking (
     .write_index        (write_index[47:40]),
     .write_data         (write_data[1535:1280]),
     .follow_valid       (walk_bank[5]),
-    .read_data          (read_data[1535:1280])
+    .read_data          (read_data[1535:1280]),
+    .read_walker        (read_walker[11:10])
   );
 
   top_bank u_bank_6 (
     .clk                (clk),
     .rst_n              (rst_n),
-    .walk_read          (walk_read[6]),
-    .walk_index         (walk_index[55:48]),
+    .walk_select        (walk_select[13:12]),
+    .walk_index         (walk_index),
     .link_word          (link_word[223:192]),
     .stage_valid        (stage_valid[6]),
     .stage_index        (stage_index[55:48]),
@@ -575,14 +585,15 @@ module top_parking (
     .write_index        (write_index[55:48]),
     .write_data         (write_data[1791:1536]),
     .follow_valid       (walk_bank[6]),
-    .read_data          (read_data[1791:1536])
+    .read_data          (read_data[1791:1536]),
+    .read_walker        (read_walker[13:12])
   );
 
   top_bank u_bank_7 (
     .clk                (clk),
     .rst_n              (rst_n),
-    .walk_read          (walk_read[7]),
-    .walk_index         (walk_index[63:56]),
+    .walk_select        (walk_select[15:14]),
+    .walk_index         (walk_index),
     .link_word          (link_word[255:224]),
     .stage_valid        (stage_valid[7]),
     .stage_index        (stage_index[63:56]),
@@ -592,7 +603,8 @@ module top_parking (
     .write_index        (write_index[63:56]),
     .write_data         (write_data[2047:1792]),
     .follow_valid       (walk_bank[7]),
-    .read_data          (read_data[2047:1792])
+    .read_data          (read_data[2047:1792]),
+    .read_walker        (read_walker[15:14])
   );
 
 endmodule

@@ -5,12 +5,13 @@ The plan was reviewed against the requirements before design work started,
 by working concrete cases through it and recomputing its budgets. Only faults
 shown with a failing case were kept. The findings of that review are R1 to
 R10, and the five cases of a second review of the plan are S1 to S5. Rows C1
-to C5 record the changes this design made to the plan beyond those fixes.
+to C5 record the changes this design made to the plan beyond those fixes,
+and C6 a change that placed timing asked for later.
 
 Changes that alter the architecture get the same review as the plan. Where a
 row says "review of the change: not yet done", nobody but its author has
 looked at the change, and it still awaits that review. This applies to the
-fixes of S1 to S4 and to C1 to C5.
+fixes of S1 to S4 and to C1 to C6.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +213,16 @@ fixes of S1 to S4 and to C1 to C5.
      - not rated
      - Review of the change: not yet done.
      - order run, cycle model
+   * - C6
+     - Found at placement: bank 0's data SRAMs stand about 230 um from the
+       walkers, and their read data (240 ps at SS) reached the walker's
+       output buffer at -169 ps (run 004h), and at -224 ps once the data was
+       gated by a register of each bank (run 005b). At SS a flit read from
+       an outer bank would be captured before its data arrives.
+     - major
+     - Change: each bank registers its read data beside its SRAMs, and the
+       walker takes it one cycle later. The drain loop grows from 6 to 7
+       cycles, so each stream's output buffer has 7 entries and still
+       carries one flit a cycle. Review of the change: not yet done.
+     - run 005c (placed timing), workload drain figure, order and collide
+       runs

@@ -264,7 +264,7 @@ When both walkers need the same
 link SRAM in one cycle, the one that waited longer goes first (alternating on a
 tie). At the end of the run the walker reports ``run_endK`` with the next
 location, and each drained location returns to the free bitmap. The walker
-stops issuing hops when its stream's output buffer (6 entries, output register
+stops issuing hops when its stream's output buffer (7 entries, output register
 included) has no room for the hops in flight.
 
 Egress. Each port has a 4-entry egress buffer in front of ``xbarN``.

@@ -50,7 +50,7 @@ locations                    3            2,048
 receive FIFO                 2            16
 park queue                   2            4
 egress buffer                2            4
-drain output buffer          2            6
+drain output buffer          2            7
 link-write queue             2            4
 run length                   1 to 3       1 to 16
 runs not yet taken, a stream 3            see `Decisions`_
@@ -96,7 +96,7 @@ flits of queue 0, queue 1    3, 2         unbounded
 banks x entries              2 x 2        8 x 256
 park queue                   2            4
 link-write queue             2            4
-drain output buffer          2            6
+drain output buffer          2            7
 run length                   1 to 3       1 to 16
 ============================ ============ =========================
 
@@ -116,6 +116,12 @@ drain streams are checked only in the message model. In the cycle model the
 allocator's choice among banks is round robin over two banks, and the
 output buffer stalls the walker only through its fill level. The rate loop
 and the buckets are free choices in both.
+
+The cycle model takes a flit into the output buffer in the cycle of its data
+read. The design registers the read data beside the bank and takes the flit
+a cycle later, so its output buffer has one entry more for the extra hop in
+flight. That register changes no SRAM access, stall or bypass, and the model
+leaves it out.
 
 Running the models
 ------------------

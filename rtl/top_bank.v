@@ -2,8 +2,10 @@
 module top_bank (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         test_enable,
 
-  input  wire [1:0]   walk_select,
+  input  wire [1:0]   walk_hit,
+  input  wire         walk_first,
   input  wire [15:0]  walk_index,
   output wire [31:0]  link_word,
 
@@ -25,8 +27,10 @@ module top_bank (
   // A walker read always wins, and the staged link write is issued only in
   // a cycle that no walker claims. The walker's select comes late in the
   // cycle, straight from the previous hop's link word, so the address is
-  // one AND-OR of the two walkers' indices and the stage's.
-  wire       walk_read = |walk_select;
+  // one AND-OR of the two walkers' indices and the stage's. On a meeting the
+  // walker with priority (walk_first for walker 0) takes the SRAM.
+  wire [1:0] walk_select = {walk_hit[1] & ~(walk_hit[0] & walk_first), walk_hit[0] & (walk_first | ~walk_hit[1])};
+  wire       walk_read = walk_hit[0] | walk_hit[1];
   wire       link_enable = walk_read | stage_valid;
   wire       link_write = stage_valid & ~walk_read;
   wire [7:0] link_address = ({8{walk_select[0]}} & walk_index[7:0])
@@ -54,16 +58,19 @@ module top_bank (
   reg        read_valid;
   reg  [7:0] read_index;
   reg        read_for;
+  reg  [1:0] sram_walker;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       follow_valid <= 1'b0;
       read_valid <= 1'b0;
+      sram_walker <= 2'b00;
       read_walker <= 2'b00;
     end else begin
       follow_valid <= walk_read;
       read_valid <= follow_valid;
-      read_walker <= {read_valid & read_for, read_valid & ~read_for};
+      sram_walker <= {read_valid & read_for, read_valid & ~read_for};
+      read_walker <= sram_walker;
     end
   end
 
@@ -77,8 +84,9 @@ module top_bank (
   // Data SRAMs
   // The allocator keeps parks off a bank whose data SRAMs are read at the same
   // edge, so the read and write registers are never both valid.
-  wire       data_enable = read_valid | write_valid;
-  wire [7:0] data_address = write_valid ? write_index : read_index;
+  wire         data_enable = read_valid | write_valid;
+  wire [7:0]   data_address = write_valid ? write_index : read_index;
+  wire [255:0] sram_data;
 
   ccu_sram_data u_data_lo (
     .clk    (clk),
@@ -86,7 +94,7 @@ module top_bank (
     .write  (write_valid),
     .addr   (data_address),
     .wdata  (write_data[127:0]),
-    .rdata  (read_data[127:0])
+    .rdata  (sram_data[127:0])
   );
 
   ccu_sram_data u_data_hi (
@@ -95,7 +103,27 @@ module top_bank (
     .write  (write_valid),
     .addr   (data_address),
     .wdata  (write_data[255:128]),
-    .rdata  (read_data[255:128])
+    .rdata  (sram_data[255:128])
   );
+
+  // Read data register
+  // The outer banks stand over 200 um from the walkers, too far for the
+  // SRAM's late read data in one cycle, so every bank registers its read
+  // data beside its SRAMs and the walker takes it one cycle later.
+  wire         hold_clk;
+  reg  [255:0] data_hold;
+
+  ccu_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (|sram_walker),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always @(posedge hold_clk) begin
+    data_hold <= sram_data;
+  end
+
+  assign read_data = data_hold;
 
 endmodule

@@ -5,7 +5,7 @@
 // reads the data SRAMs two edges after each link read. A walker that finds a
 // link word not yet written stops reading that location until its written bit
 // is set, so that the link write can get to the SRAM. Reads are issued only
-// while the six-entry output buffer has room for every read in flight.
+// while the seven-entry output buffer has room for every read in flight.
 module top_drain (
   input  wire          clk,
   input  wire          rst_n,
@@ -45,7 +45,8 @@ module top_drain (
   input  wire [2047:0] read_data,
   input  wire [15:0]   read_walker,
 
-  output reg  [15:0]   walk_select,
+  output reg  [15:0]   walk_hit,
+  output wire          walk_first,
   output wire [15:0]   walk_index,
   output reg  [7:0]    free_valid,
   output reg  [63:0]   free_index,
@@ -286,7 +287,7 @@ module top_drain (
       wire        advance = hop_ok & ~last;
       wire        finishing = hop_ok & last;
       assign start = (~active | finishing) & found;
-      wire        room = used != 3'd6;
+      wire        room = used != 3'd7;
 
       // A walker that found a stale word asks again only once its bank has
       // issued the link write to its location.
@@ -410,14 +411,21 @@ module top_drain (
       reg  [5:0]  hop_queue;
       reg  [2:0]  hop_port;
       reg         hop_last;
+      reg         land_valid;
+      reg  [15:0] land_side;
+      reg  [5:0]  land_queue;
+      reg  [2:0]  land_port;
+      reg         land_last;
 
       always @(posedge clk) begin
         if (!rst_n) begin
           hop1_valid <= 1'b0;
           hop_valid <= 1'b0;
+          land_valid <= 1'b0;
         end else begin
           hop1_valid <= hop_ok;
           hop_valid <= hop1_valid;
+          land_valid <= hop_valid;
         end
       end
 
@@ -435,15 +443,21 @@ module top_drain (
           hop_port <= hop1_port;
           hop_last <= hop1_last;
         end
+        if (hop_valid) begin
+          land_side <= hop_side;
+          land_queue <= hop_queue;
+          land_port <= hop_port;
+          land_last <= hop_last;
+        end
       end
 
       assign confirm[k] = hop1_valid;
       assign confirm_loc[k * 11 +: 11] = hop1_loc;
 
       // Data of this walker's read
-      // Each bank registers which walker its data read is for, so the data
-      // is gated at every bank by a register of its own and the banks are
-      // ORed, with no bank select fanned out over the word.
+      // Each bank registers its read data and which walker it is for, so the
+      // data is gated at every bank by a register of its own and the banks
+      // are ORed, with no bank select fanned out over the word.
       reg  [255:0] walker_data;
       integer      data_bank;
 
@@ -454,8 +468,8 @@ module top_drain (
         end
       end
 
-      // Output buffer: output register and five entries behind it
-      wire [281:0] arriving = {hop_last, hop_port, hop_queue, hop_side, walker_data};
+      // Output buffer: output register and six entries behind it
+      wire [281:0] arriving = {land_last, land_port, land_queue, land_side, walker_data};
       wire         ready = drain_ready[k];
       reg          out_valid;
       reg  [281:0] out_flit;
@@ -465,24 +479,24 @@ module top_drain (
 
       wire         fifo_empty = fifo_count == 3'd0;
       wire         out_free = ~out_valid | ready;
-      wire         bypass = fifo_empty & hop_valid & out_free;
-      wire         push = hop_valid & ~bypass;
+      wire         bypass = fifo_empty & land_valid & out_free;
+      wire         push = land_valid & ~bypass;
       wire         pop = out_free & ~fifo_empty;
-      wire         out_load = out_free & (~fifo_empty | hop_valid);
+      wire         out_load = out_free & (~fifo_empty | land_valid);
       wire         take = out_valid & ready;
 
       // An arriving flit is written at the free slot even when it goes
       // straight to the output register, which keeps ready off the slot gates.
-      wire [281:0] slot_flit [0:4];
+      wire [281:0] slot_flit [0:5];
 
       genvar e;
-      for (e = 0; e < 5; e = e + 1) begin : g_slot
+      for (e = 0; e < 6; e = e + 1) begin : g_slot
         wire         slot_clk;
         reg  [281:0] slot;
 
         ccu_clock_gate u_gate (
           .clk         (clk),
-          .enable      (hop_valid && fifo_write == e),
+          .enable      (land_valid && fifo_write == e),
           .test_enable (test_enable),
           .gated_clk   (slot_clk)
         );
@@ -511,7 +525,8 @@ module top_drain (
           3'd1:    fifo_head = slot_flit[1];
           3'd2:    fifo_head = slot_flit[2];
           3'd3:    fifo_head = slot_flit[3];
-          default: fifo_head = slot_flit[4];
+          3'd4:    fifo_head = slot_flit[4];
+          default: fifo_head = slot_flit[5];
         endcase
       end
 
@@ -528,10 +543,10 @@ module top_drain (
         end else begin
           out_valid <= out_load | (out_valid & ~ready);
           if (push) begin
-            fifo_write <= (fifo_write == 3'd4) ? 3'd0 : fifo_write + 3'd1;
+            fifo_write <= (fifo_write == 3'd5) ? 3'd0 : fifo_write + 3'd1;
           end
           if (pop) begin
-            fifo_read <= (fifo_read == 3'd4) ? 3'd0 : fifo_read + 3'd1;
+            fifo_read <= (fifo_read == 3'd5) ? 3'd0 : fifo_read + 3'd1;
           end
           fifo_count <= fifo_count + {2'b00, push} - {2'b00, pop};
         end
@@ -568,8 +583,9 @@ module top_drain (
   // Walker priority on one link SRAM
   // A walker that lost the previous meeting goes first, and a tie alternates,
   // both from registers. The hop of a walker with a read back comes late,
-  // so each bank and the meeting of the two walkers are worked out for
-  // every pair of hop outcomes, and the hops select last.
+  // so the meeting of the two walkers is worked out for every pair of hop
+  // outcomes and the hops select last. Each bank gets both hits and the
+  // priority, and picks its address itself.
   reg         toggle;
   reg  [1:0]  lost;
   reg  [7:0]  hit0;
@@ -595,11 +611,12 @@ module top_drain (
     for (bank = 0; bank < 8; bank = bank + 1) begin
       hit0[bank] = (hop_ok_out[0] & late0[bank]) | early0[bank];
       hit1[bank] = (hop_ok_out[1] & late1[bank]) | early1[bank];
-      walk_select[bank * 2] = hit0[bank] & (first0 | ~hit1[bank]);
-      walk_select[bank * 2 + 1] = hit1[bank] & (~first0 | ~hit0[bank]);
+      walk_hit[bank * 2] = hit0[bank];
+      walk_hit[bank * 2 + 1] = hit1[bank];
     end
   end
 
+  assign walk_first = first0;
   assign walk_index = walker_index;
   assign grant[0] = request0 & ~(collide & ~first0);
   assign grant[1] = request1 & ~(collide & first0);

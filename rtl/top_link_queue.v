@@ -25,7 +25,8 @@ module top_link_queue (
   input  wire [7:0]   clear_valid,
   input  wire [63:0]  clear_index,
 
-  input  wire [15:0]  walk_select,
+  input  wire [15:0]  walk_hit,
+  input  wire         walk_first,
   input  wire [15:0]  walk_index,
   output reg  [7:0]   bank_written,
   output wire [7:0]   issued_valid,
@@ -330,15 +331,20 @@ module top_link_queue (
       look_valid <= 8'd0;
     end else begin
       for (look_bank = 0; look_bank < 8; look_bank = look_bank + 1) begin
-        look_valid[look_bank] <= |walk_select[look_bank * 2 +: 2];
+        look_valid[look_bank] <= |walk_hit[look_bank * 2 +: 2];
       end
     end
   end
 
   always @(posedge clk) begin
     for (look_bank = 0; look_bank < 8; look_bank = look_bank + 1) begin
-      look_high[look_bank * 16 +: 16] <= walk_select[look_bank * 2] ? walker_high[0] : walker_high[1];
-      look_low[look_bank * 16 +: 16] <= walk_select[look_bank * 2] ? walker_low[0] : walker_low[1];
+      if (walk_hit[look_bank * 2] & (walk_first | ~walk_hit[look_bank * 2 + 1])) begin
+        look_high[look_bank * 16 +: 16] <= walker_high[0];
+        look_low[look_bank * 16 +: 16] <= walker_low[0];
+      end else begin
+        look_high[look_bank * 16 +: 16] <= walker_high[1];
+        look_low[look_bank * 16 +: 16] <= walker_low[1];
+      end
     end
   end
 

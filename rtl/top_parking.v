@@ -253,7 +253,8 @@ module top_parking (
   wire [7:0]  walk_bank;
   wire [7:0]  write_valid;
   wire [63:0] write_index;
-  wire [15:0] walk_select;
+  wire [15:0] walk_hit;
+  wire        walk_first;
   wire [15:0] walk_index;
   wire [7:0]  bank_written;
   wire [7:0]  free_valid;
@@ -306,7 +307,8 @@ module top_parking (
     .stage_done   (stage_done),
     .clear_valid  (write_valid),
     .clear_index  (write_index),
-    .walk_select  (walk_select),
+    .walk_hit     (walk_hit),
+    .walk_first   (walk_first),
     .walk_index   (walk_index),
     .bank_written (bank_written),
     .issued_valid (issued_valid),
@@ -352,7 +354,8 @@ module top_parking (
     .link_word         (link_word),
     .read_data         (read_data),
     .read_walker       (read_walker),
-    .walk_select       (walk_select),
+    .walk_hit          (walk_hit),
+    .walk_first        (walk_first),
     .walk_index        (walk_index),
     .free_valid        (free_valid),
     .free_index        (free_index),
@@ -466,7 +469,9 @@ module top_parking (
   top_bank u_bank_0 (
     .clk                (clk),
     .rst_n              (rst_n),
-    .walk_select        (walk_select[1:0]),
+    .test_enable        (test_enable),
+    .walk_hit           (walk_hit[1:0]),
+    .walk_first         (walk_first),
     .walk_index         (walk_index),
     .link_word          (link_word[31:0]),
     .stage_valid        (stage_valid[0]),
@@ -484,7 +489,9 @@ module top_parking (
   top_bank u_bank_1 (
     .clk                (clk),
     .rst_n              (rst_n),
-    .walk_select        (walk_select[3:2]),
+    .test_enable        (test_enable),
+    .walk_hit           (walk_hit[3:2]),
+    .walk_first         (walk_first),
     .walk_index         (walk_index),
     .link_word          (link_word[63:32]),
     .stage_valid        (stage_valid[1]),
@@ -502,7 +509,9 @@ module top_parking (
   top_bank u_bank_2 (
     .clk                (clk),
     .rst_n              (rst_n),
-    .walk_select        (walk_select[5:4]),
+    .test_enable        (test_enable),
+    .walk_hit           (walk_hit[5:4]),
+    .walk_first         (walk_first),
     .walk_index         (walk_index),
     .link_word          (link_word[95:64]),
     .stage_valid        (stage_valid[2]),
@@ -520,7 +529,9 @@ module top_parking (
   top_bank u_bank_3 (
     .clk                (clk),
     .rst_n              (rst_n),
-    .walk_select        (walk_select[7:6]),
+    .test_enable        (test_enable),
+    .walk_hit           (walk_hit[7:6]),
+    .walk_first         (walk_first),
     .walk_index         (walk_index),
     .link_word          (link_word[127:96]),
     .stage_valid        (stage_valid[3]),
@@ -538,7 +549,9 @@ module top_parking (
   top_bank u_bank_4 (
     .clk                (clk),
     .rst_n              (rst_n),
-    .walk_select        (walk_select[9:8]),
+    .test_enable        (test_enable),
+    .walk_hit           (walk_hit[9:8]),
+    .walk_first         (walk_first),
     .walk_index         (walk_index),
     .link_word          (link_word[159:128]),
     .stage_valid        (stage_valid[4]),
@@ -556,7 +569,9 @@ module top_parking (
   top_bank u_bank_5 (
     .clk                (clk),
     .rst_n              (rst_n),
-    .walk_select        (walk_select[11:10]),
+    .test_enable        (test_enable),
+    .walk_hit           (walk_hit[11:10]),
+    .walk_first         (walk_first),
     .walk_index         (walk_index),
     .link_word          (link_word[191:160]),
     .stage_valid        (stage_valid[5]),
@@ -574,7 +589,9 @@ module top_parking (
   top_bank u_bank_6 (
     .clk                (clk),
     .rst_n              (rst_n),
-    .walk_select        (walk_select[13:12]),
+    .test_enable        (test_enable),
+    .walk_hit           (walk_hit[13:12]),
+    .walk_first         (walk_first),
     .walk_index         (walk_index),
     .link_word          (link_word[223:192]),
     .stage_valid        (stage_valid[6]),
@@ -592,7 +609,9 @@ module top_parking (
   top_bank u_bank_7 (
     .clk                (clk),
     .rst_n              (rst_n),
-    .walk_select        (walk_select[15:14]),
+    .test_enable        (test_enable),
+    .walk_hit           (walk_hit[15:14]),
+    .walk_first         (walk_first),
     .walk_index         (walk_index),
     .link_word          (link_word[255:224]),
     .stage_valid        (stage_valid[7]),

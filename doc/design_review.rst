@@ -224,5 +224,5 @@ fixes of S1 to S4 and to C1 to C6.
        walker takes it one cycle later. The drain loop grows from 6 to 7
        cycles, so each stream's output buffer has 7 entries and still
        carries one flit a cycle. Review of the change: not yet done.
-     - run 005c (placed timing), workload drain figure, order and collide
+     - run 005d (placed timing), workload drain figure, order and collide
        runs

@@ -20,3 +20,9 @@ run,level,stage,rtl,queues,synth_cells,placed_cells,utilization_pct,wns_ps,tns_p
 004f,ccu_top,place,6ed23e9,46,94878,,,-268.9,-178398,,,,,004-link-cluster.rst
 004g,ccu_top,place,6e51a19,46,95339,139289,62.4,-281.6,-114118,,,,23349.8,004-link-cluster.rst
 004h,ccu_top,place,6e51a19,46,95339,139386,62.5,-223.2,-87782,,,,23452.7,004-link-cluster.rst
+005a,ccu_top,place,6e51a19,46,95339,139386,62.5,-223.2,-87782,,,,23452.7,005-parking-timing.rst
+005b,ccu_top,place,2b1849e,46,95129,139716,62.6,-223.6,-75095,,,,23531.7,005-parking-timing.rst
+005c,ccu_port,place,62dc809,46,31997,35923,76.1,25.9,0,,,,6037.5,005-parking-timing.rst
+005d,ccu_top,place,62dc809,46,97944,140572,62.1,-137.3,-37359,,,,24364.5,005-parking-timing.rst
+005e,ccu_top,place,62dc809 with a count stage,46,98039,141435,62.5,-156.4,-56710,,,,24686.8,005-parking-timing.rst
+005f,ccu_top,place,62dc809 with walker lookups,46,99025,142845,62.6,-175.0,-77860,,,,24776.9,005-parking-timing.rst

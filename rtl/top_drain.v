@@ -264,16 +264,20 @@ module top_drain (
       // the word is current.
       reg  [7:0]  pointer_bank;
       reg  [7:0]  next_bank;
+      reg  [7:0]  follow_bank;
       reg  [10:0] link_next;
       reg  [15:0] link_side;
+      wire [7:0]  follow_source;
       integer     source;
 
       always @* begin
         next_bank = 8'd0;
+        follow_bank = 8'd0;
         link_next = 11'd0;
         link_side = 16'd0;
         for (source = 0; source < 8; source = source + 1) begin
           next_bank = next_bank | ({8{pointer_bank[source]}} & (8'd1 << link_word[source * 32 + 24 +: 3]));
+          follow_bank = follow_bank | ({8{follow_source[source]}} & (8'd1 << link_word[source * 32 + 24 +: 3]));
           link_next = link_next | ({11{pointer_bank[source]}} & link_word[source * 32 + 16 +: 11]);
           link_side = link_side | ({16{pointer_bank[source]}} & link_word[source * 32 +: 16]);
         end
@@ -313,8 +317,11 @@ module top_drain (
       wire        retry_idle = active & ~read & (~waiting | heard);
       wire        next_run = read | ~active;
 
+      // The request to the next location's bank is enabled in the source
+      // select, from registers, ahead of the link word.
+      assign follow_source = pointer_bank & {8{read & room & ~last}};
       assign late_request[k] = read & room & (~last | found);
-      assign late_bank[k * 8 +: 8] = {8{read & room}} & (last ? {8{found}} & picked_bank : next_bank);
+      assign late_bank[k * 8 +: 8] = follow_bank | ({8{read & room & last & found}} & picked_bank);
       assign early_request[k] = room & (start_idle | retry_idle);
       assign early_bank[k * 8 +: 8] = {8{room}} & (start_idle ? picked_bank : {8{retry_idle}} & pointer_bank);
       assign walker_index[k * 8 +: 8] = (read & ~last) ? link_next[7:0] : next_run ? picked[7:0] : pointer[7:0];

@@ -316,8 +316,9 @@ module top_link_queue (
   wire [15:0]  walker_low [0:1];
   reg  [7:0]   look_valid;
   reg  [127:0] look_high;
-  reg  [127:0] look_low;
+  reg  [511:0] look_low;
   reg  [127:0] look_row;
+  integer      look_copy;
   integer      look_bank;
   integer      look_bit;
 
@@ -336,14 +337,20 @@ module top_link_queue (
     end
   end
 
+  // The low half is kept four times, one copy for every four rows, to cut
+  // its fan-out at the start of the lookup.
   always @(posedge clk) begin
     for (look_bank = 0; look_bank < 8; look_bank = look_bank + 1) begin
       if (walk_hit[look_bank * 2] & (walk_first | ~walk_hit[look_bank * 2 + 1])) begin
         look_high[look_bank * 16 +: 16] <= walker_high[0];
-        look_low[look_bank * 16 +: 16] <= walker_low[0];
+        for (look_copy = 0; look_copy < 4; look_copy = look_copy + 1) begin
+          look_low[look_bank * 64 + look_copy * 16 +: 16] <= walker_low[0];
+        end
       end else begin
         look_high[look_bank * 16 +: 16] <= walker_high[1];
-        look_low[look_bank * 16 +: 16] <= walker_low[1];
+        for (look_copy = 0; look_copy < 4; look_copy = look_copy + 1) begin
+          look_low[look_bank * 64 + look_copy * 16 +: 16] <= walker_low[1];
+        end
       end
     end
   end
@@ -352,7 +359,8 @@ module top_link_queue (
   always @* begin
     for (look_bank = 0; look_bank < 8; look_bank = look_bank + 1) begin
       for (look_bit = 0; look_bit < 16; look_bit = look_bit + 1) begin
-        look_row[look_bank * 16 + look_bit] = |(look_low[look_bank * 16 +: 16] & written[look_bank * 256 + look_bit * 16 +: 16]);
+        look_row[look_bank * 16 + look_bit] = |(look_low[look_bank * 64 + (look_bit / 4) * 16 +: 16]
+                                                & written[look_bank * 256 + look_bit * 16 +: 16]);
       end
       bank_written[look_bank] = look_valid[look_bank] & |(look_high[look_bank * 16 +: 16] & look_row[look_bank * 16 +: 16]);
     end

@@ -17,7 +17,7 @@ register fanned out over 282 bits::
    881.0  v u_parking.u_bank_1.u_link.u_ram/addr_in (8 gates, 6 buffers)
    -223.2   slack (VIOLATED)
 
-Runs a to f are at SS in functional mode with ideal clocks and estimated
+Runs a to h are at SS in functional mode with ideal clocks and estimated
 wires, on the floorplan of run 004c and the placement settings of run 004h.
 The flow repeats exactly: run a on the RTL of 6e51a19 gives run 004h's
 figures to the tenth of a picosecond.
@@ -66,6 +66,22 @@ in place of the eight lookups by bank and the select by the walker's bank. Each
 walker's low half then drives 2,048 gates, its buffers take 258 to 290 ps, and
 the hop reached the link address at -175.0 ps, so that was dropped too.
 
+Run g goes back to run d and shortens both ends of the lookup and the link
+word. Each bank keeps the decoded low half of its lookup address four times,
+one copy for every four rows of written bits, so a copy drives 4 rows
+instead of 16. The walker's enable for the next location's bank (a read back,
+room, not the last hop) is folded into the one-hot select of the link word's
+source bank, which comes from registers, so it no longer follows the decode
+of the link word. The link loop went from -114.2 to -62.7 ps, the lookup from
+-137.3 to -119.6 ps and TNS from -37.4 to -25.1 ns, for 384 flops more.
+
+Run h tried to take the bank's late walker select off the 80 lookup
+registers of run g: each bank registered both walkers' decoded indices and,
+apart, which walker read it, and picked after the registers. That one
+register then drove 80 selects at the start of the lookup, the lookup
+reached the link address at -169.1 ps and WNS went to -181.3 ps, so it was
+dropped.
+
 === ==================== ======== ======== ======== ======== ======== ========= ========
 run RTL                  WNS (ps) TNS (ns) lookup   link     far data occupancy placed
                                            to link  loop     read               cells
@@ -76,6 +92,10 @@ b   requests split       -223.6   -75.1    -123.5   -87.6    -223.6   above -60 
 d   data register        -137.3   -37.4    -137.3   -114.2   +3.0     -2.3      140,572
 e   d with a count stage -156.4   -56.7    -115.0   -156.4   above -60 above -60 141,435
 f   d with walker lookup -175.0   -77.9    -175.0                               142,845
+g   d with copies and    -119.6   -25.1    -119.6   -62.7    -22.0    -14.7     141,745
+    source enable
+h   g with the walker    -181.3   -57.0    -169.1                               143,090
+    registered apart
 === ==================== ======== ======== ======== ======== ======== ========= ========
 
 Run c is the partition (+25.9 ps, 35,923 cells) and is in the run table.
@@ -83,38 +103,41 @@ Run c is the partition (+25.9 ps, 35,923 cells) and is in the run table.
 What is left
 ------------
 
-Run d misses the specification's trial goal of -37 ps by 100 ps. The worst
-paths are still the hop and its consumers, then wire-bound paths at the band's
-ends:
+Run g misses the specification's trial goal of -37 ps by 83 ps. The worst
+paths are the lookup into the link address, the allocator's grant into the
+link-write reservations and the park queues, the write data of the outer
+banks and the hop's consumers in the walkers:
 
 ================================================ ================================================ ==========
 start                                            end                                              slack (ps)
 ================================================ ================================================ ==========
-u_parking.u_link_queue.look_low                  u_parking.u_bank_N.u_link.u_ram/addr_in          -137.3
-u_parking.u_link_queue.look_low                  u_parking.u_drain.run_credit                     -128.8
-u_parking.u_link_queue.look_low                  u_parking.u_drain.g_walker[1].remain             -119.5
-u_parking.u_bank_N.u_link.u_ram/rd_out           u_parking.u_bank_N.u_link.u_ram/addr_in          -114.2
-u_egress_6.xbar_data                             xbar6_data                                       -109.7
-u_parking.u_link_queue.look_low                  u_parking.u_link_queue.look_low                  -108.9
-u_parking.u_alloc.g_bank[6].ready                u_parking.u_link_queue.g_port[6].room            -106.2
-u_parking.u_park_queue_0.head_hold               u_parking.u_bank_N.u_data_hi.u_ram/wd_in         -106.1
+u_parking.u_link_queue.written                   u_parking.u_bank_N.u_link.u_ram/addr_in          -119.6
+u_parking.u_park_queue_7.head_linked             u_parking.u_link_queue.g_port[6].room            -100.6
+u_parking.u_park_queue_7.head_linked             u_parking.u_alloc.park_banks                     -95.1
+u_parking.u_park_queue_7.head_linked             u_parking.u_park_queue_7.head_linked             -89.2
+u_parking.u_park_queue_7.head_hold               u_parking.u_bank_N.u_data_lo.u_ram/wd_in         -84.6
+u_parking.u_link_queue.written                   u_parking.u_drain.g_walker[1].used               -82.2
+u_egress_0.read_pointer                          u_egress_0.xbar_data                             -67.7
+u_parking.u_link_queue.written                   u_parking.u_drain.run_credit                     -67.5
 ================================================ ================================================ ==========
 
-The lookup path of run d has 16 gates and 7 buffers, which take 263 ps,
-most of it between the lookup and the walker logic and between the bank's
-address gate and the SRAM pin. The link loop has 12 gates (13 in run a) and
-4 buffers, and its address gate is an RVT cell of 96 ps. Both end in two or
-three buffers between the address gate and the pin.
-Rows between the facing link columns (run 004e), which put the address gates
-at the pins, are the next trial. The write data of the outer banks, the
-allocator's grant into the link-write reservations and the egress output
-registers are wire-bound.
+The lookup path of run g has 15 gates and 6 buffers. Seven gates are the
+lookup itself, two of them RVT cells of 48 and 75 ps. After the hop the
+request reaches the eight banks through two buffers and an inverter, and it
+ends in two more buffers between the bank's address gate and the SRAM pin.
+The link loop has 12 gates and 5 buffers. Rows between the facing link
+columns (run 004e), which would put the address gates at the pins, are the
+next trial for both. The allocator's matching takes 11 to 14 gates from the
+park queue heads to the registers that take its grants, and 190 to 270 ps
+of buffers across the band to the link-write reservations, the park queues
+and the grant copy, and the write data of the outer banks is wire-bound.
+Neither is touched here.
 
-On run d's RTL the bench passes at both levels (drained flits 1,782 per
-1,000 cycles against 1,784 before, the extra cycle at the ends of the
-measuring window), the mutant check catches 29 of 30 and 16 of 20, and the
-four-state run passes. The equivalence checker proves run d's placed netlist
-equal to its RTL, and sign-off's early run on its placed DEF has nothing
-failing. Hold, clock trees and routing are not checked, seeds were not
-varied, and the protocol models were not run again, because no stall or
+On the RTL of runs d and g the bench passes at both levels (drained flits
+1,782 per 1,000 cycles against 1,784 before, the extra cycle at the ends of
+the measuring window), the mutant check catches 29 of 30 and 16 of 20, and
+the four-state run passes. The equivalence checker proves each run's placed
+netlist equal to its RTL, and sign-off's early run on each placed DEF has
+nothing failing. Hold, clock trees and routing are not checked, seeds were
+not varied, and the protocol models were not run again, because no stall or
 bypass changed.

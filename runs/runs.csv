@@ -26,3 +26,5 @@ run,level,stage,rtl,queues,synth_cells,placed_cells,utilization_pct,wns_ps,tns_p
 005d,ccu_top,place,62dc809,46,97944,140572,62.1,-137.3,-37359,,,,24364.5,005-parking-timing.rst
 005e,ccu_top,place,62dc809 with a count stage,46,98039,141435,62.5,-156.4,-56710,,,,24686.8,005-parking-timing.rst
 005f,ccu_top,place,62dc809 with walker lookups,46,99025,142845,62.6,-175.0,-77860,,,,24776.9,005-parking-timing.rst
+005g,ccu_top,place,ded95f3,46,98426,141745,62.5,-119.6,-25059,,,,24672.8,005-parking-timing.rst
+005h,ccu_top,place,ded95f3 with the walker registered apart,46,99480,143090,63.0,-181.3,-57013,,,,25053.3,005-parking-timing.rst

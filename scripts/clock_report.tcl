@@ -191,12 +191,13 @@ if {$level eq "ccu_top" && $mode eq "func"} {
   set own {}
   check partition_report {
     set file [open $partition_report]
-    set layout [list stage $stage [file mtime [file join [file dirname $build_dir] ccu_port $stage.def]]]
     set present 0
     set found {}
     foreach line [split [read $file] \n] {
-      if {$line eq $layout} {
-        set present 1
+      if {[lindex $line 0] eq "stage"} {
+        lassign $line - partition_stage time
+        set partition_def [file join [file dirname $build_dir] ccu_port $partition_stage.def]
+        set present [expr {[file exists $partition_def] && [file mtime $partition_def] == $time}]
       }
       if {[lindex $line 0] eq "clock"} {
         lassign $line - name count low mean high
@@ -205,7 +206,7 @@ if {$level eq "ccu_top" && $mode eq "func"} {
     }
     close $file
     if {!$present} {
-      error "$partition_report is not from the partition's present $stage layout"
+      error "$partition_report is not from a present layout of the partition"
     }
     foreach name $partition_pins {
       if {![dict exists $found $name] || ![string is double -strict [lindex [dict get $found $name] 2]]} {
@@ -213,7 +214,7 @@ if {$level eq "ccu_top" && $mode eq "func"} {
       }
     }
     set own $found
-    result 1 partition_report "$partition_report"
+    result 1 partition_report "$partition_report, from the partition's $partition_stage layout"
   }
 
   if {[dict size $own] == 3} {

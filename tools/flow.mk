@@ -51,8 +51,9 @@ equiv_cmd = cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml > eqcheck.log 2
 comma := ,
 
 # Standard-cell area (without SRAMs and partitions) and register count of a
-# synthesized level, from its reports
-synth_figures = $(shell awk '$$3 ~ /_ASAP7_75t_/ {area += $$2} END {print area}' $(1)/cells.rpt) \
+# synthesized level, from the last section of its cell report, which holds
+# the whole hierarchy
+synth_figures = $(shell awk '/^===/ {area = 0} $$3 ~ /_ASAP7_75t_/ {area += $$2} END {print area}' $(1)/cells.rpt) \
 	$(shell awk '/^registers / {print $$2}' $(1)/synth.log)
 
 # Every tool that the flow, the bench and sign-off call must be installed

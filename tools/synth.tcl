@@ -17,6 +17,10 @@ foreach parameter $::env(SYNTH_PARAMS) {
 foreach box $::env(SYNTH_BLACKBOXES) {
   lappend rtl_options -blackbox $box
 }
+# Clock multiplexers stay modules of their own, so that the shift
+# constraints can name the cell at each tree's root (a pattern, as the
+# partition has none)
+set_keep_hierarchy -ports ccu_clock_mux*
 read_rtl {*}$rtl_options {*}$::env(SYNTH_FILES)
 
 # Registers stay one for one with the RTL and store its polarity, so that

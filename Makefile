@@ -145,10 +145,10 @@ build/$(1)/cts.odb: build/$(1)/cts.stamp
 
 build/$(1)/route.stamp: build/$(1)/cts.odb FORCE
 	$$(call stamp,build/$(1)/cts.odb $$(SDC_$(1)) $$(FLOW_COMMON) \
-		flow/$(1)/setup.tcl flow/$(1)/route.tcl $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)))
+		flow/$(1)/setup.tcl $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)))
 
 build/$(1)/route.odb: build/$(1)/route.stamp
-	CORNERS='$$(REPAIR_CORNERS)' $$(call layout_env,$(1),route) $$(call layout_cmd,flow/$(1)/route.tcl,build/$(1)/route.log)
+	CORNERS='$$(REPAIR_CORNERS)' $$(call layout_env,$(1),route) $$(call layout_cmd,flow/common/route.tcl,build/$(1)/route.log)
 	grep -E '^(wns|tns|whs|ths|utilization|cells|router)' build/$(1)/route.log
 
 build/$(1)/eco.stamp: build/$(1)/route.odb FORCE
@@ -411,7 +411,6 @@ scan-flush-cases: scan-flush-partition
 	done
 
 .PHONY: scan-flush scan-flush-partition scan-flush-top scan-flush-flat scan-flush-cases
-
 
 # QUEUES trial: the partition at each candidate value, synthesis only
 

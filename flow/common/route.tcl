@@ -1,5 +1,5 @@
-# Port partition: global route, repair on routed estimates, detailed route
-source [file join [file dirname [info script]] setup.tcl]
+# Global route, repair on routed estimates, detailed route
+source [file join [file dirname [info script]] .. $::env(LEVEL) setup.tcl]
 set ::clock_tree_built 1
 open_stage cts 0
 estimate_parasitics -placement

@@ -257,7 +257,7 @@ if {$level eq "ccu_top" && $mode eq "func"} {
 
   # SRAM clock pins against the registers of their own bank
   set rows {}
-  set earliest 0.0
+  set earliest -1e9
   foreach bank [lsort -integer [dict keys $bank_srams]] {
     lassign [stats [dict get $bank_srams $bank]] - sram_low - sram_high
     set register_mean -
@@ -280,7 +280,8 @@ if {$level eq "ccu_top" && $mode eq "func"} {
         error "[dict size $bank_srams] banks with SRAMs and [dict size $bank_registers] with registers"
       }
       result [expr {$earliest <= 50.0}] sram_early \
-        [format "SRAM clock pins at most %.1f ps ahead of their bank registers, limit 50 ps" $earliest]
+        [format "SRAM clock pins lead the mean of their bank registers by at most %.1f ps (below zero they lag), limit 50 ps" \
+          $earliest]
     }
   }
 }

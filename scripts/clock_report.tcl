@@ -17,7 +17,10 @@ if {[catch {read_corner_libs $corner} message]} {
 if {$stage ni {floorplan place}} {
   set ::clock_tree_built 1
 }
-read_sdc [file join $root constraints $level.$mode.sdc]
+if {[catch {read_sdc [file join $root constraints $level.$mode.sdc]} message]} {
+  result 0 constraints $message
+  finish
+}
 
 # Parasitics: the stage's own SPEF. Only a stage before routing may go on
 # estimated wires, and its figures say so.
@@ -85,6 +88,27 @@ proc row {name values} {
   return [list $name $count [format %.1f $low] [format %.1f $mean] [format %.1f $high] [format %.1f $spread]]
 }
 
+# A generated clock counts from the port of the clock that it is derived
+# from, found in the fan-in of its own source pin
+proc clock_port {clock} {
+  set source [lindex [get_property $clock sources] 0]
+  if {![get_property $clock is_generated]} {
+    return $source
+  }
+  set ports {}
+  foreach other [all_clocks] {
+    if {![get_property $other is_generated]} {
+      lappend ports [get_full_name [lindex [get_property $other sources] 0]]
+    }
+  }
+  foreach start [get_fanin -to $source -startpoints_only -flat] {
+    if {[get_full_name $start] in $ports} {
+      return $start
+    }
+  }
+  error "no clock port in the fan-in of [get_full_name $source]"
+}
+
 proc db_inst {pin} {
   return [sta::sta_to_db_inst [$pin instance]]
 }
@@ -96,7 +120,7 @@ set top_core {}
 set bank_registers {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set origin($name) [arrival [lindex [get_property $clock sources] 0]]
+  set origin($name) [arrival [clock_port $clock]]
   if {$origin($name) eq ""} {
     result 0 clock_arrivals "no arrival at the source of $name"
     finish

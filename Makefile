@@ -353,6 +353,32 @@ scripts-cases:
 
 .PHONY: $(foreach level,$(LEVELS),$(level).clocks $(level).hold_buffers $(level).vt_share $(level).utilization $(level).ir) ir-drop scripts scripts-cases
 
+# Flat timing: the top's final netlist with the partition's in each of its
+# eight instances, and the parasitics of both levels. Setup at SS and hold at
+# SS, TT and FF, each mode and corner in a session of its own.
+FLAT_DIR := build/flat_timing
+FLAT_CORNERS := SS TT FF
+
+# $(1): mode, $(2): corner, $(3): folder of the reports and the summary
+flat_env = MODE=$(1) CORNER=$(2) THREADS=$(THREADS) LEVEL=ccu_top BUILD_DIR=build/ccu_top SCRIPT_DIR=$(3) \
+	SRAM_LIBS='$(SRAM_LIBS)' TOP_NETLIST=build/ccu_top/final.v TOP_SPEF=build/ccu_top/final.spef \
+	PORT_NETLIST=$(PORT)/final.v PORT_SPEF=$(PORT)/final.spef
+
+# A session that ends without its count of checks has crashed, and gets a
+# failing row of its own
+flat-timing: THREADS = 4
+flat-timing:
+	@rm -f $(FLAT_DIR)/summary.txt ; mkdir -p $(FLAT_DIR) ; status=0 ; \
+	for mode in $(SCRIPT_MODES) ; do for corner in $(FLAT_CORNERS) ; do \
+		log=$(FLAT_DIR)/$${mode}_$$corner.log ; \
+		$(call flat_env,$$mode,$$corner,$(FLAT_DIR)) $(call layout_cmd,scripts/flat_timing.tcl,$$log) || status=1 ; \
+		grep -E '^(PASS|FAIL) ' $$log ; \
+		grep -qE '^[0-9]+ passed, ' $$log || echo "$$mode $$corner session - - - FAIL" >> $(FLAT_DIR)/summary.txt ; \
+	done ; done ; \
+	echo ; cat $(FLAT_DIR)/summary.txt ; exit $$status
+
+.PHONY: flat-timing
+
 model:
 	$(MAKE) -C model
 

@@ -377,7 +377,23 @@ flat-timing:
 	done ; done ; \
 	echo ; cat $(FLAT_DIR)/summary.txt ; exit $$status
 
-.PHONY: flat-timing
+# Bad inputs under tests/cases/flat_timing, each of which must fail with the
+# reason that its header names
+flat-timing-cases: THREADS = 4
+flat-timing-cases:
+	@for case in $(sort $(wildcard tests/cases/flat_timing/*.tcl)) ; do \
+		header() { sed -n "s/^# $$1: //p" $$case ; } ; \
+		mode=$$(header mode) ; corner=$$(header corner) ; fails=$$(header fails) ; \
+		dir=$(FLAT_DIR)/cases/$$(basename $$case .tcl) ; log=$$dir/$${mode}_$$corner.log ; \
+		rm -rf $$dir ; mkdir -p $$dir ; \
+		$(call flat_env,$$mode,$$corner,$$dir) CHECK_CASE=$$case \
+			$(call layout_cmd,scripts/flat_timing.tcl,$$log) && { echo "$$case passed flat timing" ; exit 1 ; } ; \
+		grep -E '^(PASS|FAIL) ' $$log ; \
+		grep -qE "^FAIL $$fails" $$log || { echo "$$case did not fail with: $$fails" ; exit 1 ; } ; \
+		echo "$$case fails as it should" ; \
+	done
+
+.PHONY: flat-timing flat-timing-cases
 
 model:
 	$(MAKE) -C model

@@ -170,8 +170,14 @@ foreach check $checks {
     summary_row $check - - - 0
     continue
   }
+  set worst {}
+  foreach end [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1] {
+    lappend worst [list [get_property $end slack] [get_property $end endpoint]]
+  }
+  set worst [lrange [lsort -real -index 0 $worst] 0 9]
   result [expr {$failing == 0}] $check \
-    [format "%s %s WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $mode $corner $wns $tns $failing]
+    [format "%s %s WNS %.1f ps, TNS %.1f ps, %d failing endpoints, worst at %s" $mode $corner $wns $tns \
+      $failing [get_full_name [lindex $worst 0 1]]]
   summary_row $check [format %.1f $wns] [format %.1f $tns] $failing [expr {$failing == 0}]
 
   puts $report [format "%s: WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $check $wns $tns $failing]
@@ -209,11 +215,7 @@ foreach check $checks {
   }
 
   # The ten worst paths, each to an endpoint of its own
-  set worst {}
-  foreach end [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1] {
-    lappend worst [list [get_property $end slack] [get_property $end endpoint]]
-  }
-  foreach item [lrange [lsort -real -index 0 $worst] 0 9] {
+  foreach item $worst {
     with_output_to_variable path {report_checks -path_delay $side -to [lindex $item 1] \
       -format full_clock_expanded -fields {slew cap fanout} -digits 1}
     puts $report [regsub -all -line {^\[WARNING .*\n} $path {}]

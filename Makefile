@@ -372,7 +372,7 @@ flat-timing:
 	for mode in $(SCRIPT_MODES) ; do for corner in $(FLAT_CORNERS) ; do \
 		log=$(FLAT_DIR)/$${mode}_$$corner.log ; \
 		$(call flat_env,$$mode,$$corner,$(FLAT_DIR)) $(call layout_cmd,scripts/flat_timing.tcl,$$log) || status=1 ; \
-		grep -E '^(PASS|FAIL) ' $$log ; \
+		grep -E '^(PASS|FAIL) ' $$log | sed "s/^/$$mode $$corner /" ; \
 		grep -qE '^[0-9]+ passed, ' $$log || echo "$$mode $$corner session - - - FAIL" >> $(FLAT_DIR)/summary.txt ; \
 	done ; done ; \
 	echo ; cat $(FLAT_DIR)/summary.txt ; exit $$status

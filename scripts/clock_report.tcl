@@ -1,5 +1,4 @@
-# Clock insertion, skew and hold slack of one level in one mode at one corner,
-# with propagated clocks on the stage's layout and its parasitics
+# Clock insertion, skew and hold slack of one level, mode and corner
 source [file join [file dirname [info script]] measure.tcl]
 
 set mode $::env(MODE)

@@ -1,5 +1,4 @@
-# Area of the buffers that hold repair inserted, against the level's
-# standard-cell area, with the hold slack of each mode and corner
+# Area of the buffers that hold repair inserted, with each corner's hold slack
 source [file join [file dirname [info script]] measure.tcl]
 
 set stage $::env(SCRIPT_STAGE)

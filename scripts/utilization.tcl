@@ -1,6 +1,4 @@
-# Utilization by the plan's definitions, from the floorplan to the routed
-# layout: in the partition standard cells over core, at the top its own
-# standard cells and SRAMs over the core less the partition footprints
+# Utilization by the plan's definitions, from the floorplan to the routed layout
 source [file join [file dirname [info script]] measure.tcl]
 source [file join $root flow common plan.tcl]
 
@@ -9,6 +7,9 @@ set stages [lsort -unique -command {apply {{a b} {
   expr {[lsearch {floorplan place cts route final} $a] - [lsearch {floorplan place cts route final} $b]}
 }}} [list floorplan place $::env(SCRIPT_STAGE)]]
 
+# In the partition standard cells over core, at the top its own standard
+# cells and SRAMs over the core less the partition footprints. Fill and
+# decaps are left out, taps are counted.
 set rows {}
 foreach stage $stages {
   if {![read_layout $stage 0]} {

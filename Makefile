@@ -119,7 +119,8 @@ build/$(1)/synth.v: build/$(1)/synth.stamp
 
 build/$(1)/floorplan.stamp: build/$(1)/synth.v FORCE
 	$$(call stamp,build/$(1)/synth.v build/ccu_top/synth.v $$(SDC_FUNC_$(1)) $$(SDC_COMMON_$(1)) $$(FLOW_COMMON) \
-		flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)))
+		flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)),\
+		$$(call synth_figures,build/ccu_top))
 
 build/$(1)/floorplan.odb: build/$(1)/floorplan.stamp
 	TOP_SYNTH='$$(call synth_figures,build/ccu_top)' $$(call layout_env,$(1),floorplan) $$(call layout_cmd,flow/$(1)/floorplan.tcl,build/$(1)/floorplan.log)
@@ -183,8 +184,8 @@ build/$(1)/image.stamp: build/$(1)/place.odb FORCE
 build/$(1)/place.png: build/$(1)/image.stamp
 	$$(call layout_env,$(1),image) $$(call viewer_cmd,flow/common/image.tcl,build/$(1)/image.log)
 
-build/$(1)/equiv.stamp: build/$(1)/place.odb FORCE
-	$$(call stamp,build/$(1)/place.odb build/$(1)/synth.v $$(RTL_$(1)) flow/common/equiv_netlist.tcl \
+build/$(1)/equiv.stamp: build/$(1)/final.odb FORCE
+	$$(call stamp,build/$(1)/final.odb build/$(1)/synth.v $$(RTL_$(1)) flow/common/equiv_netlist.tcl \
 		tools/equiv.yaml.in)
 
 build/$(1)/equiv/report.json: build/$(1)/equiv.stamp
@@ -212,6 +213,15 @@ $(1).slack: build/$(1)/place.odb
 	wns=$$$$(awk '/^wns / {print $$$$2}' build/$(1)/place.log) ; echo "$(1) placed WNS $$$$wns ps" ; \
 	awk -v wns="$$$$wns" 'BEGIN {exit !(wns != "" && wns >= 0)}' || grep -qE '^$(1):slack' signoff/pending
 
+# Setup and hold of the finished layout, both modes at SS and FF on extracted
+# wires: a miss fails unless signoff/pending lists it for the level
+$(1).routed-slack: build/$(1)/final.odb
+	wns=$$$$(awk '/^wns / {value = $$$$2} END {print value}' build/$(1)/final.log) ; \
+	whs=$$$$(awk '/^whs / {value = $$$$2} END {print value}' build/$(1)/final.log) ; \
+	echo "$(1) routed WNS $$$$wns ps, WHS $$$$whs ps" ; \
+	{ awk -v slack="$$$$wns" 'BEGIN {exit !(slack != "" && slack >= 0)}' || grep -qE '^$(1):slack' signoff/pending ; } && \
+	{ awk -v slack="$$$$whs" 'BEGIN {exit !(slack != "" && slack >= 0)}' || grep -qE '^$(1):hold' signoff/pending ; }
+
 # Sign-off's constraint and tap checks on the placed DEF
 $(1).early: build/$(1)/place.odb
 	signoff run signoff/$(1).toml --early build/$(1)/place.def --out build/signoff_early_$(1)
@@ -226,7 +236,7 @@ $(1).final: build/$(1)/final.odb
 $(1).gds: build/$(1)/final.gds
 $(1).image: build/$(1)/place.png
 $(1).equiv: build/$(1)/equiv/report.json
-.PHONY: $(1).synth $(1).floorplan $(1).place $(1).cts $(1).route $(1).eco $(1).final $(1).gds $(1).image $(1).equiv $(1).check $(1).early $(1).slack
+.PHONY: $(1).synth $(1).floorplan $(1).place $(1).cts $(1).route $(1).eco $(1).final $(1).gds $(1).image $(1).equiv $(1).check $(1).early $(1).slack $(1).routed-slack
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -250,6 +260,24 @@ build/ccu_top/floorplan.stamp build/ccu_top/place.stamp: $(PORT_VIEWS)
 
 # The top's area sets the logic band, and with it the partition's shape
 build/ccu_port/floorplan.stamp: build/ccu_top/synth.v
+
+# Hand-off views for chip integration: GDS, netlist, parasitics and the
+# constraints of both modes at each level, with the partition's abstract and
+# timing views
+HANDOFF := build/handoff
+
+handoff: ccu_port.gds ccu_top.gds ccu_port.abstract
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for level in $(LEVELS) ; do \
+		mkdir -p $(HANDOFF)/$$level && \
+		cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef build/$$level/final.def \
+			$(HANDOFF)/$$level/ && \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/$$level.common.sdc \
+			$(HANDOFF)/$$level/ || exit 1 ; \
+	done
+	cp $(PORT_VIEWS) constraints/ccu_port.views.sdc $(HANDOFF)/ccu_port/
+	ls -l $(HANDOFF)/*
+.PHONY: handoff
 
 # Targets for LEVEL
 

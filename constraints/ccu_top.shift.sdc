@@ -3,8 +3,32 @@
 # Clocks
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
-set_clock_uncertainty -setup 30 [get_clocks scan_clk]
-set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+# In shift scan_clk reaches every tree through its clock multiplexer, and the trees are not
+# balanced to each other. Each tree gets a clock of its own at its multiplexer, so that paths
+# between trees can be told apart, and each interface counts from its own tree.
+proc clock_mux_output {name} {
+  foreach cell [get_cells -hierarchical *] {
+    if {[string match *.${name}* [get_full_name $cell]] && [string match OA222* [get_property $cell ref_name]]} {
+      return [get_pins -of_objects $cell -filter "direction == output"]
+    }
+  }
+  error "no clock multiplexer $name"
+}
+set tree_clocks {}
+foreach {tree mux} {scan_core u_core_clock_mux scan_ring u_ring_clock_mux} {
+  create_generated_clock -name $tree -source [get_ports scan_clk] -divide_by 1 [clock_mux_output $mux]
+  lappend tree_clocks $tree
+}
+foreach port {0 1 2 3 4 5 6 7} {
+  create_generated_clock -name scan_rx$port -source [get_ports scan_clk] -divide_by 1 \
+    [clock_mux_output u_rx_clock_mux_$port]
+  create_generated_clock -name scan_tx$port -source [get_ports scan_clk] -divide_by 1 \
+    [clock_mux_output u_tx_clock_mux_$port]
+  lappend tree_clocks scan_rx$port scan_tx$port
+}
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
 
 # Mode
 # Shift mode: scan_mode high puts scan_clk on every clock tree and holds the synchronised resets inactive.
@@ -21,16 +45,43 @@ set_case_analysis 0 [get_ports {core_clk ring_clk pcs*_rx_clk pcs*_tx_clk}]
 source [file join [file dirname [info script]] ccu_top.common.sdc]
 source /opt/signoff/sdc.tcl
 
-# Port budgets
-# The tester drives and samples every data port on scan_clk with 4 ns in and 4 ns out.
-set scan_outside [at_mean_arrival scan_clk]
-set input_names {pcs*_rx_valid pcs*_rx_data[*] pcs*_rx_side[*] pcs*_rx_lanes[*] xbar*_ready drain*_ready cong_vec[*] ring_in_valid ring_in_data[*] scan_in[*]}
-if {[info exists scan_en_free] && $scan_en_free} {
-  lappend input_names scan_en
+# Crossings between trees
+# Scan chains pass from one tree to another only through a lockup latch, which holds the bit for
+# half a period, and with scan_en high no functional path between trees is captured. Each path
+# between two trees is bounded by the shift period, and its hold is not checked.
+foreach launch $tree_clocks {
+  foreach capture $tree_clocks {
+    if {$launch ne $capture} {
+      # shift: between trees, bounded by one shift period
+      set_max_delay 10000 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+      # shift: between trees, hold is covered by the lockup latch
+      set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+  }
 }
-set shift_inputs [get_ports $input_names]
-set shift_outputs [all_outputs]
-set_input_delay {*}$scan_outside -max 4000 $shift_inputs
-set_input_delay {*}$scan_outside -min 0 $shift_inputs
-set_output_delay {*}$scan_outside -max 4000 $shift_outputs
-set_output_delay {*}$scan_outside -min 0 $shift_outputs
+
+# Port budgets
+# The tester drives and samples every data port with 4 ns in and 4 ns out, counted from the mean
+# arrival of the tree behind the port: a port's receive and transmit pins on its own rx and tx
+# trees, the ring on the ring tree, and the rest on the core tree.
+proc shift_port_budget {clock inputs outputs} {
+  set outside [at_mean_arrival $clock]
+  if {[llength $inputs] > 0} {
+    set_input_delay {*}$outside -max 4000 [get_ports $inputs]
+    set_input_delay {*}$outside -min 0 [get_ports $inputs]
+  }
+  if {[llength $outputs] > 0} {
+    set_output_delay {*}$outside -max 4000 [get_ports $outputs]
+    set_output_delay {*}$outside -min 0 [get_ports $outputs]
+  }
+}
+set core_inputs {xbar*_ready drain*_ready cong_vec[*] scan_in[*]}
+if {[info exists scan_en_free] && $scan_en_free} {
+  lappend core_inputs scan_en
+}
+shift_port_budget scan_core $core_inputs {xbar*_valid xbar*_data[*] xbar*_side[*] drain*_valid drain*_data[*] drain*_side[*] scan_out[*]}
+shift_port_budget scan_ring {ring_in_valid ring_in_data[*]} {ring_out_*}
+foreach port {0 1 2 3 4 5 6 7} {
+  shift_port_budget scan_rx$port "pcs${port}_rx_valid pcs${port}_rx_data\[*\] pcs${port}_rx_side\[*\] pcs${port}_rx_lanes\[*\]" {}
+  shift_port_budget scan_tx$port {} "pcs${port}_tx_credit_*"
+}

@@ -1,7 +1,7 @@
-# Netlist of the placed level for the equivalence check: without its scan
-# outputs, which the reference leaves out too, and without taps
+# Netlist of the finished level for the equivalence check: without its scan
+# outputs, which the reference leaves out too, and without taps and fillers
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build_dir/place.odb
+read_db $build_dir/final.odb
 
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
@@ -10,4 +10,8 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::env(EQUIV_NETLIST)
+set plain_cells TAPCELL_ASAP7_75t_L
+foreach flavour {L R SL} {
+  lappend plain_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
+write_verilog -remove_cells $plain_cells $::env(EQUIV_NETLIST)

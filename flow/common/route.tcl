@@ -5,7 +5,9 @@ open_stage cts 0
 estimate_parasitics -placement
 read_modes
 
-global_route -congestion_report_file $build_dir/congestion.rpt
+# A route with overflow goes on to detailed routing, whose violations are
+# then reported and judged at sign-off
+global_route -congestion_report_file $build_dir/congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 report_stage groute
 
@@ -21,7 +23,9 @@ report_stage groute_repair
 report_hold groute_repair
 save_stage groute
 
-detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64
+# Forty minutes at most: a route that has not closed by then will not close
+# by more iterations of the same placement
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -droute_time_limit 2400
 report_stage route
 report_hold route
 save_stage route

@@ -1,0 +1,60 @@
+# Top: clock trees with the partitions' insertion and a scan_clk tree to the
+# clock multiplexers, then setup and hold repair in both modes
+source [file join [file dirname [info script]] setup.tcl]
+open_stage place
+set block [ord::get_db_block]
+
+set_wire_rc -clock -layer M5
+
+# The SRAM clock pins stay on the tree, which puts them on a branch of their
+# own. Tapping them by hand from the leaf nets beside their banks left them
+# later than their registers, so the builder's branch is kept and its
+# arrival is measured by the clock report.
+
+# Each partition clock pin is a sink with its own insertion from the
+# partition's timing view, so the builder balances the top's registers to
+# the partition's registers, not to its pins
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_size 32 -sink_clustering_buffer BUFx8_ASAP7_75t_L -max_skew 30 -max_slew 60
+set ::clock_tree_built 1
+
+report_clocks cts_tree
+
+# scan_clk reaches the eighteen clock multiplexers over the whole die. In
+# shift it gets a tree of its own from its port buffer to their scan inputs,
+# balanced at the multiplexers; the trees behind them stay as built.
+set_mode shift
+read_constraints $::env(SDC_SHIFT)
+set scan_port_net [[$block findBTerm scan_clk] getNet]
+set scan_net {}
+foreach iterm [$scan_port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal]} {
+        set scan_net [[$output getNet] getName]
+      }
+    }
+  }
+}
+if {$scan_net eq {}} {
+  error "no buffer behind the scan_clk port"
+}
+clock_tree_synthesis -clk_nets $scan_net -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_slew 60
+
+estimate_parasitics -placement
+read_modes
+set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] -filter "direction == input"]
+report_checks -path_delay min_max -to $sram_pins -group_path_count 5 -format full_clock_expanded \
+  -digits 1 > $build_dir/cts_sram.rpt
+repair_design
+repair_timing -setup -hold -hold_margin 5 -max_buffer_percent 30
+detailed_placement
+
+estimate_parasitics -placement
+report_stage cts
+report_hold cts
+report_utilization
+check_placement
+save_stage cts

@@ -196,8 +196,8 @@ foreach check $checks {
       }
       set slack [get_property $end slack]
       if {[dict exists $pairs $pair]} {
-        lassign [dict get $pairs $pair] count worst total
-        dict set pairs $pair [list [incr count] [expr {min($worst, $slack)}] [expr {$total + $slack}]]
+        lassign [dict get $pairs $pair] count pair_worst pair_total
+        dict set pairs $pair [list [incr count] [expr {min($pair_worst, $slack)}] [expr {$pair_total + $slack}]]
       } else {
         dict set pairs $pair [list 1 $slack $slack]
       }
@@ -208,8 +208,8 @@ foreach check $checks {
     }
     puts $report [format "%-16s %-16s %9s %10s %12s" launch capture endpoints wns_ps tns_ps]
     foreach row [lsort -real -index 3 $rows] {
-      lassign $row launch capture count worst total
-      puts $report [format "%-16s %-16s %9d %10.1f %12.1f" $launch $capture $count $worst $total]
+      lassign $row launch capture count pair_worst pair_total
+      puts $report [format "%-16s %-16s %9d %10.1f %12.1f" $launch $capture $count $pair_worst $pair_total]
     }
     puts $report ""
   }

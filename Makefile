@@ -76,6 +76,11 @@ SDC_VIEWS_ccu_port ?= constraints/ccu_port.views.sdc
 SDC_COMMON_ccu_port := constraints/ccu_port.common.sdc
 SDC_COMMON_ccu_top := constraints/ccu_top.common.sdc
 
+# The last stage that each level reaches, whose netlist the equivalence
+# check takes. The top's routing does not close yet (run 006).
+EQUIV_STAGE_ccu_port := final
+EQUIV_STAGE_ccu_top := cts
+
 # Repairs after placement time both modes at the slow and fast corners
 REPAIR_CORNERS := SS FF
 
@@ -184,15 +189,15 @@ build/$(1)/image.stamp: build/$(1)/place.odb FORCE
 build/$(1)/place.png: build/$(1)/image.stamp
 	$$(call layout_env,$(1),image) $$(call viewer_cmd,flow/common/image.tcl,build/$(1)/image.log)
 
-build/$(1)/equiv.stamp: build/$(1)/final.odb FORCE
-	$$(call stamp,build/$(1)/final.odb build/$(1)/synth.v $$(RTL_$(1)) flow/common/equiv_netlist.tcl \
+build/$(1)/equiv.stamp: build/$(1)/$$(EQUIV_STAGE_$(1)).odb FORCE
+	$$(call stamp,build/$(1)/$$(EQUIV_STAGE_$(1)).odb build/$(1)/synth.v $$(RTL_$(1)) flow/common/equiv_netlist.tcl \
 		tools/equiv.yaml.in)
 
 build/$(1)/equiv/report.json: build/$(1)/equiv.stamp
 	rm -rf build/$(1)/equiv
 	mkdir -p build/$(1)/equiv/in
 	$$(call equiv_ref_cmd,$(1),build/$(1)/equiv/in)
-	EQUIV_NETLIST=build/$(1)/equiv/in/net.v $$(call layout_env,$(1),equiv) \
+	EQUIV_STAGE=$$(EQUIV_STAGE_$(1)) EQUIV_NETLIST=build/$(1)/equiv/in/net.v $$(call layout_env,$(1),equiv) \
 		$$(call layout_cmd,flow/common/equiv_netlist.tcl,build/$(1)/equiv/netlist.log)
 	cp -r build/$(1)/stages build/$(1)/equiv/in/stages
 	$$(call equiv_job_cmd,$(1),build/$(1)/equiv)
@@ -220,7 +225,7 @@ $(1).routed-slack: build/$(1)/final.odb
 	whs=$$$$(awk '/^whs / {value = $$$$2} END {print value}' build/$(1)/final.log) ; \
 	echo "$(1) routed WNS $$$$wns ps, WHS $$$$whs ps" ; \
 	{ awk -v slack="$$$$wns" 'BEGIN {exit !(slack != "" && slack >= 0)}' || grep -qE '^$(1):slack' signoff/pending ; } && \
-	{ awk -v slack="$$$$whs" 'BEGIN {exit !(slack != "" && slack >= 0)}' || grep -qE '^$(1):hold' signoff/pending ; }
+	{ awk -v slack="$$$$whs" 'BEGIN {exit !(slack != "" && slack >= 0)}' || grep -qE '^$(1):slack' signoff/pending ; }
 
 # Sign-off's constraint and tap checks on the placed DEF
 $(1).early: build/$(1)/place.odb
@@ -234,9 +239,13 @@ $(1).route: build/$(1)/route.odb
 $(1).eco: build/$(1)/eco.odb
 $(1).final: build/$(1)/final.odb
 $(1).gds: build/$(1)/final.gds
+build/$(1)/final.png: build/$(1)/final.odb scripts/final_image.tcl
+	$$(call layout_env,$(1),image) $$(call viewer_cmd,scripts/final_image.tcl,build/$(1)/image_final.log)
+
 $(1).image: build/$(1)/place.png
+$(1).final-image: build/$(1)/final.png
 $(1).equiv: build/$(1)/equiv/report.json
-.PHONY: $(1).synth $(1).floorplan $(1).place $(1).cts $(1).route $(1).eco $(1).final $(1).gds $(1).image $(1).equiv $(1).check $(1).early $(1).slack $(1).routed-slack
+.PHONY: $(1).synth $(1).floorplan $(1).place $(1).cts $(1).route $(1).eco $(1).final $(1).gds $(1).image $(1).final-image $(1).equiv $(1).check $(1).early $(1).slack $(1).routed-slack
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -34,6 +34,13 @@ dict for {pin slack} $worst {
 }
 puts "input hold buffers $padded at [dict size $worst] registers"
 
+# scan_en is held in both modes, so no repair has looked at its buffer tree,
+# whose slew sign-off still judges. It is set free for one repair of slew
+# and load.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # Two rounds: the first mends hold on the extracted wires, the second wins
 # back the setup that the first round's reroute cost. Setup keeps 10 ps in
 # hand for that reroute.

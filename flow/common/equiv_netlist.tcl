@@ -1,7 +1,7 @@
-# Netlist of the finished level for the equivalence check: without its scan
+# Netlist of a level's last stage for the equivalence check: without its scan
 # outputs, which the reference leaves out too, and without taps and fillers
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build_dir/final.odb
+read_db $build_dir/$::env(EQUIV_STAGE).odb
 
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {

@@ -59,11 +59,13 @@ proc arrival {pin} {
   return $time
 }
 
+# A pin that more than one clock reaches is counted once among the pins
+# without an edge
 set unclocked {}
 proc latency {pin origin} {
   set time [arrival $pin]
   if {$time eq ""} {
-    lappend ::unclocked [get_full_name $pin]
+    dict set ::unclocked [get_full_name $pin] 1
     return ""
   }
   return [expr {$time - $origin}]
@@ -125,7 +127,7 @@ foreach clock [all_clocks] {
     finish
   }
   set values {}
-  set missed [llength $unclocked]
+  set missed 0
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
     set inst [db_inst $pin]
     if {[[$inst getMaster] isBlock]} {
@@ -133,6 +135,7 @@ foreach clock [all_clocks] {
     }
     set time [latency $pin $origin($name)]
     if {$time eq ""} {
+      incr missed
       continue
     }
     lappend values $time
@@ -143,7 +146,6 @@ foreach clock [all_clocks] {
   if {$name eq "core_clk"} {
     set top_core $values
   }
-  set missed [expr {[llength $unclocked] - $missed}]
   if {[llength $values] + $missed == 0} {
     continue
   }
@@ -197,8 +199,8 @@ puts ""
 print_table {sinks count min mean max skew no_edge} $rows
 puts ""
 
-result [expr {[llength $unclocked] == 0}] clock_arrivals \
-  [string trim "[llength $unclocked] clock pins without a rising clock edge [lrange $unclocked 0 2]"]
+result [expr {[dict size $unclocked] == 0}] clock_arrivals \
+  [string trim "[dict size $unclocked] clock pins without a rising clock edge [lrange [dict keys $unclocked] 0 2]"]
 
 # Partition: core_clk skew among its own registers
 if {$level eq "ccu_port" && $mode eq "func"} {

@@ -170,46 +170,58 @@ foreach check $checks {
     summary_row $check - - - 0
     continue
   }
+
+  # Failing endpoints by launch and capture clock and by level, so that
+  # crossings and the partitions' own paths stand apart
+  set groups {}
+  set in_partitions 0
+  if {$failing > 0} {
+    foreach end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count $failing \
+        -endpoint_path_count 1] {
+      set slack [get_property $end slack]
+      if {$slack >= 0} {
+        continue
+      }
+      set key {}
+      foreach property {startpoint_clock endpoint_clock} {
+        set clock [get_property $end $property]
+        lappend key [expr {[llength $clock] == 0 ? "-" : [get_name $clock]}]
+      }
+      set in_partition [string match {u_port_[0-7]/*} [get_full_name [get_property $end endpoint]]]
+      lappend key [expr {$in_partition ? "ccu_port" : "ccu_top"}]
+      incr in_partitions $in_partition
+      if {[dict exists $groups $key]} {
+        lassign [dict get $groups $key] count group_worst group_total
+        dict set groups $key [list [incr count] [expr {min($group_worst, $slack)}] [expr {$group_total + $slack}]]
+      } else {
+        dict set groups $key [list 1 $slack $slack]
+      }
+    }
+  }
+
   set worst {}
   foreach end [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1] {
     lappend worst [list [get_property $end slack] [get_property $end endpoint]]
   }
   set worst [lrange [lsort -real -index 0 $worst] 0 9]
   result [expr {$failing == 0}] $check \
-    [format "%s %s WNS %.1f ps, TNS %.1f ps, %d failing endpoints, worst at %s" $mode $corner $wns $tns \
-      $failing [get_full_name [lindex $worst 0 1]]]
+    [format "%s %s WNS %.1f ps, TNS %.1f ps, %d failing endpoints (%d in the partitions), worst at %s" \
+      $mode $corner $wns $tns $failing $in_partitions [get_full_name [lindex $worst 0 1]]]
   summary_row $check [format %.1f $wns] [format %.1f $tns] $failing [expr {$failing == 0}]
 
-  puts $report [format "%s: WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $check $wns $tns $failing]
+  puts $report [format "%s: WNS %.1f ps, TNS %.1f ps, %d failing endpoints, %d of them in the partitions" \
+    $check $wns $tns $failing $in_partitions]
   puts $report ""
-
-  # Failing endpoints by launch and capture clock, so that crossings stand
-  # apart from paths within one clock
-  if {$failing > 0} {
-    set pairs {}
-    foreach end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count $failing \
-        -endpoint_path_count 1] {
-      set pair {}
-      foreach property {startpoint_clock endpoint_clock} {
-        set clock [get_property $end $property]
-        lappend pair [expr {[llength $clock] == 0 ? "-" : [get_name $clock]}]
-      }
-      set slack [get_property $end slack]
-      if {[dict exists $pairs $pair]} {
-        lassign [dict get $pairs $pair] count pair_worst pair_total
-        dict set pairs $pair [list [incr count] [expr {min($pair_worst, $slack)}] [expr {$pair_total + $slack}]]
-      } else {
-        dict set pairs $pair [list 1 $slack $slack]
-      }
-    }
+  if {[dict size $groups] > 0} {
     set rows {}
-    dict for {pair figures} $pairs {
-      lappend rows [list {*}$pair {*}$figures]
+    dict for {key figures} $groups {
+      lappend rows [list {*}$key {*}$figures]
     }
-    puts $report [format "%-16s %-16s %9s %10s %12s" launch capture endpoints wns_ps tns_ps]
-    foreach row [lsort -real -index 3 $rows] {
-      lassign $row launch capture count pair_worst pair_total
-      puts $report [format "%-16s %-16s %9d %10.1f %12.1f" $launch $capture $count $pair_worst $pair_total]
+    puts $report [format "%-16s %-16s %-9s %9s %10s %12s" launch capture level endpoints wns_ps tns_ps]
+    foreach row [lsort -real -index 4 $rows] {
+      lassign $row launch capture level count group_worst group_total
+      puts $report [format "%-16s %-16s %-9s %9d %10.1f %12.1f" $launch $capture $level $count $group_worst \
+        $group_total]
     }
     puts $report ""
   }

@@ -349,6 +349,10 @@ $(LEVELS:%=%.vt_share): %.vt_share:
 $(LEVELS:%=%.utilization): %.utilization:
 	@status=0 ; $(call run_script,$*,utilization,utilization_$*) ; exit $$status
 
+# The top's measurements at the last stage it reaches
+$(foreach measure,clocks hold_buffers vt_share utilization,ccu_top.$(measure)@cts): ccu_top.%@cts:
+	$(MAKE) ccu_top.$* SCRIPT_STAGE=cts
+
 # Static IR drop of both levels added per rail, from their sign-off reports
 ir-drop:
 	python3 scripts/ir_drop.py $(IR_REPORT_ccu_port) $(IR_REPORT_ccu_top) \

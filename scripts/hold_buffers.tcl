@@ -6,8 +6,9 @@ read_layout $stage
 
 # Hold repair names every buffer it inserts hold<N>, whichever cell it picks
 # (BUFx2, BUFx4 or an HB delay cell), and keeps the name through later
-# resizing. No other step of the flow uses that prefix, so the name is the
-# rule.
+# resizing, and the ECO names the delay buffers that it puts before inputs
+# by hand eco_hold<N>. No other step of the flow uses these prefixes, so the
+# name is the rule.
 set cells 0
 set cell_area 0.0
 set hold_cells {}
@@ -19,7 +20,7 @@ foreach inst [$block getInsts] {
   }
   incr cells
   set cell_area [expr {$cell_area + [um2 $master]}]
-  if {[regexp {^hold\d+$} [$inst getName]]} {
+  if {[regexp {^(eco_)?hold\d+$} [$inst getName]]} {
     dict incr hold_cells [$master getName]
     set hold_area [expr {$hold_area + [um2 $master]}]
   }

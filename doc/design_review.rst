@@ -226,3 +226,26 @@ fixes of S1 to S4 and to C1 to C6.
        carries one flit a cycle. Review of the change: not yet done.
      - run 005d (placed timing), workload drain figure, order and collide
        runs
+   * - C7
+     - Found at the partition's clock tree: with one clock on the three
+       clock pins in shift and the 30 ps of R7 as plain hold uncertainty,
+       every chain link within a tree needed padding, and hold repair
+       stopped at its limit with 5,551 buffers (7.4% of cell area) and
+       -87 ps left (run 006a).
+     - major
+     - Change: each clock pin carries a clock of its own in shift, related
+       to the others, with the 30 ps only between them. Review of the
+       change: not yet done.
+     - run 006c (sign-off hold in shift at SS, TT and FF)
+   * - C8
+     - Found at the top's clock tree: in shift the core, ring, rx and tx
+       trees behind their multiplexers are not balanced to each other, and
+       functional paths between them missed hold by up to 1,080 ps, with
+       17,900 ends asking for padding (before scan_clk had a tree of its
+       own to the multiplexers).
+     - major
+     - Change: the top's shift constraints give each tree a clock at its
+       multiplexer. Paths between trees are bounded by the shift period and
+       their hold is left to the lockup latches, which hold the bit for half
+       a period. Review of the change: not yet done.
+     - scan shift simulation; the top's sign-off in shift (not yet run)

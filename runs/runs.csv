@@ -28,3 +28,11 @@ run,level,stage,rtl,queues,synth_cells,placed_cells,utilization_pct,wns_ps,tns_p
 005f,ccu_top,place,62dc809 with walker lookups,46,99025,142845,62.6,-175.0,-77860,,,,24776.9,005-parking-timing.rst
 005g,ccu_top,place,ded95f3,46,98426,141745,62.5,-119.6,-25059,,,,24672.8,005-parking-timing.rst
 005h,ccu_top,place,ded95f3 with the walker registered apart,46,99480,143090,63.0,-181.3,-57013,,,,25053.3,005-parking-timing.rst
+006a,ccu_port,cts,ded95f3,46,32020,,82.1,0.0,0,-87.3,,,6507.0,006-first-layout.rst
+006b,ccu_port,final,ded95f3,46,32020,41743,83.2,7.1,0,-1.5,0,0,6552.4,006-first-layout.rst
+006c,ccu_port,signoff,ded95f3,46,32020,41743,83.2,4.0,0,2.6,0,0,6552.4,006-first-layout.rst
+006d,ccu_top,cts,ded95f3 with SRAM clocks on leaf inputs,46,98280,,,,,-329.1,,,,006-first-layout.rst
+006e,ccu_top,cts,ded95f3 with a buffer at each SRAM clock pin,46,98280,,,-182.5,,-47.4,,,,006-first-layout.rst
+006f,ccu_top,cts,ded95f3,46,98280,178432,67.0,-154.6,-59381.7,-80.1,,,,006-first-layout.rst
+006g,ccu_top,groute,ded95f3,46,98280,178432,67.0,,,,32% of die over capacity,,,006-first-layout.rst
+006h,ccu_top,groute,ded95f3 with pins placed again,46,98280,136808,62.7,,,,30% of die over capacity,,,006-first-layout.rst

@@ -275,17 +275,18 @@ build/ccu_port/floorplan.stamp: build/ccu_top/synth.v
 # timing views
 HANDOFF := build/handoff
 
-handoff: ccu_port.gds ccu_top.gds ccu_port.abstract
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	for level in $(LEVELS) ; do \
-		mkdir -p $(HANDOFF)/$$level && \
-		cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef build/$$level/final.def \
-			$(HANDOFF)/$$level/ && \
-		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/$$level.common.sdc \
-			$(HANDOFF)/$$level/ || exit 1 ; \
-	done
-	cp $(PORT_VIEWS) constraints/ccu_port.views.sdc $(HANDOFF)/ccu_port/
-	ls -l $(HANDOFF)/*
+define handoff_rules
+handoff-$(1): $(1).gds $(if $(filter ccu_port,$(1)),ccu_port.abstract)
+	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	cp build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.def $(HANDOFF)/$(1)/
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/$(1).common.sdc $(HANDOFF)/$(1)/
+	$(if $(filter ccu_port,$(1)),cp $(PORT_VIEWS) constraints/ccu_port.views.sdc $(HANDOFF)/ccu_port/)
+	ls -l $(HANDOFF)/$(1)
+.PHONY: handoff-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
 .PHONY: handoff
 
 # Targets for LEVEL

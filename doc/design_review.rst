@@ -249,3 +249,15 @@ fixes of S1 to S4 and to C1 to C6.
        their hold is left to the lockup latches, which hold the bit for half
        a period. Review of the change: not yet done.
      - scan shift simulation; the top's sign-off in shift (not yet run)
+   * - C9
+     - Found at the top's global route: the two data SRAMs of a bank face
+       each other across an 8 um channel, and all 534 of their signal pins
+       lie on the facing edges. The channel has 513 vertical tracks on M3,
+       M5 and M7 before the supply straps, so it overflows by the pin count
+       alone, and the rest spills over the SRAMs (9,633 overflowing gcells
+       in the SRAM band, run 006h).
+     - critical
+     - Fix not yet made: the pin channels must be widened to about 20 um,
+       or each SRAM given a channel of its own, and the band's widths
+       derived again in the specification.
+     - the top's global route (runs 006g and 006h)

@@ -111,12 +111,21 @@ not help, so the pins are not the cause::
    run h, placed, pins as planned   30% of the die over capacity, up to 443%, 377729 tracks over 115%
    run h, placed, pins placed again 30% of the die over capacity, up to 477%, 334769 tracks over 115%
 
-A third of the die asks for more tracks than it has, not only the north edge.
-The logic band (59.4 um under the SRAM band) carries the egress and drain
-buses, the park writes and the walkers' traffic, and over the partitions only
-M6 and M7 are free. Next: judge at global route a taller logic band or a
-larger die, fewer M6 straps over the SRAM band, and M8 for the buses, before
-the detailed route is tried again.
+Counting the congested gcells of run h by region shows where the overflow
+is: 9,633 of 11,175 are horizontal ones in the SRAM band, against 631 in the
+logic band and none over the partitions. Every signal pin of a data SRAM
+(267 of them: 128 data in, 128 data out, 8 address, enables and clock) lies on
+its pin edge, and the two SRAMs of a bank face each other across one 8 um
+channel, so 534 nets must climb that channel from the logic band. Its
+vertical tracks are 222 on M3, 166 on M5 and 125 on M7, 513 in all before
+the supply straps, so the channel overflows before any other net, and the
+rest of the nets spill sideways over the SRAMs on M6. The plan's 8 um pin
+channel is too narrow by the pin count alone.
+
+Next: widen the data SRAMs' pin channels to the width their pins need (about
+20 um) and take the width from the halos and the centre column, or give each
+SRAM a channel of its own, judged at global route before the detailed route
+is tried again.
 
 Sign-off of the partition
 -------------------------

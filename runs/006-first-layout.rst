@@ -130,9 +130,18 @@ is tried again.
 Sign-off of the partition
 -------------------------
 
-Run c is ``signoff run signoff/ccu_port.toml`` in full, on the layout of the
-finished column above. Its results are in the README and in
-``runs/006-signoff-ccu_port.txt``.
+Run c is ``signoff run signoff/ccu_port.toml --record`` in full, on the
+layout of the finished column above, and ends ``SIGNOFF OPEN ccu_port (not
+signed off): 25 passed; open: gatesim``. Slack passes in both modes at SS, TT
+and FF (setup +4.0 ps at SS, hold +2.6 ps at FF), and so do the electrical
+rules, routing, DRC, LVS, IR (0.33%), crossings, equivalence, coverage and
+mutants. Its first run failed the slew limit on five pins of the scan_en
+tree by 15 ps, which the ECO now repairs. The gate-level bench fails every
+run at its first cycles: the assertion in ``top_backpressure`` checks the
+congestion registers from power-up, before the core reset has reached them
+four edges after it falls. The netlists are proved equal to the RTL, so the
+fault is the assertion's, and mending it is an RTL change after freeze, with
+this run as its reason. The excerpt is in ``runs/006-signoff-ccu_port.txt``.
 
 Not run or not met
 ------------------

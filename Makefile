@@ -105,7 +105,7 @@ FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl)) $(sort $(wildcard tools/hoo
 # Environment of a layout session for level $(1), stage $(2)
 layout_env = LEVEL=$(1) BUILD_DIR=build/$(1) STAGE=$(2) THREADS=$(THREADS) \
 	SDC_FUNC=$(SDC_FUNC_$(1)) SDC_SHIFT=$(SDC_SHIFT_$(1)) MACRO_LEFS='$(MACRO_LEFS_$(1))' MACRO_LIBS='$(MACRO_LIBS_$(1))' \
-	LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(if $(DATA_CHANNEL),DATA_CHANNEL=$(DATA_CHANNEL))
 
 .PHONY: FORCE
 FORCE:
@@ -125,7 +125,7 @@ build/$(1)/synth.v: build/$(1)/synth.stamp
 build/$(1)/floorplan.stamp: build/$(1)/synth.v FORCE
 	$$(call stamp,build/$(1)/synth.v build/ccu_top/synth.v $$(SDC_FUNC_$(1)) $$(SDC_COMMON_$(1)) $$(FLOW_COMMON) \
 		flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)),\
-		$$(call synth_figures,build/ccu_top))
+		$$(call synth_figures,build/ccu_top) $$(DATA_CHANNEL))
 
 build/$(1)/floorplan.odb: build/$(1)/floorplan.stamp
 	TOP_SYNTH='$$(call synth_figures,build/ccu_top)' $$(call layout_env,$(1),floorplan) $$(call layout_cmd,flow/$(1)/floorplan.tcl,build/$(1)/floorplan.log)
@@ -495,6 +495,13 @@ scan-flush-cases: scan-flush-partition
 	done
 
 .PHONY: scan-flush scan-flush-partition scan-flush-top scan-flush-flat scan-flush-cases
+
+# Global-route trial of the placed top: overflow by region, to judge a
+# floorplan before its clock tree and detailed route (runs 006h and 006i)
+ccu_top.groute-trial: build/ccu_top/place.odb
+	$(call layout_env,ccu_top,trial) $(call layout_cmd,scripts/groute_trial.tcl,build/ccu_top/groute_trial.log)
+	python3 scripts/congestion_regions.py build/ccu_top/groute_trial.rpt build/ccu_top/floorplan.log
+.PHONY: ccu_top.groute-trial
 
 # QUEUES trial: the partition at each candidate value, synthesis only
 

@@ -254,10 +254,11 @@ fixes of S1 to S4 and to C1 to C6.
        each other across an 8 um channel, and all 534 of their signal pins
        lie on the facing edges. The channel has 513 vertical tracks on M3,
        M5 and M7 before the supply straps, so it overflows by the pin count
-       alone, and the rest spills over the SRAMs (9,633 overflowing gcells
+       alone, and the rest spills over the SRAMs (10,544 overflowing gcells
        in the SRAM band, run 006h).
      - critical
-     - Fix not yet made: the pin channels must be widened to about 20 um,
-       or each SRAM given a channel of its own, and the band's widths
+     - Fix not yet made. With 14 um channels the data SRAMs route almost
+       clean, but the centre column, narrowed to pay for them, overflows
+       instead (run 006i), so the band's widths and the outline must be
        derived again in the specification.
-     - the top's global route (runs 006g and 006h)
+     - the top's global route (runs 006g, 006h and 006i)

@@ -112,8 +112,8 @@ not help, so the pins are not the cause::
    run h, placed, pins placed again 30% of the die over capacity, up to 477%, 334769 tracks over 115%
 
 Counting the congested gcells of run h by region shows where the overflow
-is: 9,633 of 11,175 are horizontal ones in the SRAM band, against 631 in the
-logic band and none over the partitions. Every signal pin of a data SRAM
+is: 10,544 of 11,175 lie in the SRAM band, most of them horizontal ones
+beside the centre column, and none over the partitions. Every signal pin of a data SRAM
 (267 of them: 128 data in, 128 data out, 8 address, enables and clock) lies on
 its pin edge, and the two SRAMs of a bank face each other across one 8 um
 channel, so 534 nets must climb that channel from the logic band. Its
@@ -122,10 +122,29 @@ the supply straps, so the channel overflows before any other net, and the
 rest of the nets spill sideways over the SRAMs on M6. The plan's 8 um pin
 channel is too narrow by the pin count alone.
 
-Next: widen the data SRAMs' pin channels to the width their pins need (about
-20 um) and take the width from the halos and the centre column, or give each
-SRAM a channel of its own, judged at global route before the detailed route
-is tried again.
+Run i widened the data SRAMs' pin channels from 8 to 14 um (897 vertical
+tracks) and took the 48 um from the centre column, which shrank from 125 to
+77 um (``make ccu_top.place DATA_CHANNEL=14`` and ``make
+ccu_top.groute-trial``, placed and routed globally like run h). Overflowing
+gcells by region of each floorplan, with the tracks they lack, as
+``scripts/congestion_regions.py`` counts them:
+
+================================= ================ ================
+region                            run h (8 um)     run i (14 um)
+================================= ================ ================
+SRAM band, beside the centre      8,927 (37,294)   686 (2,336)
+SRAM band, centre column          1,617 (4,767)    11,101 (62,414)
+logic band, beside the centre     327 (799)        460 (1,019)
+logic band, centre column         304 (591)        6,044 (26,095)
+partition row                     0 (0)            129 (166)
+================================= ================ ================
+
+The data SRAMs' channels are then nearly clean, which confirms the cause, and
+the overflow moves to the narrowed centre column, where the link SRAMs'
+8 um channels, the walkers, the written bits and the drain buffers meet. Next:
+14 um data channels with a centre column at least as wide as before, which
+needs a wider outline than the row of partitions gives (about 48 um more),
+or fewer cells in the centre, judged at global route.
 
 Sign-off of the partition
 -------------------------

@@ -36,3 +36,4 @@ run,level,stage,rtl,queues,synth_cells,placed_cells,utilization_pct,wns_ps,tns_p
 006f,ccu_top,cts,ded95f3,46,98280,178432,67.0,-154.6,-59381.7,-80.1,,,,006-first-layout.rst
 006g,ccu_top,groute,ded95f3,46,98280,178432,67.0,,,,32% of die over capacity,,,006-first-layout.rst
 006h,ccu_top,groute,ded95f3 with pins placed again,46,98280,136808,62.7,,,,30% of die over capacity,,,006-first-layout.rst
+006i,ccu_top,groute,ded95f3 with 14 um data SRAM pin channels (scratch floorplan),46,98280,135777,62.1,-143.3,,,29% of die over capacity (centre column),,,006-first-layout.rst

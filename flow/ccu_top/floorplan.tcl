@@ -60,6 +60,11 @@ for {set port 0} {$port < $plan(partitions)} {incr port} {
 # gap between the two pairs of columns keeps rows for the clock trunk and
 # the cong_vec registers.
 set pin_channel 8.0
+# The data SRAMs' channel may be set apart for a trial (DATA_CHANNEL, run 006i)
+set data_channel $pin_channel
+if {[info exists ::env(DATA_CHANNEL)] && $::env(DATA_CHANNEL) ne ""} {
+  set data_channel $::env(DATA_CHANNEL)
+}
 set pair_gap 2.0
 set centre_gap 20.0
 set core_top [microns [[$block getCoreArea] yMax]]
@@ -106,7 +111,7 @@ set cluster_end $x
 # buffers are placed. The outer pairs keep 8 um from the core edges, so that
 # the ring and scan pins on M4 along the west edge can turn up before the
 # SRAMs' M4 blockage.
-set bank_width [expr {2 * $data_width + $pin_channel}]
+set bank_width [expr {2 * $data_width + $data_channel}]
 set pair_width [expr {2 * $bank_width + $pair_gap}]
 set edge_gap 8.0
 set pair_x(0) [snap_up [expr {$margin + $edge_gap}] $plan(site)]
@@ -122,7 +127,7 @@ for {set pair 0} {$pair < $plan(banks) / 2} {incr pair} {
     place_macro -macro_name [$sram($bank,lo) getName] -location [list $x $sram_y] -orientation MY -exact
     set channel_x($bank) [expr {$x + $data_width}]
     place_macro -macro_name [$sram($bank,hi) getName] \
-      -location [list [expr {$channel_x($bank) + $pin_channel}] $sram_y] -orientation R0 -exact
+      -location [list [expr {$channel_x($bank) + $data_channel}] $sram_y] -orientation R0 -exact
     set x [expr {$x + $bank_width + $pair_gap}]
   }
 }
@@ -201,7 +206,7 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
 set channels {}
 for {set bank 0} {$bank < $plan(banks)} {incr bank} {
-  lappend channels [list $channel_x($bank) [expr {$channel_x($bank) + $pin_channel}]]
+  lappend channels [list $channel_x($bank) [expr {$channel_x($bank) + $data_channel}]]
 }
 foreach link_channel $link_channels {
   lappend channels [list $link_channel [expr {$link_channel + $pin_channel}]]

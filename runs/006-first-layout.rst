@@ -124,8 +124,9 @@ channel is too narrow by the pin count alone.
 
 Run i widened the data SRAMs' pin channels from 8 to 14 um (897 vertical
 tracks) and took the 48 um from the centre column, which shrank from 125 to
-77 um (``make ccu_top.place DATA_CHANNEL=14`` and ``make
-ccu_top.groute-trial``, placed and routed globally like run h). Overflowing
+77 um. It was placed and routed globally like run h, on a scratch copy of
+the floorplan script with the change that the trial setting now makes
+(``make ccu_top.place DATA_CHANNEL=14``, then ``make ccu_top.groute-trial``). Overflowing
 gcells by region of each floorplan, with the tracks they lack, as
 ``scripts/congestion_regions.py`` counts them:
 

@@ -14,7 +14,7 @@ The first trees (run a) came out clean (core_clk 104 to 109 ps at SS, rx_clk
 91 to 96 ps), but hold repair in shift could not finish. The shift
 constraints then had one clock on the three clock pins with 40 ps of hold
 uncertainty, so every one of the 9,000 chain links needed padding. Repair
-stopped at its buffer limit with 5,551 hold buffers (7.4% of cell area) and
+stopped with 5,551 hold buffers (7.4% of cell area) and
 WHS still at -87 ps. Run b gave each pin a clock of its own, related, with the
 extra 30 ps only between them, which is what the top's 30 ps match at the
 pins allows. Chain links within a tree then need nothing for the spread::

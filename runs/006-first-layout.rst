@@ -64,7 +64,11 @@ multiplexer's output came 1,021 ps late in shift. The shift constraints give
 each tree a clock at its multiplexer, because the trees are never balanced
 to each other in shift, and paths between them are bounded by the shift
 period with their hold left to the lockup latches. Synthesis keeps each
-multiplexer as a module of its own so that the constraints can name it.
+multiplexer as a module of its own so that the constraints can name it. The
+early sign-off refuses that bound (``set_max_delay: 10 (at most 0.7407)``),
+and a trial with one core period in its place left paths at -4,185 ps after
+the clock tree, not yet traced, so the shift period stays and the miss is
+listed.
 
 The SRAM clock pins were first taken off the tree and hung by hand on the
 leaf nets beside their banks. Run d tapped the input net of the nearest leaf

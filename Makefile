@@ -93,6 +93,10 @@ MACRO_LEFS_ccu_top := $(SRAM_LEFS) $(PORT)/ccu_port.lef
 MACRO_LIBS_ccu_port :=
 MACRO_LIBS_ccu_top := $(SRAM_LIBS) $(PORT)/ccu_port_SS.lib
 
+# The top's own band and channel figures
+FLOORPLAN_FILES_ccu_port :=
+FLOORPLAN_FILES_ccu_top := flow/ccu_top/band.tcl
+
 # Stage stamps
 
 # $(1): files, $(2): settings. The stamp is rewritten only when the hash of
@@ -124,7 +128,7 @@ build/$(1)/synth.v: build/$(1)/synth.stamp
 
 build/$(1)/floorplan.stamp: build/$(1)/synth.v FORCE
 	$$(call stamp,build/$(1)/synth.v build/ccu_top/synth.v $$(SDC_FUNC_$(1)) $$(SDC_COMMON_$(1)) $$(FLOW_COMMON) \
-		flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)),\
+		flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $$(FLOORPLAN_FILES_$(1)) $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)),\
 		$$(call synth_figures,build/ccu_top) $$(DATA_CHANNEL))
 
 build/$(1)/floorplan.odb: build/$(1)/floorplan.stamp
@@ -208,7 +212,7 @@ $(1).check: build/$(1)/floorplan.odb build/$(1)/place.odb
 	for stage in floorplan place ; do \
 		$$(call layout_env,$(1),check) CHECK_STAGE=$$$$stage \
 		$$(call viewer_cmd,scripts/check_floorplan.tcl,build/$(1)/check_$$$$stage.log) ; status=$$$$? ; \
-		grep -E '^(PASS|FAIL|[0-9]+ passed)' build/$(1)/check_$$$$stage.log ; \
+		grep -E '^(PASS|FAIL|LISTED|[0-9]+ passed)' build/$(1)/check_$$$$stage.log ; \
 		test $$$$status -eq 0 || exit 1 ; \
 	done
 

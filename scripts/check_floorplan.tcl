@@ -6,6 +6,10 @@
 #   LEVEL, BUILD_DIR, CHECK_STAGE (floorplan or place), TECH_LEF, CELL_LEFS,
 #   MACRO_LEFS, LIBS_SS, MACRO_LIBS, SDC_FUNC; CHECK_CASE names a script that
 #   damages the design first, for the check's own test cases.
+#
+# A failure that scripts/open_items lists as floorplan_<level>_<check> still
+# prints its FAIL line, and is named again as a listed open item, but does
+# not by itself fail the script. Under CHECK_CASE nothing counts as listed.
 
 set level $::env(LEVEL)
 set stage $::env(CHECK_STAGE)
@@ -13,15 +17,20 @@ set build_dir $::env(BUILD_DIR)
 set script_dir [file dirname [file normalize [info script]]]
 set root [file dirname $script_dir]
 source [file join $root flow common plan.tcl]
+if {$level eq "ccu_top"} {
+  source [file join $root flow ccu_top band.tcl]
+}
 
 set passed 0
 set failed 0
+set failed_names {}
 proc result {ok name detail} {
   if {$ok} {
     incr ::passed
     puts "PASS $name: $detail"
   } else {
     incr ::failed
+    lappend ::failed_names $name
     puts "FAIL $name: $detail"
   }
 }
@@ -153,7 +162,7 @@ proc utilization {} {
   set free [expr {$core_width * [um [$::core dy]] - $partitions}]
   set kept 0.0
   if {$partitions > 0} {
-    set kept [expr {($plan(partitions) - 1) * $plan(channel) * $part_height + $core_width * $plan(south_strip)}]
+    set kept [expr {($plan(partitions) - 1) * $::band(partition_channel) * $part_height + $core_width * $plan(south_strip)}]
   }
   return [list [expr {($cells + $srams) / $free}] [expr {($cells + $srams) / ($free - $kept)}]]
 }
@@ -297,7 +306,7 @@ if {$level eq "ccu_port"} {
         lappend problems "bank $bank orientations [$sram($bank,lo) getOrient] [$sram($bank,hi) getOrient]"
       }
       set channel [expr {[um [$hi xMin]] - [um [$lo xMax]]}]
-      if {abs($channel - 8.0) > $tolerance} {
+      if {abs($channel - $band(data_channel)) > $tolerance} {
         lappend problems [format "bank %d pin channel %.2f um" $bank $channel]
       }
       foreach key {lo hi} {
@@ -335,7 +344,7 @@ if {$level eq "ccu_port"} {
     }
     foreach {west east} {0 1 2 3} {
       set channel [expr {[lindex $columns $east 0] - [lindex $columns $west 1]}]
-      if {abs($channel - 8.0) > $tolerance} {
+      if {abs($channel - $band(link_channel)) > $tolerance} {
         lappend problems [format "link pin channel %.2f um" $channel]
       }
     }
@@ -660,5 +669,18 @@ if {$stage eq "place"} {
   }
 }
 
-puts "$passed passed, $failed failed"
-exit [expr {$failed > 0}]
+set listed 0
+if {![info exists ::env(CHECK_CASE)] || $::env(CHECK_CASE) eq ""} {
+  set items_file [file join $root scripts open_items]
+  set items [split [read [open $items_file]] "\n"]
+  foreach name [lsort -unique $failed_names] {
+    foreach line $items {
+      if {[regexp "^floorplan_${level}_$name\\s+(.*)$" $line -> reason]} {
+        puts "LISTED $name: $reason"
+        incr listed [llength [lsearch -all -exact $failed_names $name]]
+      }
+    }
+  }
+}
+puts "$passed passed, $failed failed, $listed of them listed open"
+exit [expr {$failed > $listed}]

@@ -1,5 +1,6 @@
 # Top: outline, partitions, SRAM band, keep-outs, pins, taps, power grid and scan flops
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] band.tcl]
 
 read_verilog $build_dir/synth.v
 link_design $top_name
@@ -24,22 +25,22 @@ foreach {name size} [list fakeram_256x128 $plan(data_sram) fakeram7_256x32 $plan
 lassign $plan(data_sram) data_width data_height
 lassign $plan(link_sram) link_width link_height
 
-# Outline from the partition's abstract
+# Outline from the partition's abstract and the band's channels
 set port_master [$db findMaster ccu_port]
 set part_width [microns [$port_master getWidth]]
 set part_height [microns [$port_master getHeight]]
-lassign [top_outline $part_width $part_height] width height band
+lassign [band_outline $part_width $part_height] width height logic_band
 set margin $plan(top_margin)
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 source $platform/openRoad/make_tracks.tcl
 level_settings
 puts [format "die %.3f x %.3f um, partitions %.3f x %.3f um, logic band %.2f um" \
-  $width $height $part_width $part_height $band]
+  $width $height $part_width $part_height $logic_band]
 
 # Partitions in a row along the south edge, port N above its own PCS pins
 set part_y [expr {$margin + $plan(south_strip)}]
-set part_pitch [expr {$part_width + $plan(channel)}]
+set part_pitch [expr {$part_width + $band(partition_channel)}]
 for {set port 0} {$port < $plan(partitions)} {incr port} {
   set inst [$block findInst u_port_$port]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne "ccu_port"} {
@@ -59,14 +60,14 @@ for {set port 0} {$port < $plan(partitions)} {incr port} {
 # face each other in pairs across pin channels, as the data SRAMs do. The
 # gap between the two pairs of columns keeps rows for the clock trunk and
 # the cong_vec registers.
-set pin_channel 8.0
-# The data SRAMs' channel may be set apart for a trial (DATA_CHANNEL, run 006i)
-set data_channel $pin_channel
+set pin_channel $band(link_channel)
+# The data SRAMs' channel may be set apart for a trial (DATA_CHANNEL)
+set data_channel $band(data_channel)
 if {[info exists ::env(DATA_CHANNEL)] && $::env(DATA_CHANNEL) ne ""} {
   set data_channel $::env(DATA_CHANNEL)
 }
-set pair_gap 2.0
-set centre_gap 20.0
+set pair_gap $band(pair_gap)
+set centre_gap $band(centre_gap)
 set core_top [microns [[$block getCoreArea] yMax]]
 set sram_y [expr {$core_top - $plan(sram_band)}]
 
@@ -108,12 +109,11 @@ set cluster_end $x
 # Data pairs, banks back to back in bank order. The inner pairs stand against
 # the outer ones, so the rest of the band widens the centre column on both
 # sides of the link SRAMs, where the walkers, the written bits and the drain
-# buffers are placed. The outer pairs keep 8 um from the core edges, so that
-# the ring and scan pins on M4 along the west edge can turn up before the
-# SRAMs' M4 blockage.
+# buffers are placed. The outer pairs keep only their halo from the core
+# edges; the ring and scan pins on the west edge stay below the band.
 set bank_width [expr {2 * $data_width + $data_channel}]
 set pair_width [expr {2 * $bank_width + $pair_gap}]
-set edge_gap 8.0
+set edge_gap $band(edge_gap)
 set pair_x(0) [snap_up [expr {$margin + $edge_gap}] $plan(site)]
 set pair_x(1) [expr {$pair_x(0) + $pair_width + $pair_gap}]
 set pair_x(3) [snap_down [expr {$width - $margin - $edge_gap - $pair_width}] $plan(site)]
@@ -138,14 +138,14 @@ foreach key [array names sram] {
 }
 
 # Keep-outs: a 2 um halo round every SRAM, and the pin channels kept for wires
-set halo 2.0
+set halo $band(halo)
 foreach key [array names sram] {
   set box [$sram($key) getBBox]
   create_blockage -region [list [expr {[microns [$box xMin]] - $halo}] [expr {[microns [$box yMin]] - $halo}] \
     [expr {[microns [$box xMax]] + $halo}] [expr {[microns [$box yMax]] + $halo}]]
 }
 for {set bank 0} {$bank < $plan(banks)} {incr bank} {
-  create_blockage -region [list $channel_x($bank) $sram_y [expr {$channel_x($bank) + $pin_channel}] \
+  create_blockage -region [list $channel_x($bank) $sram_y [expr {$channel_x($bank) + $data_channel}] \
     [expr {$sram_y + $plan(sram_band)}]]
 }
 foreach link_channel $link_channels {
@@ -158,7 +158,7 @@ foreach link_channel $link_channels {
 # out, and let repair and legalization put buffers there.
 set part_top [expr {$part_y + $part_height}]
 for {set port 1} {$port < $plan(partitions)} {incr port} {
-  create_blockage -soft -region [list [expr {$part_x($port) - $plan(channel)}] $part_y $part_x($port) $part_top]
+  create_blockage -soft -region [list [expr {$part_x($port) - $band(partition_channel)}] $part_y $part_x($port) $part_top]
 }
 create_blockage -soft -region [list $margin $margin [expr {$width - $margin}] $part_y]
 
@@ -197,7 +197,8 @@ place_pin -pin_name core_clk -layer M5 -location [list $centre $height] -pin_siz
   -force_to_die_boundary
 set_io_pin_constraint -pin_names [concat [pin_names cong_vec*] [pin_names core_rst_n]] \
   -region top:[span [expr {$centre - 12}] [expr {$centre + 12}]]
-set_io_pin_constraint -pin_names [concat [pin_names ring_*] [pin_names scan_*]] -region left:*
+set_io_pin_constraint -pin_names [concat [pin_names ring_*] [pin_names scan_*]] \
+  -region left:[span [expr {$margin + $plan(south_strip)}] [expr {$sram_y - $halo - 2.0}]]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks \
   -corner_avoidance 2.0
 

@@ -19,6 +19,67 @@ global_placement -skip_io -timing_driven -routability_driven -density $density
 buffer_ports -inputs -outputs
 source [file join [file dirname [info script]] .. common port_buffers.tcl]
 
+# A north pin above an SRAM, its halo or a pin channel has no row near it, and
+# legalization put its buffer in the centre column or beside the band, from
+# where its net ran sideways over the SRAMs on M6, the only horizontal layer
+# free there (run 006h). Such buffers go to the logic band's upper edge
+# under their pin, and their nets climb over the SRAMs on M5 and M7.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set band_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "ccu_port"} {
+    set band_bottom [expr {min($band_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set top_rows {}
+set below_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $band_bottom} {
+    if {[$box yMax] >= [$core yMax] - 2 * $dbu} {
+      lappend top_rows [list [$box xMin] [$box xMax]]
+    }
+  } elseif {[$box yMax] > $band_bottom - 6 * $dbu} {
+    lappend below_rows [$box yMin]
+  }
+}
+if {[llength $below_rows] == 0} {
+  error "no rows under the SRAM band"
+}
+set below_y [lindex [lsort -integer -decreasing $below_rows] 0]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  if {[$box yMax] < [[$block getDieArea] yMax]} {
+    continue
+  }
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set near 0
+  foreach span $top_rows {
+    if {$pin_x >= [lindex $span 0] - 2 * $dbu && $pin_x <= [lindex $span 1] + 2 * $dbu} {
+      set near 1
+    }
+  }
+  if {$near} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(input|output)[0-9]+$|^port_buffer_} [$inst getName]]} {
+      $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $below_y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+}
+puts "north port buffers moved under the band: $moved"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

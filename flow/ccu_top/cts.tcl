@@ -45,6 +45,13 @@ clock_tree_synthesis -clk_nets $scan_net -root_buf BUFx12f_ASAP7_75t_L \
 
 estimate_parasitics -placement
 read_modes
+
+# Hold repair at the top pads the partitions' rx pins (the partition's own
+# rx insertion sits in its views' hold times) and the scan chains' SI
+# inputs. The kit's delay cells HB1xp67 to HB4xp67 give several times the
+# delay of a BUFx2 for their area; the platform's *xp* pattern bars them
+# with its weak gates, so they are let back in here.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] -filter "direction == input"]
 report_checks -path_delay min_max -to $sram_pins -group_path_count 5 -format full_clock_expanded \
   -digits 1 > $build_dir/cts_sram.rpt

@@ -97,6 +97,9 @@ MACRO_LIBS_ccu_top := $(SRAM_LIBS) $(PORT)/ccu_port_SS.lib
 FLOORPLAN_FILES_ccu_port :=
 FLOORPLAN_FILES_ccu_top := flow/ccu_top/band.tcl
 
+# A level's own script of a stage, where it has one, else the common one
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
+
 # Stage stamps
 
 # $(1): files, $(2): settings. The stamp is rewritten only when the hash of
@@ -155,18 +158,18 @@ build/$(1)/cts.odb: build/$(1)/cts.stamp
 
 build/$(1)/route.stamp: build/$(1)/cts.odb FORCE
 	$$(call stamp,build/$(1)/cts.odb $$(SDC_$(1)) $$(FLOW_COMMON) \
-		flow/$(1)/setup.tcl $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)))
+		flow/$(1)/setup.tcl $$(wildcard flow/$(1)/route.tcl) $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)))
 
 build/$(1)/route.odb: build/$(1)/route.stamp
-	CORNERS='$$(REPAIR_CORNERS)' $$(call layout_env,$(1),route) $$(call layout_cmd,flow/common/route.tcl,build/$(1)/route.log)
+	CORNERS='$$(REPAIR_CORNERS)' $$(call layout_env,$(1),route) $$(call layout_cmd,$$(call stage_script,$(1),route),build/$(1)/route.log)
 	grep -E '^(wns|tns|whs|ths|utilization|cells|router)' build/$(1)/route.log
 
 build/$(1)/eco.stamp: build/$(1)/route.odb FORCE
 	$$(call stamp,build/$(1)/route.odb $$(SDC_$(1)) $$(FLOW_COMMON) \
-		flow/$(1)/setup.tcl $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)))
+		flow/$(1)/setup.tcl $$(wildcard flow/$(1)/eco.tcl) $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)))
 
 build/$(1)/eco.odb: build/$(1)/eco.stamp
-	CORNERS='$$(REPAIR_CORNERS)' $$(call layout_env,$(1),eco) $$(call layout_cmd,flow/common/eco.tcl,build/$(1)/eco.log)
+	CORNERS='$$(REPAIR_CORNERS)' $$(call layout_env,$(1),eco) $$(call layout_cmd,$$(call stage_script,$(1),eco),build/$(1)/eco.log)
 	grep -E '^(wns|tns|whs|ths|cells)' build/$(1)/eco.log
 
 build/$(1)/final.stamp: build/$(1)/eco.odb FORCE
@@ -259,12 +262,16 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 $(PORT)/abstract.stamp: $(PORT)/final.odb FORCE
 	$(call stamp,$(PORT)/final.odb $(SDC_VIEWS_ccu_port) $(SDC_FUNC_ccu_port) $(SDC_COMMON_ccu_port) \
-		flow/common/setup.tcl flow/common/abstract.tcl)
+		flow/common/setup.tcl flow/common/abstract.tcl scripts/abstract_pin_access.py)
 
+# The abstract's obstruction is notched round the pins, where the top's
+# router reaches them
 $(PORT_VIEWS) &: $(PORT)/abstract.stamp
 	$(foreach corner,$(PORT_CORNERS),\
 		$(call layout_env,ccu_port,abstract) CORNER=$(corner) SDC_VIEWS=$(SDC_VIEWS_ccu_port) \
 		$(call layout_cmd,flow/common/abstract.tcl,$(PORT)/abstract_$(corner).log) &&) true
+	python3 scripts/abstract_pin_access.py --lef $(PORT)/ccu_port.lef --out $(PORT)/ccu_port.notched.lef
+	mv $(PORT)/ccu_port.notched.lef $(PORT)/ccu_port.lef
 
 ccu_port.abstract: $(PORT_VIEWS)
 .PHONY: ccu_port.abstract

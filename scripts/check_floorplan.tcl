@@ -278,6 +278,59 @@ if {$level eq "ccu_port"} {
     result [expr {[llength $problems] == 0}] partitions "[llength $partitions] in a row, [lrange $problems 0 3]"
   }
 
+  # Pins of the partitions and SRAMs on the top's tracks: each signal pin's
+  # centre lies on a track of its layer, across the layer's direction, or the
+  # top's router has no way into it
+  check pin_tracks {
+    set problems {}
+    set pins 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock]} {
+        continue
+      }
+      set orient [$inst getOrient]
+      if {$orient ni {R0 MY}} {
+        lappend problems "[$inst getName] is $orient"
+        continue
+      }
+      set box [$inst getBBox]
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach mpin [$mterm getMPins] {
+          foreach geometry [$mpin getGeometry] {
+            set layer [$geometry getTechLayer]
+            set grid [$block findTrackGrid $layer]
+            if {$grid eq "NULL"} {
+              lappend problems "no tracks on [$layer getName]"
+              continue
+            }
+            if {[$layer getDirection] eq "VERTICAL"} {
+              set local [expr {([$geometry xMin] + [$geometry xMax]) / 2}]
+              if {$orient eq "MY"} {
+                set centre [expr {[$box xMax] - $local}]
+              } else {
+                set centre [expr {[$box xMin] + $local}]
+              }
+              set tracks [$grid getGridX]
+            } else {
+              set centre [expr {[$box yMin] + ([$geometry yMin] + [$geometry yMax]) / 2}]
+              set tracks [$grid getGridY]
+            }
+            incr pins
+            if {[lsearch -exact -integer -sorted $tracks $centre] < 0} {
+              lappend problems "[$inst getName]/[$mterm getName] off the [$layer getName] tracks"
+            }
+          }
+        }
+      }
+    }
+    result [expr {$pins > 0 && [llength $problems] == 0}] pin_tracks \
+      "$pins pins of partitions and SRAMs, [llength $problems] off their tracks: [lrange $problems 0 3]"
+  }
+
   # SRAM band: facing data pairs across the pin channel, banks in order with
   # bank b near partition b, flush with the north edge; the link SRAMs two to
   # a column in the centre column, the columns facing in pairs across pin

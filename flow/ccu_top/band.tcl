@@ -11,22 +11,37 @@ set band(data_channel) 14.0
 set band(link_channel) 8.0
 
 # The wider data channels take 48 um from the band. The plain channels
-# between partitions are widened to 12 um at most (222 sites), and the outer
+# between partitions are widened to 12 um at most, and the outer
 # data pairs stand 2 um (their halo) from the core edges, with the ring and
 # scan pins kept below the band, so that the centre column stays near the
 # 125 um that the 8 um channels left it.
-set band(partition_channel) 11.988
+set band(partition_channel) 11.952
 set band(edge_gap) 2.0
 set band(pair_gap) 2.0
 set band(centre_gap) 20.0
 set band(halo) 2.0
 
+# The partition's signal pins are stubs on M3 and M5 at its north and south
+# edges, and the top's router reaches them only along their own tracks. The
+# partitions therefore stand on the common grid of the M3 pitch (36 nm) and
+# the M5 pitch (48 nm), with the same track offsets as inside the partition:
+# the first at the margin rounded up to 144 nm, the pitch of the row a
+# multiple of it (53.568 + 11.952 = 65.520 um). Half a pitch off, no pin of
+# the row had an access point (run 007).
+set band(pin_grid) 0.144
+
+proc band_first_x {} {
+  global plan band
+  return [snap_up $plan(top_margin) $band(pin_grid)]
+}
+
 # Die and logic band around partitions of the given outline, at the plan's
 # aspect ratio, with the top's own partition channels
 proc band_width {part_width} {
   global plan band
-  return [expr {$plan(partitions) * $part_width + ($plan(partitions) - 1) * $band(partition_channel) \
-    + 2 * $plan(top_margin)}]
+  set row_end [expr {[band_first_x] + $plan(partitions) * $part_width + ($plan(partitions) - 1) * $band(partition_channel)}]
+  # The core is a whole number of sites wide and must hold the row
+  return [expr {$plan(top_margin) + [snap_up [expr {$row_end - $plan(top_margin)}] $plan(site)] + $plan(top_margin)}]
 }
 
 proc band_outline {part_width part_height} {

@@ -46,7 +46,7 @@ for {set port 0} {$port < $plan(partitions)} {incr port} {
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne "ccu_port"} {
     error "u_port_$port is not a ccu_port"
   }
-  set part_x($port) [expr {$margin + $port * $part_pitch}]
+  set part_x($port) [expr {[band_first_x] + $port * $part_pitch}]
   place_macro -macro_name u_port_$port -location [list $part_x($port) $part_y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
 }
@@ -69,7 +69,12 @@ if {[info exists ::env(DATA_CHANNEL)] && $::env(DATA_CHANNEL) ne ""} {
 set pair_gap $band(pair_gap)
 set centre_gap $band(centre_gap)
 set core_top [microns [[$block getCoreArea] yMax]]
-set sram_y [expr {$core_top - $plan(sram_band)}]
+# The SRAMs' signal pins are M4 stubs on their pin edges, centred 12 nm
+# above a multiple of 48 nm from their origin, as the top's M4 tracks are
+# from the die's. The band stands on the 48 nm grid, so that every pin lies
+# on a track; 6 nm off it, the link SRAMs' pins had no access point for the
+# router (run 007).
+set sram_y [snap_down [expr {$core_top - $plan(sram_band)}] 0.048]
 
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

@@ -2,10 +2,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 open_stage floorplan
 
-# Target density 0.15 over the utilization. The walkers, the written bits,
+# Target density 0.05 over the utilization. The walkers, the written bits,
 # the link-write lookup and the drain buffers all want the centre column, and
 # at the average density they spread 150 um along the band, off the link loop.
-set density [expr {[lindex [utilization] 0] + 0.15}]
+# At 0.15 over, the detailed route of the centre of the logic band diverged
+# (run 007); 0.05 over cut the global route's tracks over 115% by a fifth at
+# the same placed slack.
+set density [expr {[lindex [utilization] 0] + 0.05}]
 
 # First placement only orders the scan chains
 global_placement -skip_io -density $density

@@ -1,6 +1,9 @@
 include = "signoff/ccu_top.limits.toml"
 design = "design.json"
 
+# The top is large: every tool of the sign-off gets three times its time-out
+patience = 3
+
 # SRAMs of the parking buffer, simulated by their own models
 
 [[macro]]

@@ -76,10 +76,11 @@ SDC_VIEWS_ccu_port ?= constraints/ccu_port.views.sdc
 SDC_COMMON_ccu_port := constraints/ccu_port.common.sdc
 SDC_COMMON_ccu_top := constraints/ccu_top.common.sdc
 
-# The last stage that each level reaches, whose netlist the equivalence
-# check takes. The top's routing does not close yet (run 006).
+# The stage of each level whose netlist the equivalence check in CI takes:
+# the partition's last, and the top's detailed route, the last stage that CI
+# runs at the top (run 007)
 EQUIV_STAGE_ccu_port := final
-EQUIV_STAGE_ccu_top := cts
+EQUIV_STAGE_ccu_top ?= route
 
 # Repairs after placement time both modes at the slow and fast corners
 REPAIR_CORNERS := SS FF

@@ -28,9 +28,11 @@ repair_timing -setup -skip_buffer_removal -setup_margin 10 -repair_tns 50 -max_b
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 detailed_placement
 
-# Sound wires are kept, and only the nets that changed are routed again
+# Sound wires are kept, and only the nets that changed are routed again.
+# Fifteen minutes: the route's own violations in the centre are not the
+# ECO's to mend (run 007)
 global_route -allow_congestion
-detailed_route -output_drc $build_dir/eco_drc.rpt -droute_time_limit 1800
+detailed_route -output_drc $build_dir/eco_drc.rpt -droute_time_limit 900
 extract_parasitics -for_timing -ext_model_file $rc_rules
 report_stage eco
 report_hold eco

@@ -6,12 +6,13 @@ by working concrete cases through it and recomputing its budgets. Only faults
 shown with a failing case were kept. The findings of that review are R1 to
 R10, and the five cases of a second review of the plan are S1 to S5. Rows C1
 to C5 record the changes this design made to the plan beyond those fixes,
-and C6 a change that placed timing asked for later.
+and C6 to C11 changes and faults that placement, the clock trees and routing
+brought up later.
 
 Changes that alter the architecture get the same review as the plan. Where a
 row says "review of the change: not yet done", nobody but its author has
 looked at the change, and it still awaits that review. This applies to the
-fixes of S1 to S4 and to C1 to C6.
+fixes of S1 to S4 and to C1 to C10.
 
 .. list-table::
    :header-rows: 1
@@ -257,8 +258,38 @@ fixes of S1 to S4 and to C1 to C6.
        alone, and the rest spills over the SRAMs (10,544 overflowing gcells
        in the SRAM band, run 006h).
      - critical
-     - Fix not yet made. With 14 um channels the data SRAMs route almost
-       clean, but the centre column, narrowed to pay for them, overflows
-       instead (run 006i), so the band's widths and the outline must be
-       derived again in the specification.
-     - the top's global route (runs 006g, 006h and 006i)
+     - Change: the data SRAMs' pin channels are 14 um, and the outline is
+       derived again round a row with 11.952 um channels between
+       partitions, so that the centre column keeps 116.7 um
+       (``doc/plan.rst``, The routed top's band). The overflow of the SRAM
+       band's channels is gone (run 007). Review of the change: not yet
+       done.
+     - the top's global route (runs 006g, 006h, 006i and 007)
+   * - C10
+     - Found at the top's detailed route: no pin of a partition or of a
+       link SRAM had an access point (9,912 and 4,832 pins). The
+       partition's abstract covered M1 to M5 whole, over its own pin stubs,
+       and the partitions and SRAMs stood half a pitch and 6 nm off the
+       top's tracks (run 007).
+     - critical
+     - Change: the abstract is notched round each pin on its layer, the
+       partitions stand on the 144 nm grid of the M3 and M5 pitches, and the
+       SRAM band on the 48 nm M4 grid. The floorplan check holds every such
+       pin to a track. Review of the change: not yet done.
+     - the floorplan check (``pin_tracks``), the top's detailed route (run
+       007)
+   * - C11
+     - Found at the top's detailed route: the centre of the logic band and
+       of the centre column asks for more tracks than it has. The write
+       crossbar takes every park queue's 256-bit head register to the
+       select of five banks, and those wires, with the egress and drain
+       buses, meet there. With a fifth of the tracks held back for pin
+       access and vias, the global route of the placed top lacks 126,539
+       tracks, 65,651 of them in the centre of the logic band, and the
+       detailed route ends with violations (run 007).
+     - critical
+     - Fix not yet made. It needs fewer wires through the centre (banks fed
+       from registers of their own under them, or park queues placed under
+       the banks that they write most) or more logic band, which the 1.6:1
+       outline gives only with a wider row.
+     - the top's detailed route (run 007)

@@ -150,8 +150,78 @@ slew and load, 342 for setup and 16,159 for hold; its reroute of fifteen
 minutes at most ended after two rounds. Fill and the GDS merge then ran as
 at the partition (``build/ccu_top/final.gds``, 593 MB).
 
+Sign-off of the top
+-------------------
+
+``signoff run signoff/ccu_top.toml --record -j 2`` was started in full on the
+finished layout from 13:31, with ``patience = 3`` for the top's size. The
+work on run 007 stopped before the run did, so its verdict was not reached:
+these are the checks that it had reported by then, in its own words (excerpt in
+``runs/007-signoff-ccu_top.txt``)::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  design       14 of 14 items passed, 72 s
+   PASS  structure    7 of 7 items passed, 74 s
+   PASS  equiv        6 of 6 items passed, 845 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  rtl          6 of 6 items passed, 1624 s
+   PASS  bench        33 of 33 items passed, 1948 s
+   PASS  coverage     8 of 8 items passed, 1964 s
+   PASS  crossings    9 of 9 items passed, 2020 s
+   FAIL  gatesim      0 of 24 items passed, 2420 s
+   FAIL  lvs          6 of 7 items passed, 2425 s
+   PASS  placement    4 of 4 items passed, 2568 s
+   PASS  grid         7 of 7 items passed, 3268 s
+   PASS  macros       15 of 15 items passed, 7089 s
+   PASS  power        20 of 20 items passed, 7606 s
+   FAIL  electrical   1 of 13 items passed, 8881 s
+   PASS  parasitics   3 of 3 items passed, 8897 s
+   OPEN  slack        30 of 42 items passed, 8902 s
+   PASS  corners      11 of 11 items passed, 8902 s
+
+The slack check reads the ``ccu_top:slack`` row of ``signoff/pending`` and
+counts its misses as open: setup WNS -446.8 ps at SS in functional mode
+(8,021 of 80,333 ends, worst from ``u_park_queue_5.head_hold[16]`` to
+``u_bank_3.u_data_lo`` write data), -152.3 ps at TT and -31.9 ps at FF;
+output setup -259.7 ps at SS on the drain ports; hold -38.4 ps at FF
+(1,882 ends, the worst on an SI input of a scan chain) and -0.7 ps at SS in
+both modes. The top's static IR check had not reported; the solver's log
+of its VDD net shows a worst-case drop of 27.3 mV (3.90% of 0.70 V, above
+the specification's 3% for both levels together), and VSS was still being
+solved. The partition's drop, from ``make ccu_port.ir`` on its unchanged
+layout, is 0.33% on VDD and 0.26% on VSS, so the summed drop (``make
+ir-drop``) could not be formed from a whole report of the top. The gate-level bench fails
+at time 0 from every start on the partition's own assertion
+``a_pick_one_hot`` in ``port_drain``, before the core reset has reached it.
+LVS traces 1,738 shorts in the GDS, VDD to VSS among them, which is the
+route's own count of shorts seen through the layout. The electrical check
+finds slew over the limit at 184 pins at SS (worst 882 ps at a bank's read
+register against 320 ps) and capacitance over the limit at 17 drivers.
+
+By 17:10 the DRC had checked 272 of the 350 windows into which it cuts the
+593 MB GDS (about a window a minute while other runs shared the machine),
+the routing check had written its tiles but not its result, and the clock,
+constraint, mutant and project checks had not reported. They are not
+passes: they did not run to an end.
+
+A second run, ``--only clocks,sdc,constrained,exceptions -j 1`` into
+``build/signoff/ccu_top_timing``, was started beside it at 16:16 to have
+those checks sooner. It had not reported any check by 17:10 either. Both runs
+were stopped there.
+
 Not run or not met
 ------------------
+
+* The top's full sign-off run did not end, so the top has
+  no verdict; its DRC, routing, clocks, sdc, constrained, exceptions,
+  mutants, levels, goals, faults and record checks did not report, and the
+  summed IR drop was not formed.
+* The partition's full sign-off was not run again: its layout is the one
+  of run 006c, rebuilt by the same flow to the same figures, and only its
+  abstract changed; only its IR check was run again (``make ccu_port.ir``).
 
 * The top's route does not close: 633,690 router violations remain after
   its ECO, and the sign-off's routing, DRC and LVS checks judge that layout

@@ -37,3 +37,9 @@ run,level,stage,rtl,queues,synth_cells,placed_cells,utilization_pct,wns_ps,tns_p
 006g,ccu_top,groute,ded95f3,46,98280,178432,67.0,,,,32% of die over capacity,,,006-first-layout.rst
 006h,ccu_top,groute,ded95f3 with pins placed again,46,98280,136808,62.7,,,,30% of die over capacity,,,006-first-layout.rst
 006i,ccu_top,groute,ded95f3 with 14 um data SRAM pin channels (scratch floorplan),46,98280,135777,62.1,-143.3,,,29% of die over capacity (centre column),,,006-first-layout.rst
+007a,ccu_top,place,ded95f3 with the flow of 2048652,46,98280,135632,51.1,-169.9,-11619.9,,21% of die over capacity (162171 tracks over 115%),,24407.5,007-top-route.rst
+007b,ccu_top,cts,ded95f3 with the flow of 2048652,46,98280,164951,52.7,-196.1,-121536.9,-22.7,23% of die over capacity (200912 tracks over 115%),,25872.7,007-top-route.rst
+007c,ccu_top,route,ded95f3 with the flow of 2048652,46,98280,164951,,-529.2,-1198021.6,-100.6,,608725,,007-top-route.rst
+007d,ccu_top,eco,ded95f3 with the flow of dadada2,46,98280,181739,,-520.0,-1160381.1,-35.6,,633690,,007-top-route.rst
+007e,ccu_top,final,ded95f3 with the flow of dadada2,46,98280,181739,53.7,-520.0,-1114032.5,-18.5,,633690,26901.7,007-top-route.rst
+007f,ccu_top,signoff,ded95f3 with the flow of dadada2,46,98280,181739,53.7,-446.8,,-38.4,,1738 LVS shorts,26901.7,007-top-route.rst

@@ -102,19 +102,31 @@ module port_decide #(
     flit_side <= head_side;
   end
 
+`ifndef SYNTHESIS
+  // Simulation only. From a random power-up state the checks below judge
+  // nothing until the reset has reached this logic once.
+  reg checked = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_reset_n === 1'b0) begin
+      checked <= 1'b1;
+    end
+  end
+
   // The flit at the FIFO output is forwarded, parked or held in its first
   // cycle there, and a forwarded or parked flit is on the bus one cycle later,
   // inside the bound of four core cycles.
-  a_decision_within_bound: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+  a_decision_within_bound: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !checked)
     head_valid |-> forward || park || hold);
 
-  a_decision_exclusive: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+  a_decision_exclusive: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !checked)
     !(forward && park) && !(pop && hold));
 
-  a_flit_on_bus: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+  a_flit_on_bus: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !checked)
     pop |=> flit_valid);
 
-  a_credits_in_range: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+  a_credits_in_range: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !checked)
     park_credits <= 3'd4 && egress_credits <= 3'd4);
+`endif
 
 endmodule

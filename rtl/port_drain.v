@@ -145,13 +145,25 @@ module port_drain #(
     end
   end
 
-  a_run_length_in_range: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Simulation only. From a random power-up state the checks below judge
+  // nothing until the reset has reached this logic once.
+  reg checked = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_reset_n === 1'b0) begin
+      checked <= 1'b1;
+    end
+  end
+
+  a_run_length_in_range: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !checked)
     fire |-> length != 5'd0 && length <= 5'd16);
 
-  a_pick_one_hot: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+  a_pick_one_hot: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !checked)
     (pick & (pick - {{(QUEUES-1){1'b0}}, 1'b1})) == {QUEUES{1'b0}});
 
-  a_run_credit_single: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+  a_run_credit_single: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !checked)
     !(credit && run_credit_q));
+`endif
 
 endmodule

@@ -238,24 +238,36 @@ module port_voq #(
       assign tail_loc_of[queue] = tail_loc;
       assign tail_side_of[queue] = tail_side;
 
+`ifndef SYNTHESIS
+      // Simulation only. From a random power-up state the checks below judge
+      // nothing until the reset has reached this logic once.
+      reg checked = 1'b0;
+
+      always @(posedge core_clk) begin
+        if (core_reset_n === 1'b0) begin
+          checked <= 1'b1;
+        end
+      end
+
       // reports from the top match what this queue has outstanding
-      a_return_expected: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+      a_return_expected: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !checked)
         returned |-> unlocated != 5'd0);
 
-      a_run_end_expected: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+      a_run_end_expected: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !checked)
         ended0 || ended1 |-> run_open && !(ended0 && ended1));
 
-      a_accept_expected: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+      a_accept_expected: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !checked)
         accepted0 || accepted1 |-> untaken != 4'd0 && !(accepted0 && accepted1));
 
-      a_egress_done_expected: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+      a_egress_done_expected: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !checked)
         done |-> egress != 3'd0 || forwarded);
 
-      a_counts_in_range: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+      a_counts_in_range: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !checked)
         unlocated != 5'd31 && untaken != 4'd15 && egress <= 3'd4);
 
-      a_run_within_located: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1)
+      a_run_within_located: assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || !checked)
         granted |-> {6'd0, run_length_q} <= located);
+`endif
 
     end
   endgenerate

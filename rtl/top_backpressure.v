@@ -53,8 +53,20 @@ module top_backpressure (
     end
   endgenerate
 
+`ifndef SYNTHESIS
+  // Simulation only. From a random power-up state the checks below judge
+  // nothing until the reset has reached this logic once.
+  reg checked = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checked <= 1'b1;
+    end
+  end
+
   // A change at the input register is in the congested bits one cycle later.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked)
     $past(rst_n) |-> (congested == $past(cong_vec, 2)));
+`endif
 
 endmodule

@@ -138,11 +138,23 @@ module top_egress (
     done_queue <= xbar_queue;
   end
 
+`ifndef SYNTHESIS
+  // Simulation only. From a random power-up state the check below judges
+  // nothing until the reset has reached this logic once.
+  reg checked = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checked <= 1'b1;
+    end
+  end
+
   // The partition holds four credits, so a flit never arrives with every entry full.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1 && checked) begin
       assert (!(push && count == 2'd3));
     end
   end
+`endif
 
 endmodule

@@ -97,11 +97,23 @@ module top_rate_loop (
     end
   endfunction
 
+`ifndef SYNTHESIS
+  // Simulation only. From a random power-up state the checks below judge
+  // nothing until the reset has reached this logic once.
+  reg checked = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checked <= 1'b1;
+    end
+  end
+
   // The first cycle of congestion cuts the level in cycle 2 and sends it in cycle 3. With the
   // partition's pin register, a change of cong_vec reaches every throttle within 6 cycles.
   // The check stands outside the generate loop because a simulator resolved $past of a
   // signal inside it to the wrong iteration.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked)
     ($past(rst_n, 2) && $past(rst_n)) |-> cut_sent($past(first_all, 2), $past(cut_all, 2), $past(level_cap), rate_level));
+`endif
 
 endmodule

@@ -53,3 +53,29 @@ proc band_outline {part_width part_height} {
   set height [expr {2 * $plan(top_margin) + $plan(south_strip) + $part_height + $logic + $plan(sram_band)}]
   return [list $width $height $logic]
 }
+
+# The top's M7 supply straps (pdn.tcl): a VDD and a VSS strap in each pitch,
+# from the core's west edge. They reach the die's north and south edges, where
+# the vertical signal pins stand, and a pin under a strap has no access point
+# (DRT-0073 on 85 north pins of a trial outline).
+set band(m7_strap_width) 0.288
+set band(m7_strap_spacing) 0.096
+set band(m7_strap_pitch) 10.8
+set band(m7_strap_offset) 3.0
+
+# Spans of the north and south edges that the M7 strap pairs cover, with a
+# pin's spacing on each side. The offset and the pitch place the first
+# strap's centre line.
+proc strap_pin_exclusions {core_x0 die_width} {
+  global band
+  set half [expr {$band(m7_strap_width) / 2}]
+  set pair [expr {2 * $band(m7_strap_width) + $band(m7_strap_spacing)}]
+  set clear 0.2
+  set spans {}
+  for {set x [expr {$core_x0 + $band(m7_strap_offset)}]} {$x < $die_width} {set x [expr {$x + $band(m7_strap_pitch)}]} {
+    set x0 [format "%.3f" [expr {max(0.0, $x - $half - $clear)}]]
+    set x1 [format "%.3f" [expr {min($die_width, $x - $half + $pair + $clear)}]]
+    lappend spans -exclude top:$x0-$x1 -exclude bottom:$x0-$x1
+  }
+  return $spans
+}

@@ -205,7 +205,7 @@ set_io_pin_constraint -pin_names [concat [pin_names cong_vec*] [pin_names core_r
 set_io_pin_constraint -pin_names [concat [pin_names ring_*] [pin_names scan_*]] \
   -region left:[span [expr {$margin + $plan(south_strip)}] [expr {$sram_y - $halo - 2.0}]]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks \
-  -corner_avoidance 2.0
+  -corner_avoidance 2.0 {*}[strap_pin_exclusions $margin $width]
 
 # Rows cut round the partitions and SRAMs and taken out of the pin
 # channels, then taps

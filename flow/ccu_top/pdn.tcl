@@ -13,8 +13,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 3.0 \
-  -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width $band(m7_strap_width) -spacing $band(m7_strap_spacing) \
+  -pitch $band(m7_strap_pitch) -offset $band(m7_strap_offset) -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -29,7 +29,8 @@ add_pdn_connect -grid srams -layers {M4 M5}
 # their own over them, and vias down to their M5 straps
 define_pdn_grid -name partitions -macro -cells ccu_port -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid partitions -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid partitions -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid partitions -layer M7 -width $band(m7_strap_width) -spacing $band(m7_strap_spacing) \
+  -pitch $band(m7_strap_pitch) -offset $band(m7_strap_offset)
 add_pdn_connect -grid partitions -layers {M5 M6}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 

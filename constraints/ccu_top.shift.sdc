@@ -14,17 +14,14 @@ proc clock_mux_output {name} {
   }
   error "no clock multiplexer $name"
 }
-set tree_clocks {}
 foreach {tree mux} {scan_core u_core_clock_mux scan_ring u_ring_clock_mux} {
   create_generated_clock -name $tree -source [get_ports scan_clk] -divide_by 1 [clock_mux_output $mux]
-  lappend tree_clocks $tree
 }
 foreach port {0 1 2 3 4 5 6 7} {
   create_generated_clock -name scan_rx$port -source [get_ports scan_clk] -divide_by 1 \
     [clock_mux_output u_rx_clock_mux_$port]
   create_generated_clock -name scan_tx$port -source [get_ports scan_clk] -divide_by 1 \
     [clock_mux_output u_tx_clock_mux_$port]
-  lappend tree_clocks scan_rx$port scan_tx$port
 }
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -45,20 +42,10 @@ set_case_analysis 0 [get_ports {core_clk ring_clk pcs*_rx_clk pcs*_tx_clk}]
 source [file join [file dirname [info script]] ccu_top.common.sdc]
 source /opt/signoff/sdc.tcl
 
-# Crossings between trees
+# Paths between trees
+# All trees carry scan_clk, so paths between them are timed as one clock, with no exception.
 # Scan chains pass from one tree to another only through a lockup latch, which holds the bit for
-# half a period, and with scan_en high no functional path between trees is captured. Each path
-# between two trees is bounded by the shift period, and its hold is not checked.
-foreach launch $tree_clocks {
-  foreach capture $tree_clocks {
-    if {$launch ne $capture} {
-      # shift: between trees, bounded by one shift period
-      set_max_delay 10000 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
-      # shift: between trees, hold is covered by the lockup latch
-      set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
-    }
-  }
-}
+# half a period.
 
 # Port budgets
 # The tester drives and samples every data port with 4 ns in and 4 ns out, counted from the mean

@@ -246,10 +246,17 @@ fixes of S1 to S4 and to C1 to C10.
        own to the multiplexers).
      - major
      - Change: the top's shift constraints give each tree a clock at its
-       multiplexer. Paths between trees are bounded by the shift period and
-       their hold is left to the lockup latches, which hold the bit for half
-       a period. Review of the change: not yet done.
-     - scan shift simulation; the top's sign-off in shift (not yet run)
+       multiplexer, and time all of them as the one clock scan_clk that they
+       carry, with no exception between them. A bound of one shift period
+       (10 ns) between trees, the first form of this change, broke the
+       specification's 740.7 ps bound on crossings (early sign-off, run
+       006f). The kit's scan flops time their D pins in shift too, so the
+       functional paths between trees get hold repair: on run 007's layout
+       1,961 ends missed hold in shift at FF, worst -166.7 ps, from the ring
+       tree into the core tree (run 008). Chains pass between trees through
+       lockup latches. Review of the change: not yet done.
+     - scan shift simulation; the top's early sign-off (sdc passes, run
+       008); the top's sign-off in shift
    * - C9
      - Found at the top's global route: the two data SRAMs of a bank face
        each other across an 8 um channel, and all 534 of their signal pins

@@ -79,3 +79,12 @@ proc strap_pin_exclusions {core_x0 die_width} {
   }
   return $spans
 }
+
+# The wires from the SRAM pin channels and to the drain pins meet along the
+# logic band's upper edge, under the inner data pairs and the centre column.
+# There the trial outline of run 008 overflowed at global route with cells at
+# 50% to 61% density, while the band below them stood at 40% to 47%. A
+# partial blockage holds cell density in that strip lower, to leave its
+# tracks to those wires.
+set band(upper_strip) 24.0
+set band(upper_strip_density) 35

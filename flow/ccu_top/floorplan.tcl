@@ -158,6 +158,11 @@ foreach link_channel $link_channels {
     [expr {$sram_y + $plan(sram_band)}]]
 }
 
+# The logic band's upper edge under the inner pairs and the centre column,
+# where the SRAMs' and the drain's wires meet, at a lower cell density
+create_blockage -region [list $pair_x(1) [expr {$sram_y - $halo - $band(upper_strip)}] \
+  [expr {$pair_x(2) + $pair_width}] [expr {$sram_y - $halo}]] -max_density $band(upper_strip_density)
+
 # Channels between partitions and the south strip are kept for repeaters,
 # port buffers and clock multiplexers. Soft blockages keep global placement
 # out, and let repair and legalization put buffers there.

@@ -17,6 +17,14 @@ source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 run_hook place_settings
 global_placement -skip_io -timing_driven -routability_driven -density $density
 
+# The partial blockage of the logic band's upper strip steers global placement
+# only: the legalizer refuses the fixed taps under it
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # A buffer at every port that switches. Ports under case analysis are
 # skipped by buffer_ports, so scan_en and scan_mode get theirs by hand.
 buffer_ports -inputs -outputs

@@ -5,7 +5,13 @@ set plan(aspect) 1.6
 set plan(top_margin) 4.05
 set plan(channel) 7.992
 set plan(south_strip) 4.05
-set plan(least_logic_band) 18.0
+# The logic band's least height, at the plan's channels. The plan's 18 um was
+# far too little for the top's wires: at 76.7 um the top's detailed route
+# ended with 608,725 violations (run 007). At 108 um here, 125.8 um with the
+# top's wider partition channels, and with the band's upper strip held to a
+# lower density, the global route with a fifth of the tracks held back lacks
+# 316 tracks, against 126,539 (run 008).
+set plan(least_logic_band) 108.0
 set plan(partition_margin) 0.54
 set plan(partition_util) 0.72
 set plan(top_util) 0.66

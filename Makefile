@@ -181,7 +181,8 @@ build/$(1)/final.odb: build/$(1)/final.stamp
 	CORNERS='$$(REPAIR_CORNERS)' $$(call layout_env,$(1),final) $$(call layout_cmd,flow/common/final.tcl,build/$(1)/final.log)
 	grep -E '^(wns|tns|whs|ths|utilization|cells)' build/$(1)/final.log
 
-build/$(1)/gds.stamp: build/$(1)/final.odb FORCE
+# The top's GDS takes in the partition's, so that is built first
+build/$(1)/gds.stamp: build/$(1)/final.odb $$(if $$(filter ccu_top,$(1)),$(PORT)/final.gds) FORCE
 	$$(call stamp,build/$(1)/final.def scripts/def_to_gds.py $$(MACRO_LEFS_$(1)) \
 		$$(if $$(filter ccu_top,$(1)),$(PORT)/final.gds))
 

@@ -272,7 +272,7 @@ $(PORT_VIEWS) &: $(PORT)/abstract.stamp
 	$(foreach corner,$(PORT_CORNERS),\
 		$(call layout_env,ccu_port,abstract) CORNER=$(corner) SDC_VIEWS=$(SDC_VIEWS_ccu_port) \
 		$(call layout_cmd,flow/common/abstract.tcl,$(PORT)/abstract_$(corner).log) &&) true
-	python3 scripts/abstract_pin_access.py --lef $(PORT)/ccu_port.lef --out $(PORT)/ccu_port.notched.lef
+	python3 scripts/abstract_pin_access.py --lef $(PORT)/ccu_port.lef --tech $(TECH_LEF) --out $(PORT)/ccu_port.notched.lef
 	mv $(PORT)/ccu_port.notched.lef $(PORT)/ccu_port.lef
 
 ccu_port.abstract: $(PORT_VIEWS)

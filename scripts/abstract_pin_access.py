@@ -6,12 +6,16 @@ over its whole outline. Its signal pins are short stubs on M3 and M5 at the
 north and south edges, inside that obstruction, so the top's detailed router
 finds no access point on any of them (run 007). This script rewrites the
 obstruction of each pin layer as the outline less a notch round each pin:
-the pin's width and one routing pitch on either side, from the edge to the
-pin's depth and one pitch more. The layers between the pin layers keep their
+the pin's width and a clearance on either side, from the edge to the pin's
+depth and one pitch more. The router takes an obstruction as wide metal, so
+the clearance is the widest spacing of the layer's spacing table in the
+technology LEF (0.072 um on M5), and at least one pitch; with one M3 pitch
+beside each M5 pin, the top's route of run 008 ended with 2,442 spacing
+violations at the partitions' north edges. The layers between the pin layers keep their
 whole obstruction, so the top reaches a pin only along its own layer from
 outside the partition.
 
-    abstract_pin_access.py --lef IN.lef --out OUT.lef [--pitch 0.036]
+    abstract_pin_access.py --lef IN.lef --tech TECH.lef --out OUT.lef [--pitch 0.036]
 
 The script stops with an error on anything that it does not expect: a pin
 away from the north and south edges, or a pin layer whose obstruction is not
@@ -27,12 +31,31 @@ def fail(message):
     sys.exit(f"abstract_pin_access: {message}")
 
 
+def wide_spacing(tech):
+    """Widest spacing of each routing layer's SPACINGTABLE, by layer name."""
+    text = open(tech).read()
+    spacing = {}
+    for layer in re.finditer(r"^LAYER (\S+)\n(.*?)^END \1$", text, re.M | re.S):
+        table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH[^;]*;", layer.group(2))
+        if not table:
+            continue
+        rows = re.findall(r"WIDTH\s+([\d.]+)((?:\s+[\d.]+)+)", table.group(0))
+        if not rows:
+            fail(f"unparsed spacing table of {layer.group(1)}")
+        spacing[layer.group(1)] = max(float(v) for _, values in rows for v in values.split())
+    if not spacing:
+        fail(f"no spacing table in {tech}")
+    return spacing
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--tech", required=True)
     parser.add_argument("--pitch", type=float, default=0.036)
     args = parser.parse_args()
+    wide = wide_spacing(args.tech)
 
     text = open(args.lef).read()
     macros = re.findall(r"^MACRO (\S+)$", text, re.M)
@@ -70,8 +93,9 @@ def main():
                 depth = y2
             else:
                 fail(f"pin {pin.group(1)} is not on the north or south edge")
+            side = max(args.pitch, wide.get(layer, 0.0))
             notches.setdefault(layer, []).append(
-                (edge, x1 - args.pitch, x2 + args.pitch, depth + args.pitch))
+                (edge, x1 - side, x2 + side, depth + args.pitch))
     if pins == 0:
         fail("no signal pins")
 

@@ -12,7 +12,7 @@ brought up later.
 Changes that alter the architecture get the same review as the plan. Where a
 row says "review of the change: not yet done", nobody but its author has
 looked at the change, and it still awaits that review. This applies to the
-fixes of S1 to S4 and to C1 to C10.
+fixes of S1 to S4 and to C1 to C11.
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +295,14 @@ fixes of S1 to S4 and to C1 to C10.
        tracks, 65,651 of them in the centre of the logic band, and the
        detailed route ends with violations (run 007).
      - critical
-     - Fix not yet made. It needs fewer wires through the centre (banks fed
-       from registers of their own under them, or park queues placed under
-       the banks that they write most) or more logic band, which the 1.6:1
-       outline gives only with a wider row.
-     - the top's detailed route (run 007)
+     - Change: the partition's outline is derived for a logic band of at
+       least 108 um at the plan's channels (125.8 um at the top), and the
+       band's upper 24 um under the inner data pairs and the centre column is
+       held to 35% cell density in global placement. With a fifth of the
+       tracks held back the global route then lacks 316 tracks, and the
+       detailed route ends with 4 violations (run 008). Cost: die area
+       204,601 um2 against 169,204 um2, and the top's utilization further
+       below its target. Fewer wires through the centre (bank registers fed
+       under their banks, park queues placed by bank) stay open as the way to
+       a smaller band. Review of the change: not yet done.
+     - the top's detailed route (runs 007 and 008)

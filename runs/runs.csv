@@ -43,3 +43,10 @@ run,level,stage,rtl,queues,synth_cells,placed_cells,utilization_pct,wns_ps,tns_p
 007d,ccu_top,eco,ded95f3 with the flow of dadada2,46,98280,181739,,-520.0,-1160381.1,-35.6,,633690,,007-top-route.rst
 007e,ccu_top,final,ded95f3 with the flow of dadada2,46,98280,181739,53.7,-520.0,-1114032.5,-18.5,,633690,26901.7,007-top-route.rst
 007f,ccu_top,signoff,ded95f3 with the flow of dadada2,46,98280,181739,53.7,-446.8,,-38.4,,1738 LVS shorts,26901.7,007-top-route.rst
+008a,ccu_port,signoff,e83463c with the flow of 006c,46,32020,41743,83.2,4.0,0,2.6,0,0,6552.4,008-top-outline.rst
+008b,ccu_top,route,e83463c with the flow of 8e8d3f9 and a 108 um least band (trial),46,98280,168873,,-440.5,-738183.8,-113.6,32638 tracks lacking with a fifth held back,21341,,008-top-outline.rst
+008c,ccu_top,place,e83463c with the flow of 8e8d3f9 and the upper strip (trial),46,98280,141641,38.2,-177.2,-18777.4,,316 tracks lacking with a fifth held back,,25110.7,008-top-outline.rst
+008d,ccu_top,eco,e83463c with the flow of f40b4ed,46,98280,190781,40.3,-150.3,,-29.8,,4184,27912.9,008-top-outline.rst
+008e,ccu_port,final,e83463c with the flow of 73d07b5,46,32020,39458,81.6,9.1,0,-1.5,,0,6473.2,008-top-outline.rst
+008e,ccu_top,final,e83463c with the flow of 73d07b5,46,98280,191988,41.1,-159.1,-167098.7,-25.0,,4,28936.3,008-top-outline.rst
+008f,ccu_port,signoff,e83463c with the flow of 73d07b5,46,32020,39458,81.6,17.9,0,6.4,0,0,6429.6,008-top-outline.rst

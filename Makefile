@@ -344,13 +344,19 @@ run_script = log=$(SCRIPT_DIR)/$(3).log ; mkdir -p $$(dirname $$log) ; \
 	$(call script_env,$(1)) $(4) $(call viewer_cmd,scripts/$(2).tcl,$$log) || status=1 ; \
 	grep -vE '^\[(INFO|WARNING) ' $$log
 
-# Clock report, each mode and corner in a session of its own. The top takes
-# the partition's own insertion from the partition's report of each corner,
-# so the partition goes first.
+# Clock report, each mode and corner in a session of its own, up to
+# SCRIPT_JOBS at once. The top takes the partition's own insertion from the
+# partition's report of each corner, so the partition goes first.
+SCRIPT_JOBS ?= 3
+clock_sessions = $(foreach mode,$(SCRIPT_MODES),$(foreach corner,$(PORT_CORNERS),$(1).clocks.$(mode).$(corner)))
+CLOCK_SESSIONS := $(foreach level,$(LEVELS),$(call clock_sessions,$(level)))
+
 $(LEVELS:%=%.clocks): %.clocks:
-	@status=0 ; $(foreach mode,$(SCRIPT_MODES),$(foreach corner,$(PORT_CORNERS),\
-		$(call run_script,$*,clock_report,clock_$*_$(mode)_$(corner),MODE=$(mode) CORNER=$(corner)) ;)) \
-	exit $$status
+	$(MAKE) -k -j $(SCRIPT_JOBS) --output-sync=target --no-print-directory $(call clock_sessions,$*)
+
+$(CLOCK_SESSIONS):
+	@status=0 ; $(call run_script,$(word 1,$(subst ., ,$@)),clock_report,$(subst .,_,$(subst .clocks.,_,clock_$@)),\
+		MODE=$(word 3,$(subst ., ,$@)) CORNER=$(word 4,$(subst ., ,$@))) ; exit $$status
 
 # Hold-buffer area, listed with the hold slack of the clock reports
 $(LEVELS:%=%.hold_buffers): %.hold_buffers:
@@ -406,7 +412,7 @@ scripts-cases:
 		echo "$$case fails $$fails as it should" ; \
 	done
 
-.PHONY: $(foreach level,$(LEVELS),$(level).clocks $(level).hold_buffers $(level).vt_share $(level).utilization $(level).ir) ir-drop scripts scripts-cases
+.PHONY: $(CLOCK_SESSIONS) $(foreach level,$(LEVELS),$(level).clocks $(level).hold_buffers $(level).vt_share $(level).utilization $(level).ir) ir-drop scripts scripts-cases
 
 # Flat timing: the top's final netlist with the partition's in each of its
 # eight instances, and the parasitics of both levels. Setup at SS and hold at

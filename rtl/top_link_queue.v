@@ -1,9 +1,9 @@
 // Link writes from the partitions on their way to the link SRAMs.
-// Each port has a four-entry queue whose room is reserved when a park with a
-// link gets its bank, and each bank a two-entry stage, filled round robin from
-// the queue heads of its window, that writes the SRAM in a cycle no walker
-// claims. A bit per location tells the walkers whether its link word has been
-// written since the location was last parked into.
+// Each port has a four-entry queue, whose room the allocator reserves when a
+// park with a link gets its bank, and each bank a two-entry stage, filled
+// round robin from the queue heads of its window, that writes the SRAM in a
+// cycle no walker claims. A bit per location tells the walkers whether its
+// link word has been written since the location was last parked into.
 module top_link_queue (
   input  wire         clk,
   input  wire         rst_n,
@@ -14,8 +14,7 @@ module top_link_queue (
   input  wire [87:0]  link_next,
   input  wire [127:0] link_side,
 
-  input  wire [7:0]   reserve,
-  output wire [7:0]   link_room,
+  output reg  [7:0]   popped,
 
   output wire [7:0]   stage_valid,
   output wire [63:0]  stage_index,
@@ -46,29 +45,22 @@ module top_link_queue (
       reg  [1:0] write_pointer;
       reg  [1:0] read_pointer;
       reg  [2:0] stored;
-      reg  [2:0] claimed;
-      reg        room;
       reg        head_ready;
       reg  [7:0] head_bank;
       reg  [2:0] bank_of [0:3];
 
       wire       push = link_valid[n];
       wire       take = pop[n];
-      wire       hold = reserve[n];
-      wire [2:0] claimed_kept = claimed - {2'b00, take};
       wire [2:0] stored_pushed = stored + {2'b00, push};
       wire [1:0] read_after = read_pointer + 2'd1;
       wire [7:0] arriving_bank = 8'd1 << link_addr[n * 11 + 8 +: 3];
 
-      // claimed counts reservations and stored writes together. The head's
-      // bank is kept decoded, and the late pop selects it last.
+      // The head's bank is kept decoded, and the late pop selects it last.
       always @(posedge clk) begin
         if (!rst_n) begin
           write_pointer <= 2'd0;
           read_pointer <= 2'd0;
           stored <= 3'd0;
-          claimed <= 3'd0;
-          room <= 1'b1;
           head_ready <= 1'b0;
           head_bank <= 8'd0;
         end else begin
@@ -86,17 +78,8 @@ module top_link_queue (
             head_ready <= stored_pushed != 3'd0;
             head_bank <= stored == 3'd0 ? arriving_bank : head_bank;
           end
-          if (hold) begin
-            claimed <= claimed_kept + 3'd1;
-            room <= claimed_kept != 3'd3;
-          end else begin
-            claimed <= claimed_kept;
-            room <= claimed_kept != 3'd4;
-          end
         end
       end
-
-      assign link_room[n] = room;
 
       wire [34:0] entry_in = {link_addr[n * 11 +: 8], link_next[n * 11 +: 11], link_side[n * 16 +: 16]};
       wire [34:0] entry_out [0:3];
@@ -289,6 +272,15 @@ module top_link_queue (
       assign pop[n] = taken;
     end
   endgenerate
+
+  // Pops for the allocator's count of claims
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      popped <= 8'd0;
+    end else begin
+      popped <= pop;
+    end
+  end
 
   // Written bits
   // A location is cleared when its park writes the data SRAMs, which is

@@ -4,21 +4,23 @@
 // ports of a round meet on a bank. The order of the offsets rotates each cycle,
 // which shares each bank among its contenders and spreads a chain over its
 // window, so the two walkers seldom meet on one link SRAM. Each bank keeps up
-// to two free indices ready, taken out of its bitmap a cycle ahead.
+// to two free indices ready, taken out of its bitmap a cycle ahead. We match
+// from our own copy of every park queue's head and link-queue claims, and the
+// park queues follow the registered grant a cycle later.
 module top_park_alloc (
   input  wire         clk,
   input  wire         rst_n,
 
-  input  wire [7:0]   head_valid,
-  input  wire [7:0]   head_link,
-  input  wire [7:0]   link_room,
+  input  wire [7:0]   park_push,
+  input  wire [7:0]   park_link,
+  input  wire [7:0]   link_popped,
   input  wire [7:0]   walk_bank,
 
   input  wire [7:0]   free_valid,
   input  wire [63:0]  free_index,
   input  wire [1:0]   free_count,
 
-  output wire [7:0]   grant,
+  output reg  [7:0]   grant,
   output reg  [87:0]  grant_loc,
 
   output wire [7:0]   bank_write,
@@ -57,9 +59,117 @@ module top_park_alloc (
   wire [63:0] candidate_index;
   wire [7:0]  candidate_valid;
   reg  [4:0]  phase;
+  wire [7:0]  match_port;
+  wire [39:0] request_by_phase;
 
-  // Requests and open banks
-  wire [7:0]  request = head_valid & (~head_link | link_room);
+  // Head copies
+  // The park queues sit at their ports, up to 300 um away, and one port's
+  // match depends on heads up to six ports off, so we keep each queue's head
+  // state here and update it from the match. The partition's push and link
+  // flag are registered here and counted in straight from the register, so
+  // a park can still be matched in the cycle after it leaves the partition.
+  // Synthesis keeps every register of the source, so these copies are not
+  // merged with the park queues' own.
+  genvar n;
+  generate
+    for (n = 0; n < 8; n = n + 1) begin : g_port
+      reg  [4:0] push_held;
+      reg  [4:0] link_held;
+      reg  [1:0] write_pointer;
+      reg  [1:0] read_pointer;
+      reg  [2:0] count;
+      reg  [3:0] link_flag;
+      reg        head_older_linked;
+      reg  [2:0] claimed;
+      reg  [4:0] older;
+      reg  [4:0] older_linked;
+      reg  [4:0] claimed_four;
+      reg  [4:0] claimed_five;
+      reg        linked_next;
+
+      wire       head_linked = count != 3'd0 ? head_older_linked : link_held[0];
+      wire       take = match_port[n];
+      wire       reserve = take & head_linked;
+      wire [2:0] count_pushed = count + {2'b00, push_held[0]};
+      wire [2:0] count_next = count_pushed - {2'b00, take};
+      wire [1:0] read_after = read_pointer + 2'd1;
+      wire [2:0] claimed_kept = claimed - {2'b00, link_popped[n]};
+      wire [2:0] claimed_next = claimed_kept + {2'b00, reserve};
+
+      always @* begin
+        if (take) begin
+          linked_next = count > 3'd1 ? link_flag[read_after] : link_held[0];
+        end else begin
+          linked_next = count == 3'd0 ? link_held[0] : head_older_linked;
+        end
+      end
+
+      // Count and head link flag, without the flit in push_held
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          push_held <= 5'd0;
+          link_held <= 5'd0;
+          write_pointer <= 2'd0;
+          read_pointer <= 2'd0;
+          count <= 3'd0;
+          head_older_linked <= 1'b0;
+        end else begin
+          push_held <= {5{park_push[n]}};
+          link_held <= {5{park_link[n]}};
+          if (push_held[0]) begin
+            write_pointer <= write_pointer + 2'd1;
+            link_flag[write_pointer] <= link_held[0];
+          end
+          if (take) begin
+            read_pointer <= read_after;
+          end
+          count <= count_next;
+          head_older_linked <= linked_next;
+        end
+      end
+
+      // Link-queue claims
+      // The link queue's pops reach us a cycle late, so claimed runs up to
+      // one above its true count, and at 4 the queue has room only if a pop
+      // is in flight (at 5 it has none).
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          claimed <= 3'd0;
+        end else begin
+          claimed <= claimed_next;
+        end
+      end
+
+      // Request flags, once for each phase of the matching
+      // The held push and link flag are kept per phase too, and bit 0 also
+      // feeds the state. With few loads each, the flags are placed beside
+      // the matching instead of following the partition pins.
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          older <= 5'd0;
+          older_linked <= 5'd0;
+          claimed_four <= 5'd0;
+          claimed_five <= 5'd0;
+        end else begin
+          older <= {5{count_next != 3'd0}};
+          older_linked <= {5{linked_next}};
+          claimed_four <= {5{claimed_next == 3'd4}};
+          claimed_five <= {5{claimed_next == 3'd5}};
+        end
+      end
+
+      genvar p;
+      for (p = 0; p < 5; p = p + 1) begin : g_phase
+        wire head_ready = older[p] | push_held[p];
+        wire linked = older[p] ? older_linked[p] : link_held[p];
+        wire room = ~claimed_five[p] & (~claimed_four[p] | link_popped[n]);
+
+        assign request_by_phase[p * 8 + n] = head_ready & (~linked | room);
+      end
+    end
+  endgenerate
+
+  // Open banks
   wire [7:0]  open = candidate_valid & ~walk_bank;
 
   // Matching, one copy per phase
@@ -77,7 +187,7 @@ module top_park_alloc (
         for (port = 0; port < 8; port = port + 1) begin
           bank = port + offset;
           if (bank >= 0 && bank < 8) begin
-            if (request[port] && !placed[port] && open[bank] && !taken[bank]) begin
+            if (request_by_phase[phase_step * 8 + port] && !placed[port] && open[bank] && !taken[bank]) begin
               placed[port] = 1'b1;
               taken[bank] = 1'b1;
               choice_by_phase[phase_step * 64 + port * 8 + bank] = 1'b1;
@@ -102,7 +212,7 @@ module top_park_alloc (
   genvar g;
   generate
     for (g = 0; g < 8; g = g + 1) begin : g_grant
-      assign grant[g] = |match[g * 8 +: 8];
+      assign match_port[g] = |match[g * 8 +: 8];
       assign bank_write[g] = match[g] | match[8 + g] | match[16 + g] | match[24 + g]
                            | match[32 + g] | match[40 + g] | match[48 + g] | match[56 + g];
     end
@@ -110,13 +220,15 @@ module top_park_alloc (
 
   assign bank_index = candidate_index;
 
+  reg [87:0] match_loc;
+
   always @* begin
-    grant_loc = 88'd0;
+    match_loc = 88'd0;
     bank_select = 40'd0;
     for (grant_port = 0; grant_port < 8; grant_port = grant_port + 1) begin
       for (grant_bank = 0; grant_bank < 8; grant_bank = grant_bank + 1) begin
         if (match[grant_port * 8 + grant_bank]) begin
-          grant_loc[grant_port * 11 +: 11] = grant_loc[grant_port * 11 +: 11]
+          match_loc[grant_port * 11 +: 11] = match_loc[grant_port * 11 +: 11]
                                            | {grant_bank[2:0], candidate_index[grant_bank * 8 +: 8]};
         end
         slot = grant_port - grant_bank + 2;
@@ -124,6 +236,19 @@ module top_park_alloc (
           bank_select[grant_bank * 5 + slot] = match[grant_port * 8 + grant_bank];
         end
       end
+    end
+  end
+
+  // Grant out
+  // It goes to the partitions as the park return and to the park queues,
+  // which have the whole next cycle for the wire.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      grant <= 8'd0;
+      grant_loc <= 88'd0;
+    end else begin
+      grant <= match_port;
+      grant_loc <= match_loc;
     end
   end
 

@@ -11,65 +11,46 @@ module top_park_queue (
   input  wire [5:0]   flit_queue,
   input  wire         flit_link,
 
-  output wire         head_valid,
-  output wire         head_link,
+  input  wire         grant,
   output wire [255:0] granted_data,
 
-  input  wire         grant,
-  input  wire [10:0]  grant_loc,
-
-  output reg          park_ret_valid,
   output reg  [5:0]   park_ret_queue,
-  output reg  [10:0]  park_ret_loc,
   output reg  [15:0]  park_ret_side,
-  output reg          park_ret_link,
-  output wire         park_credit
+  output reg          park_ret_link
 );
 
-  localparam ENTRY_BITS = 256 + 16 + 6;
+  localparam ENTRY_BITS = 256 + 16 + 6 + 1;
 
   reg  [1:0] write_pointer;
   reg  [1:0] read_pointer;
   reg  [2:0] count;
-  reg  [3:0] link_flag;
-  reg        head_ready;
-  reg        head_linked;
 
   wire       push = flit_valid & flit_park;
-  wire [2:0] count_pushed = count + {2'b00, push};
   wire [1:0] read_after = read_pointer + 2'd1;
 
   // Pointers
-  // The partition parks only against a credit, so a push never finds the
-  // queue full. The grant comes late in the cycle, so the head's flags for
-  // the next cycle are worked out both ways and the grant selects last.
+  // The allocator keeps its own copy of the head and matches from it. Its
+  // grant comes registered, a cycle after the match, so our read pointer
+  // trails the copy's by that one grant. The partition parks only against a
+  // credit, so a push never finds the queue full.
   always @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
       count <= 3'd0;
-      head_ready <= 1'b0;
-      head_linked <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 2'd1;
-        link_flag[write_pointer] <= flit_link;
       end
       if (grant) begin
         read_pointer <= read_after;
-        count <= count_pushed - 3'd1;
-        head_ready <= count_pushed > 3'd1;
-        head_linked <= count > 3'd1 ? link_flag[read_after] : flit_link;
-      end else begin
-        count <= count_pushed;
-        head_ready <= count_pushed != 3'd0;
-        head_linked <= count == 3'd0 ? flit_link : head_linked;
       end
+      count <= count + {2'b00, push} - {2'b00, grant};
     end
   end
 
   // Entries
-  wire [ENTRY_BITS-1:0] entry_in = {flit_queue, flit_side, flit_data};
+  wire [ENTRY_BITS-1:0] entry_in = {flit_link, flit_queue, flit_side, flit_data};
   wire [ENTRY_BITS-1:0] entry_out [0:3];
 
   genvar i;
@@ -93,42 +74,37 @@ module top_park_queue (
     end
   endgenerate
 
-  assign head_valid = head_ready;
-  assign head_link = head_linked;
+  // Head of the allocator's copy
+  // It is the entry after ours while the grant that moves our pointer is
+  // still on its way. The grant selects last, because its wire takes most
+  // of the cycle.
+  wire [ENTRY_BITS-1:0] head_entry = grant ? entry_out[read_after] : entry_out[read_pointer];
 
-  // Return of the location, in park order
-  // The fields load in every cycle, because the grant comes too late for an
-  // enable. The partition reads them only with park_ret_valid.
-  wire [21:0] head_tag = entry_out[read_pointer][277:256];
-
+  // Fields of the return
+  // The allocator sends the valid bit and the location. The fields load in
+  // every cycle, and the partition reads them only with park_ret_valid.
   always @(posedge clk) begin
     if (!rst_n) begin
-      park_ret_valid <= 1'b0;
       park_ret_queue <= 6'd0;
-      park_ret_loc <= 11'd0;
       park_ret_side <= 16'd0;
       park_ret_link <= 1'b0;
     end else begin
-      park_ret_valid <= grant;
-      park_ret_queue <= head_tag[21:16];
-      park_ret_loc <= grant_loc;
-      park_ret_side <= head_tag[15:0];
-      park_ret_link <= head_linked;
+      park_ret_queue <= head_entry[277:272];
+      park_ret_side <= head_entry[271:256];
+      park_ret_link <= head_entry[278];
     end
   end
 
-  assign park_credit = park_ret_valid;
-
   // Head data register
-  // The grant comes too late to select the data in its own cycle, and the
+  // The match comes too late to select the data in its own cycle, and the
   // banks of the window are far, so the head is registered here in every
-  // cycle that has one. The bank selects it in the next cycle by its
+  // cycle that may have one. The bank selects it in the next cycle by its
   // registered grant.
   wire hold_clk;
 
   ccu_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (head_ready),
+    .enable      (count != 3'd0),
     .test_enable (test_enable),
     .gated_clk   (hold_clk)
   );
@@ -136,7 +112,7 @@ module top_park_queue (
   reg [255:0] head_hold;
 
   always @(posedge hold_clk) begin
-    head_hold <= entry_out[read_pointer][255:0];
+    head_hold <= head_entry[255:0];
   end
 
   assign granted_data = head_hold;

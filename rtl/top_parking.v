@@ -58,11 +58,8 @@ module top_parking (
 );
 
   // Park queues
-  wire [7:0]    head_valid;
-  wire [7:0]    head_link;
   wire [2047:0] granted_data;
   wire [7:0]    grant;
-  wire [87:0]   grant_loc;
 
   top_park_queue u_park_queue_0 (
     .clk            (clk),
@@ -74,17 +71,11 @@ module top_parking (
     .flit_side      (flit_side[15:0]),
     .flit_queue     (flit_queue[5:0]),
     .flit_link      (flit_link[0]),
-    .head_valid     (head_valid[0]),
-    .head_link      (head_link[0]),
-    .granted_data   (granted_data[255:0]),
     .grant          (grant[0]),
-    .grant_loc      (grant_loc[10:0]),
-    .park_ret_valid (park_ret_valid[0]),
+    .granted_data   (granted_data[255:0]),
     .park_ret_queue (park_ret_queue[5:0]),
-    .park_ret_loc   (park_ret_loc[10:0]),
     .park_ret_side  (park_ret_side[15:0]),
-    .park_ret_link  (park_ret_link[0]),
-    .park_credit    (park_credit[0])
+    .park_ret_link  (park_ret_link[0])
   );
 
   top_park_queue u_park_queue_1 (
@@ -97,17 +88,11 @@ module top_parking (
     .flit_side      (flit_side[31:16]),
     .flit_queue     (flit_queue[11:6]),
     .flit_link      (flit_link[1]),
-    .head_valid     (head_valid[1]),
-    .head_link      (head_link[1]),
-    .granted_data   (granted_data[511:256]),
     .grant          (grant[1]),
-    .grant_loc      (grant_loc[21:11]),
-    .park_ret_valid (park_ret_valid[1]),
+    .granted_data   (granted_data[511:256]),
     .park_ret_queue (park_ret_queue[11:6]),
-    .park_ret_loc   (park_ret_loc[21:11]),
     .park_ret_side  (park_ret_side[31:16]),
-    .park_ret_link  (park_ret_link[1]),
-    .park_credit    (park_credit[1])
+    .park_ret_link  (park_ret_link[1])
   );
 
   top_park_queue u_park_queue_2 (
@@ -120,17 +105,11 @@ module top_parking (
     .flit_side      (flit_side[47:32]),
     .flit_queue     (flit_queue[17:12]),
     .flit_link      (flit_link[2]),
-    .head_valid     (head_valid[2]),
-    .head_link      (head_link[2]),
-    .granted_data   (granted_data[767:512]),
     .grant          (grant[2]),
-    .grant_loc      (grant_loc[32:22]),
-    .park_ret_valid (park_ret_valid[2]),
+    .granted_data   (granted_data[767:512]),
     .park_ret_queue (park_ret_queue[17:12]),
-    .park_ret_loc   (park_ret_loc[32:22]),
     .park_ret_side  (park_ret_side[47:32]),
-    .park_ret_link  (park_ret_link[2]),
-    .park_credit    (park_credit[2])
+    .park_ret_link  (park_ret_link[2])
   );
 
   top_park_queue u_park_queue_3 (
@@ -143,17 +122,11 @@ module top_parking (
     .flit_side      (flit_side[63:48]),
     .flit_queue     (flit_queue[23:18]),
     .flit_link      (flit_link[3]),
-    .head_valid     (head_valid[3]),
-    .head_link      (head_link[3]),
-    .granted_data   (granted_data[1023:768]),
     .grant          (grant[3]),
-    .grant_loc      (grant_loc[43:33]),
-    .park_ret_valid (park_ret_valid[3]),
+    .granted_data   (granted_data[1023:768]),
     .park_ret_queue (park_ret_queue[23:18]),
-    .park_ret_loc   (park_ret_loc[43:33]),
     .park_ret_side  (park_ret_side[63:48]),
-    .park_ret_link  (park_ret_link[3]),
-    .park_credit    (park_credit[3])
+    .park_ret_link  (park_ret_link[3])
   );
 
   top_park_queue u_park_queue_4 (
@@ -166,17 +139,11 @@ module top_parking (
     .flit_side      (flit_side[79:64]),
     .flit_queue     (flit_queue[29:24]),
     .flit_link      (flit_link[4]),
-    .head_valid     (head_valid[4]),
-    .head_link      (head_link[4]),
-    .granted_data   (granted_data[1279:1024]),
     .grant          (grant[4]),
-    .grant_loc      (grant_loc[54:44]),
-    .park_ret_valid (park_ret_valid[4]),
+    .granted_data   (granted_data[1279:1024]),
     .park_ret_queue (park_ret_queue[29:24]),
-    .park_ret_loc   (park_ret_loc[54:44]),
     .park_ret_side  (park_ret_side[79:64]),
-    .park_ret_link  (park_ret_link[4]),
-    .park_credit    (park_credit[4])
+    .park_ret_link  (park_ret_link[4])
   );
 
   top_park_queue u_park_queue_5 (
@@ -189,17 +156,11 @@ module top_parking (
     .flit_side      (flit_side[95:80]),
     .flit_queue     (flit_queue[35:30]),
     .flit_link      (flit_link[5]),
-    .head_valid     (head_valid[5]),
-    .head_link      (head_link[5]),
-    .granted_data   (granted_data[1535:1280]),
     .grant          (grant[5]),
-    .grant_loc      (grant_loc[65:55]),
-    .park_ret_valid (park_ret_valid[5]),
+    .granted_data   (granted_data[1535:1280]),
     .park_ret_queue (park_ret_queue[35:30]),
-    .park_ret_loc   (park_ret_loc[65:55]),
     .park_ret_side  (park_ret_side[95:80]),
-    .park_ret_link  (park_ret_link[5]),
-    .park_credit    (park_credit[5])
+    .park_ret_link  (park_ret_link[5])
   );
 
   top_park_queue u_park_queue_6 (
@@ -212,17 +173,11 @@ module top_parking (
     .flit_side      (flit_side[111:96]),
     .flit_queue     (flit_queue[41:36]),
     .flit_link      (flit_link[6]),
-    .head_valid     (head_valid[6]),
-    .head_link      (head_link[6]),
-    .granted_data   (granted_data[1791:1536]),
     .grant          (grant[6]),
-    .grant_loc      (grant_loc[76:66]),
-    .park_ret_valid (park_ret_valid[6]),
+    .granted_data   (granted_data[1791:1536]),
     .park_ret_queue (park_ret_queue[41:36]),
-    .park_ret_loc   (park_ret_loc[76:66]),
     .park_ret_side  (park_ret_side[111:96]),
-    .park_ret_link  (park_ret_link[6]),
-    .park_credit    (park_credit[6])
+    .park_ret_link  (park_ret_link[6])
   );
 
   top_park_queue u_park_queue_7 (
@@ -235,21 +190,15 @@ module top_parking (
     .flit_side      (flit_side[127:112]),
     .flit_queue     (flit_queue[47:42]),
     .flit_link      (flit_link[7]),
-    .head_valid     (head_valid[7]),
-    .head_link      (head_link[7]),
-    .granted_data   (granted_data[2047:1792]),
     .grant          (grant[7]),
-    .grant_loc      (grant_loc[87:77]),
-    .park_ret_valid (park_ret_valid[7]),
+    .granted_data   (granted_data[2047:1792]),
     .park_ret_queue (park_ret_queue[47:42]),
-    .park_ret_loc   (park_ret_loc[87:77]),
     .park_ret_side  (park_ret_side[127:112]),
-    .park_ret_link  (park_ret_link[7]),
-    .park_credit    (park_credit[7])
+    .park_ret_link  (park_ret_link[7])
   );
 
   // Bank allocation
-  wire [7:0]  link_room;
+  wire [7:0]  link_popped;
   wire [7:0]  walk_bank;
   wire [7:0]  write_valid;
   wire [63:0] write_index;
@@ -267,21 +216,24 @@ module top_parking (
   top_park_alloc u_alloc (
     .clk         (clk),
     .rst_n       (rst_n),
-    .head_valid  (head_valid),
-    .head_link   (head_link),
-    .link_room   (link_room),
+    .park_push   (flit_valid & flit_park),
+    .park_link   (flit_link),
+    .link_popped (link_popped),
     .walk_bank   (walk_bank),
     .free_valid  (free_valid),
     .free_index  (free_index),
     .free_count  (free_count),
     .grant       (grant),
-    .grant_loc (grant_loc),
+    .grant_loc   (park_ret_loc),
     .bank_write  (bank_write),
     .bank_select (bank_select),
     .bank_index  (bank_index),
     .occupancy   (occupancy),
     .park_count  (park_count)
   );
+
+  assign park_ret_valid = grant;
+  assign park_credit = grant;
 
   // Link writes
   wire [7:0]   stage_valid;
@@ -299,8 +251,7 @@ module top_parking (
     .link_addr    (link_addr),
     .link_next    (link_next),
     .link_side    (link_side),
-    .reserve      (grant & head_link),
-    .link_room    (link_room),
+    .popped       (link_popped),
     .stage_valid  (stage_valid),
     .stage_index  (stage_index),
     .stage_word   (stage_word),

@@ -104,11 +104,17 @@ module port_decide #(
 
 `ifndef SYNTHESIS
   // Simulation only. From a random power-up state the checks below judge
-  // nothing until the reset has reached this logic once.
-  reg checked = 1'b0;
+  // nothing until the reset has reached this logic once. For the first
+  // eight edges the reset pipeline from the top can still hold junk, so a
+  // low reset counts only after them.
+  reg       checked = 1'b0;
+  reg [3:0] settle = 4'd0;
 
   always @(posedge core_clk) begin
-    if (core_reset_n === 1'b0) begin
+    if (settle != 4'd8) begin
+      settle <= settle + 4'd1;
+    end
+    if (core_reset_n === 1'b0 && settle == 4'd8) begin
       checked <= 1'b1;
     end
   end

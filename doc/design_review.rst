@@ -6,13 +6,13 @@ by working concrete cases through it and recomputing its budgets. Only faults
 shown with a failing case were kept. The findings of that review are R1 to
 R10, and the five cases of a second review of the plan are S1 to S5. Rows C1
 to C5 record the changes this design made to the plan beyond those fixes,
-and C6 to C14 changes and faults that placement, the clock trees, routing
+and C6 to C17 changes and faults that placement, the clock trees, routing
 and sign-off brought up later.
 
 Changes that alter the architecture get the same review as the plan. Where a
 row says "review of the change: not yet done", nobody but its author has
 looked at the change, and it still awaits that review. This applies to the
-fixes of S1 to S4 and to C1 to C14.
+fixes of S1 to S4 and to C1 to C17.
 
 .. list-table::
    :header-rows: 1
@@ -341,3 +341,35 @@ fixes of S1 to S4 and to C1 to C14.
        The route then ends with 0 violations (runs 009b and 009f). Review of
        the change: not yet done.
      - the top's detailed route; the floorplan check (``sram_band``)
+   * - C15
+     - Found by the top's LVS on run 009f: two shorts into partitions, each
+       a via to M6 with its M5 patch on the M5 track beside a partition pin.
+       The abstract's notch opens that track to the top's router, and the
+       partition had wiring of its own there.
+     - major
+     - Change: the partition keeps a routing keep-out on the neighbouring
+       M5 track of each signal pin, one spacing from the pin and as deep as
+       it (commit e8f2448). The partition's route stays at 0 violations and
+       its sign-off passes (run 010d). Review of the change: not yet done.
+     - the top's LVS (run 010g: no short)
+   * - C16
+     - Found by the top's gate-level check on run 009f (run 010f): from
+       random starts, assertions of port_drain and port_voq failed 1 ns
+       into the first reset, because a junk low of the top's reset pipeline
+       armed their guard.
+     - minor
+     - Change: the guard counts a low reset only after the first eight
+       edges (commit 3a7d3c8, simulation only). Review of the change: not
+       yet done.
+     - the RTL bench from the failing random start; the top's gate-level
+       check, not yet rerun
+   * - C17
+     - Found at the top's placement (run 009f): the allocator's matching
+       read the park queues' head flags at their ports and changed them in
+       the same cycle, a loop across the band twice (-142.8 ps placed).
+     - major
+     - Change: the allocator matches from its own copy of the queues' head
+       state and registers the grant out (commit a8b30a8); bench, coverage
+       and workload figures unchanged, the loop at -12.4 ps placed (run
+       010b). Review of the change: not yet done.
+     - the bench; the top's placement and flow timing (run 010c)

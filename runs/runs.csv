@@ -59,3 +59,11 @@ run,level,stage,rtl,queues,synth_cells,placed_cells,utilization_pct,wns_ps,tns_p
 009f,ccu_port,final,e83463c with the flow of 6194e44,46,32020,41232,82.1,8.0,0,1.0,,0,6507.3,009-pins-and-shift-clocks.rst
 009f,ccu_top,final,e83463c with the flow of 6194e44,46,98280,184141,39.9,-130.4,-294440.7,-36.3,,0,27332.9,009-pins-and-shift-clocks.rst
 009f,flat,final,e83463c with the flow of 6194e44,46,,,,-130.4,-283029.6,-74.7,,,,009-pins-and-shift-clocks.rst
+010a,ccu_port,final,e83463c with the flow of e8f2448 (trial copy of the keep-outs),46,32020,40691,81.7,9.5,0,4.1,,0,6479.2,010-keep-outs-and-allocator.rst
+010a,ccu_top,final,e83463c with the flow of e8f2448 (trial),46,98280,184741,39.9,-163.2,-297409.3,-17.2,,0,27380.6,010-keep-outs-and-allocator.rst
+010b,ccu_top,place,a8b30a8 on the partition views of 009f (trial),46,98744,142582,38.3,-92.2,-5393.2,,,,25279.6,010-keep-outs-and-allocator.rst
+010c,ccu_port,final,a8b30a8,46,32020,40691,81.7,9.5,0,4.1,,0,6479.2,010-keep-outs-and-allocator.rst
+010c,ccu_top,place,a8b30a8,46,98744,142646,38.4,-67.8,-5890.5,,,,25397.4,010-keep-outs-and-allocator.rst
+010c,ccu_top,final,a8b30a8,46,98744,188782,40.5,-101.6,-145357.5,-39.4,,0,28234.7,010-keep-outs-and-allocator.rst
+010d,ccu_port,signoff,a8b30a8 (layout of 010a and 010c),46,32020,40691,81.7,12.6,0,6.1,0,0,6435.6,010-keep-outs-and-allocator.rst
+010g,ccu_top,signoff (lvs),a8b30a8 (layout of 010c),46,98744,188782,40.5,,,,,0,28234.7,010-keep-outs-and-allocator.rst

@@ -515,6 +515,11 @@ if {$level eq "ccu_port"} {
 
   proc top_rule {name} {
     set middle [expr {$::width / 2}]
+    # Bits 8N to 8N+7 of scan_in and scan_out are partition N's chains
+    if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction bit] && $bit < 8 * [llength $::partitions]} {
+      set box [[lindex $::partitions [expr {$bit / 8}]] getBBox]
+      return [list south [um [$box xMin]] [um [$box xMax]]]
+    }
     if {[regexp {^pcs(\d)_} $name -> port] || [regexp {^xbar(\d)_} $name -> port]} {
       set box [[lindex $::partitions $port] getBBox]
       set x0 [um [$box xMin]]

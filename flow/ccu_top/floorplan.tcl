@@ -179,11 +179,33 @@ create_blockage -soft -region [list $margin $margin [expr {$width - $margin}] $p
 # Pins. PCS ports under their own partition, with the two clocks under the
 # partition's clock pins; egress of port N on the north edge above it, the
 # drain streams beside the centre, the congestion vector and the core clock
-# and reset at the north centre; ring and scan on the west edge.
+# and reset at the north centre; the scan_in and scan_out bits of each
+# partition's eight chains under that partition, the ring, the scan controls
+# and the top's own chains on the west edge. On the west edge the chain ends
+# of the far partitions ran up to 545 um across the die, 58 ps over the
+# period in functional mode (run 010c).
 proc pin_names {pattern} {
   set names {}
   foreach port [get_ports $pattern] {
     lappend names [get_name $port]
+  }
+  return $names
+}
+# The top's scan ports wired straight to a partition's scan_in and scan_out pins
+proc partition_scan_pins {partition} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp {^scan_(in|out)\[} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[$iterm getInst] getName] eq $partition && [string match scan_* [[$iterm getMTerm] getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  if {[llength $names] != 16} {
+    error "found [llength $names] of the 16 scan pins of $partition"
   }
   return $names
 }
@@ -200,6 +222,7 @@ for {set port 0} {$port < $plan(partitions)} {incr port} {
   place_pin -pin_name pcs${port}_tx_clk -layer M5 -location [list [expr {$middle + 1.008}] 0] \
     -pin_size $pin_size -force_to_die_boundary
   set south [lsearch -all -inline -not -regexp [pin_names pcs${port}_*] {_(rx|tx)_clk$}]
+  set south [concat $south [partition_scan_pins u_port_$port]]
   set_io_pin_constraint -pin_names $south -region bottom:[span $x0 $x1]
   set_io_pin_constraint -pin_names [pin_names xbar${port}_*] -region top:[span $x0 $x1]
 }
@@ -211,7 +234,17 @@ place_pin -pin_name core_clk -layer M5 -location [list $centre $height] -pin_siz
   -force_to_die_boundary
 set_io_pin_constraint -pin_names [concat [pin_names cong_vec*] [pin_names core_rst_n]] \
   -region top:[span [expr {$centre - 12}] [expr {$centre + 12}]]
-set_io_pin_constraint -pin_names [concat [pin_names ring_*] [pin_names scan_*]] \
+set partition_scan {}
+for {set port 0} {$port < $plan(partitions)} {incr port} {
+  set partition_scan [concat $partition_scan [partition_scan_pins u_port_$port]]
+}
+set west_scan {}
+foreach name [pin_names scan_*] {
+  if {$name ni $partition_scan} {
+    lappend west_scan $name
+  }
+}
+set_io_pin_constraint -pin_names [concat [pin_names ring_*] $west_scan] \
   -region left:[span [expr {$margin + $plan(south_strip)}] [expr {$sram_y - $halo - 2.0}]]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks \
   -corner_avoidance 2.0 {*}[strap_pin_exclusions $margin $width]

@@ -472,16 +472,18 @@ ci:
 # Scan flush: every chain shifted through at the partition, at the top with
 # stand-ins for the partitions, and flat (LEVEL=partition, top or flat). A
 # level's final netlist is used once the flow has written it, and until then
-# one written here from the placed database.
+# one written here from its latest database (placed, with its clock tree, or
+# routed), since the top's chains are reordered behind the clock tree.
 SCAN_DIR := build/scan_sim
 SCAN_LEVEL := $(patsubst ccu_port,partition,$(patsubst ccu_top,top,$(LEVEL)))
 scan_netlist = $(or $(wildcard build/$(1)/final.v),$(SCAN_DIR)/$(1).v)
+scan_db = $(lastword $(wildcard build/$(1)/place.odb build/$(1)/cts.odb build/$(1)/route.odb))
 
 $(SCAN_DIR)/ccu_port.v $(SCAN_DIR)/ccu_top.v: THREADS = 4
 $(SCAN_DIR)/ccu_port.v $(SCAN_DIR)/ccu_top.v: $(SCAN_DIR)/%.v: FORCE
 	@mkdir -p $(@D)
-	if [ ! -e build/$*/final.v ] && [ ! $@ -nt build/$*/place.odb ] ; then \
-		$(call layout_env,$*,scan) SCAN_NETLIST=$@ \
+	if [ ! -e build/$*/final.v ] && [ ! $@ -nt "$(call scan_db,$*)" ] ; then \
+		$(call layout_env,$*,scan) SCAN_NETLIST=$@ SCAN_DB=$(call scan_db,$*) \
 		$(call layout_cmd,tb/scan/write_netlist.tcl,$(SCAN_DIR)/$*.log) ; \
 	fi
 

@@ -116,6 +116,12 @@ dict for {key input} $scan_inputs {
 }
 puts "scan_clk delay buffers: $scan_delay_buffers"
 
+# The chains, stitched by location before the tree, hung 33,069 of their
+# 36,648 scan inputs on another leaf than the flop before them, and hold
+# repair put 31,768 buffers on those inputs (run 010c). Now that the leaves
+# stand, each run of a chain between lockup latches is regrouped by leaf.
+source [file join [file dirname [info script]] .. common scan_reorder.tcl]
+
 estimate_parasitics -placement
 read_modes
 

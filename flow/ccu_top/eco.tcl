@@ -34,6 +34,19 @@ detailed_placement
 global_route -allow_congestion
 detailed_route -output_drc $build_dir/eco_drc.rpt -droute_time_limit 900
 extract_parasitics -for_timing -ext_model_file $rc_rules
+
+# Second round on the new wires. The hold buffers of the first round drive
+# the wires that they landed on, and into the data SRAMs' write inputs some
+# weak delay cells on long wires cost over 100 ps of setup (run 011g). Setup
+# is repaired again by sizing and buffering without taking out hold
+# buffers, then hold is checked once more, and only changed nets reroute.
+report_stage eco_round1
+repair_timing -setup -skip_buffer_removal -setup_margin 5 -repair_tns 50 -max_buffer_percent 30
+repair_timing -hold -hold_margin 0 -max_buffer_percent 30
+detailed_placement
+global_route -allow_congestion
+detailed_route -output_drc $build_dir/eco_drc.rpt -droute_time_limit 900
+extract_parasitics -for_timing -ext_model_file $rc_rules
 report_stage eco
 report_hold eco
 save_stage eco

@@ -361,8 +361,8 @@ fixes of S1 to S4 and to C1 to C17.
      - Change: the guard counts a low reset only after the first eight
        edges (commit 3a7d3c8, simulation only). Review of the change: not
        yet done.
-     - the RTL bench from the failing random start; the top's gate-level
-       check, not yet rerun
+     - the top's gate-level check on run 010c's netlists (run 011a: no
+       failing run, the final netlist not finished)
    * - C17
      - Found at the top's placement (run 009f): the allocator's matching
        read the park queues' head flags at their ports and changed them in
@@ -373,3 +373,34 @@ fixes of S1 to S4 and to C1 to C17.
        and workload figures unchanged, the loop at -12.4 ps placed (run
        010b). Review of the change: not yet done.
      - the bench; the top's placement and flow timing (run 010c)
+   * - C18
+     - Found at the top's placement (run 010c): the partitions' chain ends
+       ran to scan ports on the west edge, up to 545 um across the die for
+       partition 7, and missed their one-period bound in functional mode by
+       up to 58 ps.
+     - minor
+     - Change: the pins of ``scan_in[8N+7:8N]`` and ``scan_out[8N+7:8N]``
+       stand on the south edge under partition N; scan_clk, ``scan_mode``,
+       ``scan_en`` and the top's own chains stay on the west edge. Review of
+       the change, from the requirements and the plan alone: no fault in
+       pin room (about 301 pins in 550 positions under a partition),
+       routing or shift budgets, and no conflict with the requirements,
+       which place no scan port. Two minor findings: the plan's port table
+       and the integration notes still said west (now changed), and the
+       placed gain (-67.8 ps to -19.8 ps) is larger than the scan ports
+       alone explain, which a second placement draw (-38.2 ps) bears out.
+     - the floorplan check's pin sides, with a bad input that moves a
+       chain end west; the top's placement (runs 011c and 011d)
+   * - C19
+     - Found by the hold-buffer measurement (run 010c): 32,875 of the top's
+       36,648 chain links joined flops under different leaf buffers, and
+       hold repair put 31,768 buffers on scan inputs, 10.48% of the cell
+       area against 7%.
+     - major
+     - Change: once the clock tree stands, each run of a chain between
+       lockup latches is regrouped by leaf clock net, keeping its first and
+       last flops, so the lockups, crossings and chain ends stay. Review of
+       the change, from the requirements and the plan alone: no fault; it
+       asks that the scan flush run on the reordered netlist, which it now
+       does from the latest database. The partition is not reordered.
+     - the scan flush at the top; hold-buffer area (run 011g: 5.12%)

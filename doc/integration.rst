@@ -2,10 +2,11 @@ Magnesite-CCU integration notes
 ===============================
 
 Magnesite-CCU is delivered as one hard block, ``ccu_top``, with its eight
-``ccu_port`` partitions inside. The outline is about 432 x 270 um, fixed at
-RTL freeze. The PCS ports sit on the south edge under their partitions, the
-crossbar egress, drain streams, congestion vector and core clock and reset on
-the north edge, and the register ring and scan ports on the west edge. The
+``ccu_port`` partitions inside. The die is 572.3 x 357.5 um. The PCS ports
+sit on the south edge under their partitions, with the scan inputs and
+outputs of each partition's chains, the crossbar egress, drain streams,
+congestion vector and core clock and reset on the north edge, and the
+register ring, the scan controls and the top's own chains on the west edge. The
 switch carries eight instances, one for each group of eight ports. The ports
 and their timing budgets are given in *Magnesite-CCU interface*, section
 Top-level ports.
@@ -121,7 +122,10 @@ scan_clk drives every domain and every synchronised reset is held inactive.
 ``scan_en`` shifts the chains and opens every clock gate. Shift runs at
 100 MHz, and the scan ports have 4 ns budgets in and out. Lockup latches
 stand wherever a chain crosses between clock trees, so the chains shift
-safely from one scan_clk. Chain lengths are not yet measured.
+safely from one scan_clk. The pins of ``scan_in[8N+7:8N]`` and
+``scan_out[8N+7:8N]`` stand on the south edge under partition N, and
+scan_clk, ``scan_mode``, ``scan_en`` and bits [71:64] on the west edge. The
+top's eight chains hold 4,581 flops each.
 
 Power
 -----

@@ -68,8 +68,8 @@ ring_out_data[7:0]               out   ring       west         ring byte
 scan_clk                         in    root       west         shift clock, 10 ns
 scan_mode                        in    static     west         1 = shift mode: scan_clk drives every domain
 scan_en                          in    scan       west         shift the chains and open the clock gates
-scan_in[71:0]                    in    scan       west         chain inputs; [8N+7:8N] in partition N, [71:64] in the top
-scan_out[71:0]                   out   scan       west         chain outputs, numbered as scan_in
+scan_in[71:0]                    in    scan       south/west   chain inputs; [8N+7:8N] in partition N, under it on the south edge; [71:64] in the top, west
+scan_out[71:0]                   out   scan       south/west   chain outputs, numbered and placed as scan_in
 ================================ ===== ========== ============ ==========================================
 
 Lane state ``pcsN_rx_lanes``: 2'b11 four lanes, 2'b10 two lanes, 2'b01 one

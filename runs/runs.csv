@@ -67,3 +67,12 @@ run,level,stage,rtl,queues,synth_cells,placed_cells,utilization_pct,wns_ps,tns_p
 010c,ccu_top,final,a8b30a8,46,98744,188782,40.5,-101.6,-145357.5,-39.4,,0,28234.7,010-keep-outs-and-allocator.rst
 010d,ccu_port,signoff,a8b30a8 (layout of 010a and 010c),46,32020,40691,81.7,12.6,0,6.1,0,0,6435.6,010-keep-outs-and-allocator.rst
 010g,ccu_top,signoff (lvs),a8b30a8 (layout of 010c),46,98744,188782,40.5,,,,,0,28234.7,010-keep-outs-and-allocator.rst
+011b,flat,final (flat timing),a8b30a8 (layouts of 010c),46,,,,-96.7,-139569.2,-149.5,,,,011-chain-pins-and-order.rst
+011c,ccu_top,place,a8b30a8 with the chain pins under the partitions,46,98744,143394,38.4,-19.8,-198.5,,,,25447.2,011-chain-pins-and-order.rst
+011d,ccu_top,place (placement seed 2),a8b30a8 with the chain pins under the partitions,46,98744,142047,38.3,-38.2,-1937.9,,,,25256.8,011-chain-pins-and-order.rst
+011f,ccu_top,final,a8b30a8 with the chains reordered (placement of 010c),46,98744,166239,39.4,-123.6,-175143.1,-14.3,,0,26685.7,011-chain-pins-and-order.rst
+011g,ccu_top,final,a8b30a8 with chain pins and reorder,46,98744,165902,39.2,-240.1,-212704.4,-30.0,,0,26427.4,011-chain-pins-and-order.rst
+011h,ccu_top,final,a8b30a8 with the chain pins only,46,98744,189992,40.5,-112.8,-128677.5,-11.9,,0,28182.3,011-chain-pins-and-order.rst
+011i,ccu_top,final,a8b30a8 with chain pins; reorder; second ECO round,46,98744,169337,39.3,-76.8,-164711.0,-35.9,,0,26632.8,011-chain-pins-and-order.rst
+011a,ccu_top,signoff (partial; grid placement power pass),bf04600 (layout of 010c),46,98744,188782,40.5,,,,,,28234.7,011-chain-pins-and-order.rst
+011e,ccu_top,cts (stopped; useful skew trial),a8b30a8 with useful skew (placement of 010c),46,98744,,,,,,,,,011-chain-pins-and-order.rst

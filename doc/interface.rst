@@ -186,10 +186,12 @@ The decision, for a flit of queue q:
 * It is held if it would park and the partition has no park credit, or it
   would be forwarded and the partition has no egress credit.
 * It is also held (recovery hold) if it would park only because of the
-  queue's parked flits or open runs, the queue's rate level is 15 and
-  ``buffer_high`` is 1. The queue then drains at the walkers' rate, and the
-  port forwards again once the queue is empty and its last drained flit has
-  been taken.
+  queue's parked flits or runs not yet reported taken, the queue's rate level
+  is 15 and ``buffer_high`` is 1. Once taken, the hold lasts whatever
+  ``buffer_high`` does, until the queue has no parked flit and no run not yet
+  reported taken, or until its level leaves 15. The queue then drains at the
+  walkers' rate, and the port forwards again once the queue is empty and its
+  last drained flit has been taken.
 
 A park is counted in the queue from the decision on, so a later flit of the
 same queue cannot overtake it.
@@ -216,6 +218,14 @@ mailbox at the top. A run of queue q can be granted when:
   above 0, a new run must use that stream. A flag is not enough, because
   several runs of one queue can be untaken on one stream and ``run_acceptK``
   carries only the queue.
+
+A run of a queue with no untaken run goes on the stream that the port's
+previous run did not use. Where the port's previous run waited 8 core cycles
+or more in the mailbox (from its grant to the return of the run credit), its
+walker was busy with other ports' runs. The port's next run of a queue with no
+untaken run then goes on the other stream, and a queue whose untaken runs are
+on the busy stream is not granted until they are taken. So the backlogs of the
+eight ports spread over both walkers, whatever the destinations.
 
 The run's length is the lowest of: the flits that the bucket allows, 16, and the
 number of flits whose successor's location has come back. If every parked

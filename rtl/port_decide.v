@@ -1,8 +1,8 @@
 // Forward, park or hold decision for the flit at the FIFO output.
 // The flit is decided in its first cycle at the output. Parked flits or untaken
 // runs of its queue, or an empty bucket, make it park. It is held without a
-// credit for its exit, or in recovery while the buffer is high, and is then
-// decided again in the next cycle.
+// credit for its exit, and is then decided again in the next cycle. A recovery
+// hold starts while the buffer is high and lasts until the queue is empty.
 module port_decide #(
   parameter QUEUES = 64
 ) (
@@ -63,9 +63,13 @@ module port_decide #(
   wire link = link_vec[index];
 
   // With level 15 the bucket never limits, so a recovery hold is a park that
-  // pending flits alone would cause.
+  // pending flits alone would cause. Once taken it stays until the queue has
+  // nothing parked or untaken, because the walkers take the buffer below the
+  // threshold within a cycle or two and a park then would keep the queue from
+  // ever emptying.
+  reg  recovering;
   wire would_park = pending || !pass;
-  wire recovery = pending && unlimited && buffer_high_q;
+  wire recovery = pending && unlimited && (buffer_high_q || recovering);
   wire deciding = head_valid && core_reset_n;
   wire park_free = park_credits != 3'd0;
   wire egress_free = egress_credits != 3'd0;
@@ -74,6 +78,14 @@ module port_decide #(
   assign park = deciding && would_park && !recovery && park_free;
   assign forward = deciding && !would_park && egress_free;
   assign pop = park || forward;
+
+  always @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      recovering <= 1'b0;
+    end else begin
+      recovering <= deciding && recovery;
+    end
+  end
 
   always @(posedge core_clk) begin
     if (!core_reset_n) begin

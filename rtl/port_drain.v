@@ -2,8 +2,10 @@
 // The first stage picks a ready queue round robin. The second reads that
 // queue's state again, takes the length from the bucket, the cap of 16 and the
 // located flits, and sends the run when the mailbox credit is there. A run goes
-// on the stream of the queue's untaken runs, else on the stream that the port's
-// previous run did not use.
+// on the stream of the queue's untaken runs. A run that waited long in the
+// mailbox marks its stream as busy: a queue bound to that stream then waits
+// until its runs are taken and moves to the other stream, so backlogs spread
+// over both walkers whatever the traffic. Other runs alternate.
 module port_drain #(
   parameter QUEUES = 64
 ) (
@@ -42,7 +44,13 @@ module port_drain #(
     end
   endfunction
 
-  wire [QUEUES-1:0] eligible = ready_vec & pass_vec;
+  // stream steering
+  reg  avoid_valid;
+  reg  avoid_stream;
+  wire [QUEUES-1:0] steered = avoid_valid ? bound_vec & (avoid_stream ? last_stream_vec : ~last_stream_vec)
+                                          : {QUEUES{1'b0}};
+
+  wire [QUEUES-1:0] eligible = ready_vec & pass_vec & ~steered;
 
   // round-robin pick
   reg [QUEUES-1:0] after_last;
@@ -103,7 +111,7 @@ module port_drain #(
 
   // stream
   reg  alternate;
-  wire stream = picked_bound ? picked_last_stream : alternate;
+  wire stream = picked_bound ? picked_last_stream : avoid_valid ? !avoid_stream : alternate;
 
   // mailbox credit
   reg  credit;
@@ -122,6 +130,31 @@ module port_drain #(
         alternate <= !stream;
         after_last <= below(pick);
       end
+    end
+  end
+
+  // Mailbox wait of the last run. Unloaded, the credit is back 4 cycles after
+  // the grant; a wait of SLOW_WAIT or more means the walker was busy with
+  // another run.
+  localparam SLOW_WAIT = 5'd8;
+
+  reg [4:0] mailbox_wait;
+
+  always @(posedge core_clk) begin
+    if (fire) begin
+      mailbox_wait <= 5'd0;
+    end else if (!credit && mailbox_wait != 5'd31) begin
+      mailbox_wait <= mailbox_wait + 5'd1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      avoid_valid <= 1'b0;
+      avoid_stream <= 1'b0;
+    end else if (run_credit_q && !credit) begin
+      avoid_valid <= mailbox_wait >= SLOW_WAIT;
+      avoid_stream <= run_stream;
     end
   end
 

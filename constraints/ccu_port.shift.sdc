@@ -23,10 +23,16 @@ foreach from {scan_clk scan_clk_rx scan_clk_tx} {
 # Mode
 # Shift mode: scan_mode high holds the synchronised resets inactive.
 set_case_analysis 1 [get_ports scan_mode]
-# Shift mode holds scan_en high. The flow may set scan_en_free to 1 to time scan_en as an input
-# instead, so that its own paths get repair.
+# Shift mode holds scan_en high. The case goes on the scan flops' SE pins and not on the port,
+# because at a clock gate's SE pin it takes away the gate's rising clock arc, and the registers
+# behind the gate would have no clock in shift. scan_en itself is timed as a core input into the
+# gates. The flow may set scan_en_free to 1 to time it into the flops as well, so that those paths
+# get repair. Before scan insertion there are no scan flops to hold.
 if {![info exists scan_en_free] || !$scan_en_free} {
-  set_case_analysis 1 [get_ports scan_en]
+  set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+  if {[llength $scan_flops] > 0} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  }
 }
 
 source [file join [file dirname [info script]] ccu_port.common.sdc]
@@ -36,10 +42,7 @@ source /opt/signoff/sdc.tcl
 # The tester drives and samples every data port with 4 ns in and 4 ns out, counted from the mean
 # arrival of the tree behind the port: rx and tx ports on their trees, the rest on the core tree.
 set rx_inputs {rx_valid rx_data[*] rx_side[*] rx_lanes[*]}
-set core_inputs {core_rst_n park_ret_* park_credit run_credit egress_done_* run_end0_* run_end1_* run_accept0_* run_accept1_* rate_level[*] buffer_high scan_in[*]}
-if {[info exists scan_en_free] && $scan_en_free} {
-  lappend core_inputs scan_en
-}
+set core_inputs {core_rst_n park_ret_* park_credit run_credit egress_done_* run_end0_* run_end1_* run_accept0_* run_accept1_* rate_level[*] buffer_high scan_in[*] scan_en}
 set tx_outputs {tx_credit_valid tx_credit_count[*]}
 set core_outputs {}
 foreach port [all_outputs] {

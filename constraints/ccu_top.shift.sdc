@@ -30,10 +30,16 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Mode
 # Shift mode: scan_mode high puts scan_clk on every clock tree and holds the synchronised resets inactive.
 set_case_analysis 1 [get_ports scan_mode]
-# Shift mode holds scan_en high. The flow may set scan_en_free to 1 to time scan_en as an input
-# instead, so that its own paths get repair.
+# Shift mode holds scan_en high. The case goes on the scan flops' SE pins and not on the port,
+# because at a clock gate's SE pin it takes away the gate's rising clock arc, and the registers
+# behind the gate would have no clock in shift. scan_en itself is timed as a core input into the
+# gates. The flow may set scan_en_free to 1 to time it into the flops as well, so that those paths
+# get repair. Before scan insertion there are no scan flops to hold.
 if {![info exists scan_en_free] || !$scan_en_free} {
-  set_case_analysis 1 [get_ports scan_en]
+  set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+  if {[llength $scan_flops] > 0} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  }
 }
 # The functional clock pins reach only the clock multiplexers, which scan_mode high turns to
 # scan_clk, so they are held low in shift.
@@ -62,10 +68,7 @@ proc shift_port_budget {clock inputs outputs} {
     set_output_delay {*}$outside -min 0 [get_ports $outputs]
   }
 }
-set core_inputs {xbar*_ready drain*_ready cong_vec[*] scan_in[*]}
-if {[info exists scan_en_free] && $scan_en_free} {
-  lappend core_inputs scan_en
-}
+set core_inputs {xbar*_ready drain*_ready cong_vec[*] scan_in[*] scan_en}
 shift_port_budget scan_core $core_inputs {xbar*_valid xbar*_data[*] xbar*_side[*] drain*_valid drain*_data[*] drain*_side[*] scan_out[*]}
 shift_port_budget scan_ring {ring_in_valid ring_in_data[*]} {ring_out_*}
 foreach port {0 1 2 3 4 5 6 7} {

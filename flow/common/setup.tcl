@@ -65,8 +65,9 @@ proc read_constraints {{sdc ""}} {
   source $::platform/setRC.tcl
 }
 
-# Both modes in every corner of the session. Shift holds scan_en high, as
-# sign-off does, so that hold repair there pads only the chains.
+# Both modes in every corner of the session. Shift holds the scan flops' SE
+# pins high, as sign-off does, so that hold repair there pads only the chains,
+# and leaves the clock gates their clock arcs.
 proc read_modes {} {
   set_mode shift
   read_constraints $::env(SDC_SHIFT)

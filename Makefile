@@ -118,6 +118,13 @@ layout_env = LEVEL=$(1) BUILD_DIR=build/$(1) STAGE=$(2) THREADS=$(THREADS) \
 .PHONY: FORCE
 FORCE:
 
+# Placed setup slack at SS may miss by 5% of the core period (specification,
+# "Timing budget")
+PLACED_SETUP_GOAL := -37
+
+# $(1): placed or routed, $(2): level, $(3): flow log, $(4): pending list
+slack_check = tclsh scripts/slack_check.tcl $(1) $(2) $(3) $(4) $(PLACED_SETUP_GOAL)
+
 define level_rules
 build/$(1)/synth.stamp: FORCE
 	$$(call stamp,$$(RTL_$(1)) $$(SDC_FUNC_$(1)) $$(SDC_COMMON_$(1)) tools/synth.tcl,\
@@ -221,20 +228,14 @@ $(1).check: build/$(1)/floorplan.odb build/$(1)/place.odb
 		test $$$$status -eq 0 || exit 1 ; \
 	done
 
-# Placed setup slack at SS: negative slack fails unless signoff/pending
-# lists the level's slack as an open item
+# Placed setup slack at SS against the placed goal
 $(1).slack: build/$(1)/place.odb
-	wns=$$$$(awk '/^wns / {print $$$$2}' build/$(1)/place.log) ; echo "$(1) placed WNS $$$$wns ps" ; \
-	awk -v wns="$$$$wns" 'BEGIN {exit !(wns != "" && wns >= 0)}' || grep -qE '^$(1):slack' signoff/pending
+	$$(call slack_check,placed,$(1),build/$(1)/place.log,signoff/pending)
 
 # Setup and hold of the finished layout, both modes at SS and FF on extracted
-# wires: a miss fails unless signoff/pending lists it for the level
+# wires, against 0 or the figures of the level's slack row in signoff/pending
 $(1).routed-slack: build/$(1)/final.odb
-	wns=$$$$(awk '/^wns / {value = $$$$2} END {print value}' build/$(1)/final.log) ; \
-	whs=$$$$(awk '/^whs / {value = $$$$2} END {print value}' build/$(1)/final.log) ; \
-	echo "$(1) routed WNS $$$$wns ps, WHS $$$$whs ps" ; \
-	{ awk -v slack="$$$$wns" 'BEGIN {exit !(slack != "" && slack >= 0)}' || grep -qE '^$(1):slack' signoff/pending ; } && \
-	{ awk -v slack="$$$$whs" 'BEGIN {exit !(slack != "" && slack >= 0)}' || grep -qE '^$(1):slack' signoff/pending ; }
+	$$(call slack_check,routed,$(1),build/$(1)/final.log,signoff/pending)
 
 # Sign-off's constraint and tap checks on the placed DEF
 $(1).early: build/$(1)/place.odb
@@ -412,7 +413,23 @@ scripts-cases:
 		echo "$$case fails $$fails as it should" ; \
 	done
 
-.PHONY: $(CLOCK_SESSIONS) $(foreach level,$(LEVELS),$(level).clocks $(level).hold_buffers $(level).vt_share $(level).utilization $(level).ir) ir-drop scripts scripts-cases
+# Flow logs under tests/cases/slack/LEVEL that the slack steps must fail, each
+# with the comparison that its fails file names. A case without a pending
+# list of its own is read against signoff/pending.
+slack-cases:
+	@for case in $(sort $(patsubst %/,%,$(wildcard tests/cases/slack/*/*/))) ; do \
+		level=$$(basename $$(dirname $$case)) ; fails=$$(cat $$case/fails) ; \
+		stage=routed ; log=$$case/final.log ; \
+		if [ -e $$case/place.log ] ; then stage=placed ; log=$$case/place.log ; fi ; \
+		pending=$$case/pending ; [ -e $$pending ] || pending=signoff/pending ; \
+		output=$$($(call slack_check,$$stage,$$level,$$log,$$pending)) && \
+			{ echo "$$output" ; echo "$$case passed the check" ; exit 1 ; } ; \
+		echo "$$output" ; \
+		echo "$$output" | grep -q "^FAIL $$fails:" || { echo "$$case did not fail $$fails" ; exit 1 ; } ; \
+		echo "$$case fails $$fails as it should" ; \
+	done
+
+.PHONY: $(CLOCK_SESSIONS) $(foreach level,$(LEVELS),$(level).clocks $(level).hold_buffers $(level).vt_share $(level).utilization $(level).ir) ir-drop scripts scripts-cases slack-cases
 
 # Flat timing: the top's final netlist with the partition's in each of its
 # eight instances, and the parasitics of both levels. Setup at SS and hold at

@@ -73,6 +73,7 @@ SDC_FUNC_ccu_top ?= constraints/ccu_top.func.sdc
 SDC_SHIFT_ccu_port ?= constraints/ccu_port.shift.sdc
 SDC_SHIFT_ccu_top ?= constraints/ccu_top.shift.sdc
 SDC_VIEWS_ccu_port ?= constraints/ccu_port.views.sdc
+SDC_VIEWS_ccu_top ?= constraints/ccu_top.views.sdc
 SDC_COMMON_ccu_port := constraints/ccu_port.common.sdc
 SDC_COMMON_ccu_top := constraints/ccu_top.common.sdc
 
@@ -86,8 +87,8 @@ EQUIV_STAGE_ccu_top ?= route
 REPAIR_CORNERS := SS FF
 
 PORT := build/ccu_port
-PORT_CORNERS := SS TT FF
-PORT_VIEWS := $(PORT)/ccu_port.lef $(foreach corner,$(PORT_CORNERS),$(PORT)/ccu_port_$(corner).lib)
+VIEW_CORNERS := SS TT FF
+PORT_VIEWS := $(PORT)/ccu_port.lef $(foreach corner,$(VIEW_CORNERS),$(PORT)/ccu_port_$(corner).lib)
 
 MACRO_LEFS_ccu_port :=
 MACRO_LEFS_ccu_top := $(SRAM_LEFS) $(PORT)/ccu_port.lef
@@ -260,9 +261,13 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Partition views for the top: abstract LEF and one timing view per corner,
-# each corner in a session of its own
+# Abstract LEF and one timing view per corner of a routed level, each corner
+# in a session of its own
+views_cmd = $(foreach corner,$(VIEW_CORNERS),\
+	$(call layout_env,$(1),abstract) CORNER=$(corner) SDC_VIEWS=$(SDC_VIEWS_$(1)) \
+	$(call layout_cmd,flow/common/abstract.tcl,build/$(1)/abstract_$(corner).log) &&) true
 
+# Partition views for the top
 $(PORT)/abstract.stamp: $(PORT)/final.odb FORCE
 	$(call stamp,$(PORT)/final.odb $(SDC_VIEWS_ccu_port) $(SDC_FUNC_ccu_port) $(SDC_COMMON_ccu_port) \
 		flow/common/setup.tcl flow/common/abstract.tcl scripts/abstract_pin_access.py)
@@ -270,9 +275,7 @@ $(PORT)/abstract.stamp: $(PORT)/final.odb FORCE
 # The abstract's obstruction is notched round the pins, where the top's
 # router reaches them
 $(PORT_VIEWS) &: $(PORT)/abstract.stamp
-	$(foreach corner,$(PORT_CORNERS),\
-		$(call layout_env,ccu_port,abstract) CORNER=$(corner) SDC_VIEWS=$(SDC_VIEWS_ccu_port) \
-		$(call layout_cmd,flow/common/abstract.tcl,$(PORT)/abstract_$(corner).log) &&) true
+	$(call views_cmd,ccu_port)
 	python3 scripts/abstract_pin_access.py --lef $(PORT)/ccu_port.lef --tech $(TECH_LEF) --out $(PORT)/ccu_port.notched.lef
 	mv $(PORT)/ccu_port.notched.lef $(PORT)/ccu_port.lef
 
@@ -284,17 +287,33 @@ build/ccu_top/floorplan.stamp build/ccu_top/place.stamp: $(PORT_VIEWS)
 # The top's area sets the logic band, and with it the partition's shape
 build/ccu_port/floorplan.stamp: build/ccu_top/synth.v
 
-# Hand-off views for chip integration: GDS, netlist, parasitics and the
-# constraints of both modes at each level, with the partition's abstract and
-# timing views
+# Top views for chip integration, timed through the partition's view of the
+# same corner
+TOP := build/ccu_top
+TOP_VIEWS := $(TOP)/ccu_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/ccu_top_$(corner).lib)
+
+$(TOP)/abstract.stamp: $(TOP)/final.odb $(PORT_VIEWS) FORCE
+	$(call stamp,$(TOP)/final.odb $(SDC_VIEWS_ccu_top) $(SDC_FUNC_ccu_top) $(SDC_COMMON_ccu_top) \
+		flow/common/setup.tcl flow/common/abstract.tcl $(SRAM_LEFS) $(SRAM_LIBS) $(PORT_VIEWS))
+
+$(TOP_VIEWS) &: $(TOP)/abstract.stamp
+	$(call views_cmd,ccu_top)
+
+ccu_top.abstract: $(TOP_VIEWS)
+.PHONY: ccu_top.abstract
+
+# Hand-off views for chip integration: GDS, netlist, parasitics, the
+# constraints of both modes, and the abstract and timing views at each level
 HANDOFF := build/handoff
+VIEWS_ccu_port := $(PORT_VIEWS)
+VIEWS_ccu_top := $(TOP_VIEWS)
 
 define handoff_rules
-handoff-$(1): $(1).gds $(if $(filter ccu_port,$(1)),ccu_port.abstract)
+handoff-$(1): $(1).gds $(1).abstract
 	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 	cp build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.def $(HANDOFF)/$(1)/
 	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/$(1).common.sdc $(HANDOFF)/$(1)/
-	$(if $(filter ccu_port,$(1)),cp $(PORT_VIEWS) constraints/ccu_port.views.sdc $(HANDOFF)/ccu_port/)
+	cp $(VIEWS_$(1)) $(SDC_VIEWS_$(1)) $(HANDOFF)/$(1)/
 	ls -l $(HANDOFF)/$(1)
 .PHONY: handoff-$(1)
 endef
@@ -349,7 +368,7 @@ run_script = log=$(SCRIPT_DIR)/$(3).log ; mkdir -p $$(dirname $$log) ; \
 # SCRIPT_JOBS at once. The top takes the partition's own insertion from the
 # partition's report of each corner, so the partition goes first.
 SCRIPT_JOBS ?= 3
-clock_sessions = $(foreach mode,$(SCRIPT_MODES),$(foreach corner,$(PORT_CORNERS),$(1).clocks.$(mode).$(corner)))
+clock_sessions = $(foreach mode,$(SCRIPT_MODES),$(foreach corner,$(VIEW_CORNERS),$(1).clocks.$(mode).$(corner)))
 CLOCK_SESSIONS := $(foreach level,$(LEVELS),$(call clock_sessions,$(level)))
 
 $(LEVELS:%=%.clocks): %.clocks:

@@ -1,6 +1,6 @@
-# Views of the routed partition for the top: the abstract, and a timing view
-# of one corner. Each corner needs a session of its own, or the fast view gets
-# the slow clock-to-output.
+# Views of a routed level: the abstract, and a timing view of one corner.
+# Each corner needs a session of its own, or the fast view gets the slow
+# clock-to-output.
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 

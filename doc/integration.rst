@@ -165,6 +165,16 @@ The Makefile builds every view from the block's own checkout.
 Timing through the SRAMs rests on their abstract, typical-only views, so
 those arcs in the Liberty view are estimates.
 
+Each corner's timing view is written from the finished layout in a session
+of its own, with the partitions' views of the same corner. The views are
+written from the functional constraints without the driving cell on the
+inputs (``constraints/ccu_top.views.sdc``), so their arcs count from the pins
+and the chip's own drivers apply. Exceptions given with -to or -through are
+not carried into the views, which can therefore be tighter than the layout
+at the scan outputs, whose bound is one core period, and at the raw receive
+and transmit resets, which are bounded at the partition pins and released
+by the partitions' own synchronisers.
+
 Hold buffers and clock figures
 ------------------------------
 

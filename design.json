@@ -235,15 +235,13 @@
     "timescale": "1ns/1fs",
     "plusargs": [
       "+test=workload",
-      "+test=forward",
+      "+test=forward,ppm",
       "+test=congestion",
-      "+test=lanes",
+      "+test=ring,lanes",
       "+test=order",
       "+test=collide",
-      "+test=ring",
       "+test=resets",
       "+test=reset_min",
-      "+test=ppm",
       "+test=link_reuse",
       "+test=tail_park"
     ]

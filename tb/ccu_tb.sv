@@ -2373,7 +2373,12 @@ module ccu_tb;
     end
 
     power_on(test_name == "reset_min");
-    case (test_name)
+    run_tests(test_name);
+    finish_run();
+  end
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "forward": test_forward();
       "congestion": test_congestion();
@@ -2387,10 +2392,28 @@ module ccu_tb;
       "link_reuse": test_link_reuse();
       "tail_park": test_tail_park();
       "xcheck": test_xcheck();
-      default: fail($sformatf("no test named %s", test_name));
+      default: fail($sformatf("no test named %s", name));
     endcase
-    finish_run();
-  end
+  endtask
+
+  // A run may name several tests, separated by commas. Each test after the
+  // first starts from a core reset, once the one before has drained.
+  task automatic run_tests(input string names);
+    int first = 0;
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index < names.len() && names[index] != ",") begin
+        continue;
+      end
+      if (first > 0) begin
+        drain_all(30000);
+        check_counters();
+        pulse_core_reset(CORE_RESET_MIN);
+        wait_core_out_of_reset();
+      end
+      run_test(names.substr(first, index - 1));
+      first = index + 1;
+    end
+  endtask
 
   task automatic finish_run();
     string message;

@@ -243,7 +243,9 @@
       "+test=resets",
       "+test=reset_min",
       "+test=link_reuse",
-      "+test=tail_park"
+      "+test=tail_park",
+      "+test=drain_streams",
+      "+test=recovery_hold"
     ]
   },
   "spec": "doc/interface.rst",

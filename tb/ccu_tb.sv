@@ -2285,6 +2285,288 @@ module ccu_tb;
     end
   endtask
 
+  // drain_streams: both drain streams busy while every queue parks behind
+  // its own backlog
+  //
+  // Each port empties the buckets of one to four queues of its own at level
+  // 0, then keeps sending to them at line rate with every level back at 15
+  // and no recovery hold. Every queue then always has a run not yet taken,
+  // so it stays on one stream, and the buffer fills until the drain streams
+  // set the pace. The floor is the workload run's drain rate, where walker
+  // collisions on the link SRAMs keep the two streams below two flits a
+  // cycle.
+
+  localparam int DRAIN_FLOOR = 1782;
+  localparam int DRAIN_WINDOW = 1000;
+  localparam int BUFFER_FULL_MARK = BUFFER_ENTRIES - 48;
+
+  // Polls OCCUPANCY until it reaches the mark, and gives the last reading
+  task automatic wait_buffer_full(input int limit, output int occupancy);
+    bit [15:0] value;
+    longint start = core_cycle;
+    value = 0;
+    while (value < BUFFER_FULL_MARK && core_cycle - start < limit) begin
+      wait_core(100);
+      reg_read(REG_OCCUPANCY, value);
+    end
+    occupancy = value;
+  endtask
+
+  task automatic drain_case(input bit mixed);
+    string label = mixed ? "two to four destinations a port" : "one destination a port";
+    int dest_count [PORTS];
+    int occupancy;
+    int occupancy_after;
+    longint clear_cycle;
+    longint taken_before [2];
+    int streams [2];
+    int total;
+    bit [15:0] value;
+
+    reg_write(REG_CUT_FLOOR, 16'd0);
+    reg_write(REG_CUT_PERIOD, 16'd1);
+    reg_write(REG_RESTORE_PERIOD, 16'd1);
+    reg_write(REG_BUFFER_HIGH, 16'h0FFF);
+    cong_want = '1;
+    wait_core(16);
+
+    // 16 forwards empty each bucket, the rest start the chains
+    for (int port = 0; port < PORTS; port++) begin
+      dest_count[port] = mixed ? 2 + port % 3 : 1;
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (slot < dest_count[port]) begin
+          set_dests(port, 8 * port + 5 + slot, 1, 1);
+          start_traffic(port, 25, 32, 20);
+        end
+      end
+      wait_traffic();
+    end
+
+    for (int port = 0; port < PORTS; port++) begin
+      set_dests(port, 8 * port + 5, dest_count[port], 1);
+      start_traffic(port, 25, 32, -1);
+    end
+    cong_want = '0;
+    clear_cycle = core_cycle;
+    wait_buffer_full(6000, occupancy);
+    if (occupancy < BUFFER_FULL_MARK) begin
+      fail($sformatf("drain_streams, %s: OCCUPANCY reads %0d %0d core cycles after the congestion cleared, below %0d",
+                     label, occupancy, core_cycle - clear_cycle, BUFFER_FULL_MARK));
+    end
+
+    taken_before[0] = taken_total[PORTS];
+    taken_before[1] = taken_total[PORTS + 1];
+    wait_core(DRAIN_WINDOW);
+    streams[0] = taken_total[PORTS] - taken_before[0];
+    streams[1] = taken_total[PORTS + 1] - taken_before[1];
+    total = streams[0] + streams[1];
+    reg_read(REG_OCCUPANCY, value);
+    occupancy_after = value;
+    $display("drain_streams, %s: buffer full %0d core cycles after the congestion cleared (OCCUPANCY %0d, then %0d)",
+             label, core_cycle - clear_cycle - DRAIN_WINDOW, occupancy, occupancy_after);
+    $display("drain_streams, %s: drain0 %0d, drain1 %0d, together %0d flits per 1,000 cycles (floor %0d)",
+             label, streams[0] * 1000 / DRAIN_WINDOW, streams[1] * 1000 / DRAIN_WINDOW, total * 1000 / DRAIN_WINDOW,
+             DRAIN_FLOOR);
+    for (int stream = 0; stream < 2; stream++) begin
+      if (streams[stream] == 0) begin
+        fail($sformatf("drain_streams, %s: drain%0d carried no flit in %0d cycles with the buffer full",
+                       label, stream, DRAIN_WINDOW));
+      end
+    end
+    if (total * 1000 / DRAIN_WINDOW < DRAIN_FLOOR) begin
+      fail($sformatf("drain_streams, %s: %0d drained flits per 1,000 cycles with the buffer full, below %0d",
+                     label, total * 1000 / DRAIN_WINDOW, DRAIN_FLOOR));
+    end
+
+    drain_all(20000);
+    reg_write(REG_CUT_FLOOR, 16'd2);
+    reg_write(REG_CUT_PERIOD, 16'd16);
+    reg_write(REG_RESTORE_PERIOD, 16'd32);
+    reg_write(REG_BUFFER_HIGH, 16'd1792);
+  endtask
+
+  task automatic test_drain_streams();
+    drain_case(0);
+    drain_case(1);
+  endtask
+
+  // recovery_hold: unending traffic after congestion, with the buffer high
+  //
+  // A queue is held while it has a backlog at level 15 with the buffer high,
+  // and stays held until it has emptied. An empty queue at level 15 never
+  // parks again, so each of the 24 queues is held once at most, and a held
+  // queue blocks its port only while it drains. A queue not yet held still
+  // parks behind its backlog while the buffer is below BUFFER_HIGH, and
+  // carries its flits through the drain streams. So from the second window
+  // on the ports must forward most of what is offered and the block must
+  // carry nearly all of it. The margins are for the ports that held queues
+  // block while they drain.
+
+  localparam int RECOVERY_WINDOW = 2000;
+  localparam int RECOVERY_WINDOWS = 5;
+  localparam int RECOVERY_LIMIT = 20000;
+
+  // percentages of the offered flits, over windows 2 to 5, and for one
+  // port alone once its queue has emptied
+  localparam int FORWARDED_MIN_PCT = 50;
+  localparam int CARRIED_MIN_PCT = 85;
+  localparam int ALONE_MIN_PCT = 98;
+
+  int occupancy_low;
+  int occupancy_high;
+  bit occupancy_watch;
+
+  // offered flits a cycle at line rate, times 1,000
+  function automatic int offered_per_kcycle(int ports);
+    return int'(ports * 1000.0 * 25.0 / 32.0 * core_period / rx_period[0]);
+  endfunction
+
+  function automatic int forwards_of(int port);
+    int count = 0;
+    for (int dest = 0; dest < DESTINATIONS; dest++) begin
+      count += board.forward_count[port][dest];
+    end
+    return count;
+  endfunction
+
+  task automatic watch_occupancy();
+    bit [15:0] value;
+    while (occupancy_watch) begin
+      reg_read(REG_OCCUPANCY, value);
+      if (value < occupancy_low) occupancy_low = value;
+      if (value > occupancy_high) occupancy_high = value;
+    end
+  endtask
+
+  task automatic recovery_all_ports();
+    int offered = offered_per_kcycle(PORTS);
+    int port_forwards [PORTS];
+    longint forwards_before;
+    longint drains_before;
+    longint span_forwards;
+    longint span_drains;
+    int forwarded;
+    int drained;
+    int carried;
+
+    reg_write(REG_RESTORE_PERIOD, 16'd1);
+    for (int port = 0; port < PORTS; port++) begin
+      set_dests(port, 8 * port + 2, 3, 7);
+      start_traffic(port, 25, 32, -1);
+    end
+    cong_want = '1;
+    wait_core(1500);
+    cong_want = '0;
+
+    occupancy_watch = 1;
+    fork
+      watch_occupancy();
+    join_none
+    for (int window = 1; window <= RECOVERY_WINDOWS; window++) begin
+      if (window == 2) begin
+        span_forwards = forwards_total;
+        span_drains = drains_total;
+        for (int port = 0; port < PORTS; port++) begin
+          port_forwards[port] = forwards_of(port);
+        end
+      end
+      forwards_before = forwards_total;
+      drains_before = drains_total;
+      occupancy_low = BUFFER_ENTRIES;
+      occupancy_high = 0;
+      wait_core(RECOVERY_WINDOW);
+      forwarded = (forwards_total - forwards_before) * 1000 / RECOVERY_WINDOW;
+      drained = (drains_total - drains_before) * 1000 / RECOVERY_WINDOW;
+      $display("recovery_hold, eight ports: cycles %0d to %0d after the congestion: forwarded %0d, drained %0d, carried %0d of %0d offered per 1,000 cycles, OCCUPANCY %0d to %0d",
+               (window - 1) * RECOVERY_WINDOW, window * RECOVERY_WINDOW, forwarded, drained, forwarded + drained,
+               offered, occupancy_low, occupancy_high);
+    end
+    occupancy_watch = 0;
+
+    forwarded = (forwards_total - span_forwards) * 1000 / ((RECOVERY_WINDOWS - 1) * RECOVERY_WINDOW);
+    drained = (drains_total - span_drains) * 1000 / ((RECOVERY_WINDOWS - 1) * RECOVERY_WINDOW);
+    carried = forwarded + drained;
+    $display("recovery_hold, eight ports: cycles %0d to %0d: forwarded %0d and carried %0d of %0d offered per 1,000 cycles (%0d%% and %0d%%)",
+             RECOVERY_WINDOW, RECOVERY_WINDOWS * RECOVERY_WINDOW, forwarded, carried, offered,
+             forwarded * 100 / offered, carried * 100 / offered);
+    if (forwarded * 100 < offered * FORWARDED_MIN_PCT) begin
+      fail($sformatf("recovery_hold, eight ports: %0d to %0d cycles after the congestion the ports forward %0d of %0d offered flits per 1,000 cycles, below %0d%%",
+                     RECOVERY_WINDOW, RECOVERY_WINDOWS * RECOVERY_WINDOW, forwarded, offered, FORWARDED_MIN_PCT));
+    end
+    if (carried * 100 < offered * CARRIED_MIN_PCT) begin
+      fail($sformatf("recovery_hold, eight ports: %0d to %0d cycles after the congestion the block carries %0d of %0d offered flits per 1,000 cycles, below %0d%%",
+                     RECOVERY_WINDOW, RECOVERY_WINDOWS * RECOVERY_WINDOW, carried, offered, CARRIED_MIN_PCT));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (forwards_of(port) == port_forwards[port]) begin
+        fail($sformatf("recovery_hold, eight ports: port %0d forwarded nothing %0d to %0d cycles after the congestion",
+                       port, RECOVERY_WINDOW, RECOVERY_WINDOWS * RECOVERY_WINDOW));
+      end
+    end
+    drain_all(20000);
+  endtask
+
+  task automatic recovery_one_port();
+    int port = 5;
+    int dest = 45;
+    int offered = offered_per_kcycle(1);
+    longint clear_cycle;
+    int forwarded_before;
+    int drained_before;
+    int forwarded;
+    int drained;
+    bit [15:0] value;
+
+    reg_write(REG_BUFFER_HIGH, 16'd1);
+    reg_write(REG_RESTORE_PERIOD, 16'd1);
+    set_dests(port, dest, 1, 1);
+    cong_want[dest] = 1'b1;
+    start_traffic(port, 25, 32, -1);
+    wait_core(600);
+    forwarded_before = board.forward_count[port][dest];
+    drained_before = board.drain_count[port][dest];
+    cong_want[dest] = 1'b0;
+    clear_cycle = core_cycle;
+
+    // a forward comes only once the queue is empty and its last run taken
+    while (board.forward_count[port][dest] == forwarded_before && core_cycle - clear_cycle < RECOVERY_LIMIT) begin
+      wait_core(10);
+    end
+    if (board.forward_count[port][dest] == forwarded_before) begin
+      fail($sformatf("recovery_hold, port %0d alone: its queue has not emptied %0d cycles after the congestion; it carried %0d of %0d offered flits per 1,000 cycles",
+                     port, RECOVERY_LIMIT,
+                     (board.drain_count[port][dest] - drained_before) * 1000 / (core_cycle - clear_cycle), offered));
+    end else begin
+      $display("recovery_hold, port %0d alone: queue empty and forwarding %0d cycles after the congestion, %0d flits drained",
+               port, core_cycle - clear_cycle, board.drain_count[port][dest] - drained_before);
+      forwarded_before = board.forward_count[port][dest];
+      drained_before = board.drain_count[port][dest];
+      wait_core(RECOVERY_WINDOW);
+      forwarded = (board.forward_count[port][dest] - forwarded_before) * 1000 / RECOVERY_WINDOW;
+      drained = (board.drain_count[port][dest] - drained_before) * 1000 / RECOVERY_WINDOW;
+      $display("recovery_hold, port %0d alone: then forwarded %0d and drained %0d of %0d offered flits per 1,000 cycles",
+               port, forwarded, drained, offered);
+      if (drained != 0 || forwarded * 100 < offered * ALONE_MIN_PCT) begin
+        fail($sformatf("recovery_hold, port %0d alone: after its queue emptied it forwarded %0d and drained %0d of %0d offered flits per 1,000 cycles",
+                       port, forwarded, drained, offered));
+      end
+      reg_read(REG_OCCUPANCY, value);
+      if (value != 0) begin
+        fail($sformatf("recovery_hold, port %0d alone: OCCUPANCY reads %0d once its queue forwards again", port, value));
+      end
+    end
+    drain_all(20000);
+    reg_write(REG_BUFFER_HIGH, 16'd1792);
+    reg_write(REG_RESTORE_PERIOD, 16'd32);
+  endtask
+
+  task automatic test_recovery_hold();
+    recovery_all_ports();
+    recovery_one_port();
+  endtask
+
   // xcheck: a short run for the four-state simulation from unknown state
 
   task automatic test_xcheck();
@@ -2391,6 +2673,8 @@ module ccu_tb;
       "ppm": test_ppm();
       "link_reuse": test_link_reuse();
       "tail_park": test_tail_park();
+      "drain_streams": test_drain_streams();
+      "recovery_hold": test_recovery_hold();
       "xcheck": test_xcheck();
       default: fail($sformatf("no test named %s", name));
     endcase

@@ -22,8 +22,9 @@ back to the partition (``park_credit``, ``run_credit``, ``egress_done``,
 ``run_endK``, ``run_acceptK``) are separate steps. The crossbar takes from
 ``xbarN``, ``drain0`` and ``drain1`` whenever it likes, so every exit stalls at
 random. The bucket, the run length and the rate level are free choices, which
-covers every bucket state. The recovery hold is applied when the buffer holds
-at least ``BUFFER_HIGH`` flits.
+covers every bucket state. A queue's recovery hold starts at a decision with
+the buffer at ``BUFFER_HIGH`` flits or more, and ends at a decision that finds
+the queue clear or its level below 15.
 
 Every flit carries its queue and a sequence number as its data and as its
 sideband. The model checks:
@@ -135,7 +136,7 @@ The models are not run in CI.
 ============== ============ ============= ====== =========
 model          states       rules fired   time   result
 ============== ============ ============= ====== =========
-park_order     4,341,818    25,442,342    128 s  pass
+park_order     5,003,222    31,118,658    137 s  pass
 walk_pipeline  972,683      2,944,764     174 s  pass
 ============== ============ ============= ====== =========
 

@@ -95,6 +95,7 @@ type
     run_tail: boolean;
     unaccepted: array [stream_t] of 0..MAX_OPEN;
     forwarded: 0..EGRESS_DEPTH;
+    held: boolean;
   end;
 
   -- parking buffer location
@@ -222,6 +223,7 @@ begin
       voq[q].unaccepted[k] := 0;
     endfor;
     voq[q].forwarded := 0;
+    voq[q].held := false;
     egress_done[q] := 0;
   endfor;
   pcs_credits := FIFO_DEPTH;
@@ -302,8 +304,13 @@ ruleset bucket_allows: boolean; level_unlimited: boolean do
       blocked := v.parked > 0 | v.unaccepted[0] > 0 | v.unaccepted[1] > 0;
       park := blocked | !(bucket_allows | level_unlimited);
 
-      -- recovery hold
-      if blocked & level_unlimited & occupancy() >= BUFFER_HIGH then
+      -- recovery hold, kept until the queue is clear or its level drops
+      if !blocked | !level_unlimited then
+        v.held := false;
+      elsif occupancy() >= BUFFER_HIGH then
+        v.held := true;
+      endif;
+      if v.held then
         return;
       endif;
 

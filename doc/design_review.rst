@@ -6,13 +6,13 @@ by working concrete cases through it and recomputing its budgets. Only faults
 shown with a failing case were kept. The findings of that review are R1 to
 R10, and the five cases of a second review of the plan are S1 to S5. Rows C1
 to C5 record the changes this design made to the plan beyond those fixes,
-and C6 to C17 changes and faults that placement, the clock trees, routing
-and sign-off brought up later.
+and C6 to C21 changes and faults that placement, the clock trees, routing,
+sign-off and the bench brought up later.
 
 Changes that alter the architecture get the same review as the plan. Where a
 row says "review of the change: not yet done", nobody but its author has
 looked at the change, and it still awaits that review. This applies to the
-fixes of S1 to S4 and to C1 to C17.
+fixes of S1 to S4, to C1 to C17, and to C20 and C21.
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +152,10 @@ fixes of S1 to S4 and to C1 to C17.
        backlog, and the buffer stays full.
      - major
      - Fixed by the recovery hold, driven by ``buffer_high`` and the
-       BUFFER_HIGH register. Review of the change: not yet done.
-     - collide run with unending traffic
+       BUFFER_HIGH register. Once taken, the hold lasts until the queue has
+       no parked flit and no run not yet reported taken, or its level leaves
+       15 (C21). Review of the change: not yet done.
+     - collide run with unending traffic; recovery_hold run
    * - S4
      - A parked flit that finds no bank in its window has nowhere to wait.
      - critical
@@ -404,3 +406,30 @@ fixes of S1 to S4 and to C1 to C17.
        asks that the scan flush run on the reordered netlist, which it now
        does from the latest database. The partition is not reordered.
      - the scan flush at the top; hold-buffer area (run 011g: 5.12%)
+   * - C20
+     - Every port sending at line rate to one destination of its own: each
+       queue always had an untaken run when its next run was granted, so it
+       kept the stream of its first run, which was 0 in every partition.
+       Walker 1 stayed idle and the block drained 1,000 flits per 1,000
+       cycles with the buffer full.
+     - major
+     - Change: a port whose last run got its credit back 7 cycles or more
+       after its ``run_valid`` (3 with the walker free) holds back the
+       queues bound to that stream until their runs are taken and moves them
+       to the other stream. The order rule is
+       kept. Review of the change: not yet done.
+     - drain_streams run (1,958 and 1,936 flits per 1,000 cycles with one
+       and with two to four destinations a port)
+   * - C21
+     - After a congestion with traffic going on, the recovery hold let go as
+       soon as the walkers took the occupancy below BUFFER_HIGH, and the
+       held flit parked behind its queue's untaken runs, so no queue ever
+       emptied: the block forwarded nothing and carried 42% of the offered
+       4.63 flits a cycle for as long as traffic lasted.
+     - major
+     - Change: the hold, once taken, lasts until the queue is clear or its
+       level leaves 15, in the partition, the interface's decision list and
+       the protocol model. Review of the change: not yet done.
+     - recovery_hold run (97% forwarded and 100% carried from 2,000 cycles
+       after the congestion; one port alone empties its queue in 460
+       cycles); protocol model of the park order

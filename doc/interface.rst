@@ -202,7 +202,8 @@ the queue's rate level (0 to 15), and stops at 512. Level 15 means unlimited:
 the bucket is held full and never limits. The queue's level is the lowest of
 the levels of the destinations that map to it. A forward needs at least 32
 units. Forwards and drained flits take 32 units each, drained flits when their
-run is granted.
+run is granted. In a cycle with a take, the gain is added after the take, and
+the sum stops at 512.
 
 Runs. A queue's flits are drained as runs of 1 to 16 flits, at most one open
 run per queue (open from grant to its ``run_end``) and one request in the port's
@@ -220,9 +221,9 @@ mailbox at the top. A run of queue q can be granted when:
   carries only the queue.
 
 A run of a queue with no untaken run goes on the stream that the port's
-previous run did not use. Where the port's previous run waited 8 core cycles
-or more in the mailbox (from its grant to the return of the run credit), its
-walker was busy with other ports' runs. The port's next run of a queue with no
+previous run did not use. Where ``run_credit`` for the port's previous run
+came 7 core cycles or more after its ``run_valid`` (3 when the walker is
+free), its walker was busy with other runs. The port's next run of a queue with no
 untaken run then goes on the other stream, and a queue whose untaken runs are
 on the busy stream is not granted until they are taken. So the backlogs of the
 eight ports spread over both walkers, whatever the destinations.
@@ -233,7 +234,9 @@ flit of the queue has its location back, the run may take them all, tail
 included, and then ``run_tail`` is 1 and ``run_tail_side`` carries the tail's
 sideband. A run that takes the tail empties the chain, and the next park of the
 queue starts a new chain, with ``flit_link`` at 0. This holds for a park
-decided in the same cycle as the grant: the grant is counted first. After a
+decided in the same cycle as the grant (the park's ``flit_valid`` and the
+grant's ``run_valid`` on the pins at the same edge): the grant is counted
+first. After a
 run with the tail the partition ignores ``run_endK_head``.
 
 Link writes. When a park with ``park_ret_link`` of 1 comes back, the partition
@@ -292,8 +295,15 @@ destination's level ``level[d]`` (reset value 15):
   the first step coming RESTORE_PERIOD cycles after the first clear cycle.
 
 Each destination has its own timer, restarted by a cut, a restore step and a
-change between congested and clear. A new period applies from the next cycle.
-After a core reset every bucket is full (512 units).
+change between congested and clear. A new period applies from the next cycle,
+and a timer already at or past the new period acts in the next cycle. After a
+core reset every bucket is full (512 units), and every destination counts as
+clear, so one congested when the reset ends is cut as on a first cycle of
+congestion.
+
+Flits for a destination whose link is down, and for the destinations sharing
+its queue, park and wait until the link is back. They fill the buffer, so the
+switch must stop sending to a destination whose link is down.
 
 The level sent to the partitions is the lower of ``level[d]`` and the cap. It
 is registered at the top's output (cycle 3) and at the partition pins (cycle
@@ -314,7 +324,7 @@ address name             access reset   meaning
 0x03    CUT_PERIOD       RW     16      [7:0]: cycles between cuts while congested (0 acts as 1)
 0x04    RESTORE_PERIOD   RW     32      [7:0]: cycles between restore steps (0 acts as 1)
 0x05    BUFFER_HIGH      RW     1792    [11:0]: occupancy at which buffer_high is 1
-0x06    OCCUPANCY        RO     0       [11:0]: parked flits in the buffer
+0x06    OCCUPANCY        RO     0       [11:0]: locations in use, from allocation until a walker's link read frees them
 0x07    PARK_COUNT       RO     0       parks since core reset, wrapping
 0x08    DRAIN_COUNT      RO     0       drained flits taken, since core reset, wrapping
 0x40+d  LEVEL            RO     15      [3:0]: level sent for destination d (0 to 63)
@@ -393,11 +403,16 @@ ring_rst_n 100 ns   the ring node and any frame in progress              the reg
 
 While a reset is in force, the port behind it takes no transfer: rx_valid is
 ignored, xbarN_valid, drainK_valid, pcsN_tx_credit_valid and ring_out_valid
-are low. In the first cycle after the reset ends, each port works normally: the
-PCS may send up to 16 flits, and ready and valid inputs are honoured.
+are low. The rx, tx and ring resets end at the second edge of their own clock
+after the pin rises, and the port takes input from the third edge on. In the
+first cycle after the reset ends, each port works normally: the PCS may send up
+to 16 flits, and ready and valid inputs are honoured.
 
 The core reset reaches the top's logic and each partition's ``core_rst_n`` pin
 through a register pipeline of the same depth, so all core logic leaves reset
 in the same cycle. Core logic is in reset from the fourth core clock edge after
 ``core_rst_n`` falls until the sixth edge after it rises (two synchroniser
-edges and four pipeline registers, the last one at the partition pin).
+edges and four pipeline registers, the last one at the partition pin). Every
+core valid output is low from the fifth core clock edge after ``core_rst_n``
+falls through the sixth edge after it rises; a flit shown before the fifth edge
+may still be taken at it.

@@ -81,17 +81,17 @@
     "instance": "dut.u_port_0",
     "plusargs": [
       "+test=workload",
-      "+test=forward",
+      "+test=forward,ppm",
       "+test=congestion",
-      "+test=lanes",
+      "+test=ring,lanes",
       "+test=order",
       "+test=collide",
-      "+test=ring",
       "+test=resets",
       "+test=reset_min",
-      "+test=ppm",
       "+test=link_reuse",
-      "+test=tail_park"
+      "+test=tail_park",
+      "+test=drain_streams",
+      "+test=recovery_hold"
     ]
   },
   "spec": "doc/interface.rst",

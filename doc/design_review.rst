@@ -6,13 +6,13 @@ by working concrete cases through it and recomputing its budgets. Only faults
 shown with a failing case were kept. The findings of that review are R1 to
 R10, and the five cases of a second review of the plan are S1 to S5. Rows C1
 to C5 record the changes this design made to the plan beyond those fixes,
-and C6 to C21 changes and faults that placement, the clock trees, routing,
+and C6 to C22 changes and faults that placement, the clock trees, routing,
 sign-off and the bench brought up later.
 
 Changes that alter the architecture get the same review as the plan. Where a
 row says "review of the change: not yet done", nobody but its author has
 looked at the change, and it still awaits that review. This applies to the
-fixes of S1 to S4, to C1 to C17, and to C20 and C21.
+fixes of S1 to S4, to C1 to C17, and to C20 to C22.
 
 .. list-table::
    :header-rows: 1
@@ -433,3 +433,15 @@ fixes of S1 to S4, to C1 to C17, and to C20 and C21.
      - recovery_hold run (97% forwarded and 100% carried from 2,000 cycles
        after the congestion; one port alone empties its queue in 460
        cycles); protocol model of the park order
+   * - C22
+     - Found on a four-cell netlist (an ungated flop into a gated one): with
+       case analysis 1 on ``scan_en``, which reaches every clock gate's SE
+       pin, the gate's model keeps only its falling arc to GCLK, so the
+       registers behind the gates had no clock in shift and no hold check
+       (4,352 in each partition, 25,636 clock pins at the top).
+     - major
+     - Change: shift holds the scan flops' SE pins high, and ``scan_en`` is
+       timed as a core input into the gates. Review of the change: not yet
+       done.
+     - the clock report's clock_arrivals item in shift at both levels
+       (run 012a: 0 clock pins without a rising edge)

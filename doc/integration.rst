@@ -178,7 +178,13 @@ by the partitions' own synchronisers.
 Hold buffers and clock figures
 ------------------------------
 
-These figures are filled from the routed runs of each level.
+These figures come from the routed layouts of run 012a, read by the
+project's clock and hold-buffer reports (run 012c). The hold-buffer area is
+one figure a level, because one netlist serves every corner. For the
+partition, latency is from its ``core_clk`` pin to its registers (the
+mean, with the latest in brackets) and skew is over its registers. For the
+top, latency is from the ``core_clk`` port to the eight partition pins and
+skew is the spread between those pins.
 
 .. list-table::
    :header-rows: 1
@@ -191,31 +197,31 @@ These figures are filled from the routed runs of each level.
      - skew at partition pins
    * - ``ccu_port``
      - SS
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 5.94% (4,893 buffers)
+     - 175.5 ps (183.4 ps)
+     - 16.6 ps
    * - ``ccu_port``
      - TT
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 5.94%
+     - 127.5 ps (132.5 ps)
+     - 10.9 ps
    * - ``ccu_port``
      - FF
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 5.94%
+     - 100.5 ps (104.5 ps)
+     - 8.5 ps
    * - ``ccu_top``
      - SS
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 7.51% (31,481 buffers), over the limit
+     - 311.4 to 318.8 ps
+     - 7.4 ps
    * - ``ccu_top``
      - TT
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 7.51%
+     - 237.8 to 242.1 ps
+     - 4.3 ps
    * - ``ccu_top``
      - FF
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 7.51%
+     - 196.6 to 199.8 ps
+     - 3.3 ps

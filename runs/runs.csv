@@ -76,3 +76,11 @@ run,level,stage,rtl,queues,synth_cells,placed_cells,utilization_pct,wns_ps,tns_p
 011i,ccu_top,final,a8b30a8 with chain pins; reorder; second ECO round,46,98744,169337,39.3,-76.8,-164711.0,-35.9,,0,26632.8,011-chain-pins-and-order.rst
 011a,ccu_top,signoff (partial; grid placement power pass),bf04600 (layout of 010c),46,98744,188782,40.5,,,,,,28234.7,011-chain-pins-and-order.rst
 011e,ccu_top,cts (stopped; useful skew trial),a8b30a8 with useful skew (placement of 010c),46,98744,,,,,,,,,011-chain-pins-and-order.rst
+012e,ccu_top,bench (drain_streams and recovery_hold fail before 66287a4 and pass on it),66287a4,46,,,,,,,,,,012-drain-streams-recovery-and-shift-clocks.rst
+012a,ccu_port,final,66287a4 (flow of 89226bb),46,32480,41577,82.0,10.6,0.0,3.3,,0,6504.9,012-drain-streams-recovery-and-shift-clocks.rst
+012a,ccu_top,place,66287a4 (flow of 89226bb),46,98744,142773,37.8,-33.2,-1427.0,,,,,012-drain-streams-recovery-and-shift-clocks.rst
+012a,ccu_top,final,66287a4 (flow of 89226bb),46,98744,176583,39.4,-86.7,-101646.7,-24.6,,0,27052.2,012-drain-streams-recovery-and-shift-clocks.rst
+012b,ccu_port,signoff (partial; see the excerpt),66287a4 (layout of 012a),46,32480,41577,82.0,11.6,,5.9,,,6504.9,012-drain-streams-recovery-and-shift-clocks.rst
+012c,ccu_top,scripts (clocks hold buffers SLVT utilization),66287a4 (layout of 012a),46,98744,176583,39.4,,,,,,27052.2,012-drain-streams-recovery-and-shift-clocks.rst
+012d,ccu_top,flat timing,66287a4 (netlists of 012a),46,,,,-84.6,-97729.5,-63.5,,,,012-drain-streams-recovery-and-shift-clocks.rst
+012f,ccu_top,signoff (slack electrical and ir not reported at the commit; lvs killed for memory),66287a4 (layout of 012a),46,98744,176583,39.4,,,,,,27052.2,012-drain-streams-recovery-and-shift-clocks.rst

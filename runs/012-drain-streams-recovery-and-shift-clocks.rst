@@ -135,6 +135,12 @@ four other runs shared the machine, after 19 of its groups had passed
 (``runs/012b-signoff-ccu_port.txt``); clocks, constrained, sdc, exceptions,
 gatesim, mutants and DRC did not report. Of the top's sign-off groups
 started on this layout (run 012f), LVS was killed the same way, and slack
-with electrical, and IR, had not reported when the record was written, so
-the top's IR sum per rail is not formed. The partition's IR drop is 0.25%
-on each rail.
+with electrical had not reported when the record was written. The IR
+group's solver found 24.7 mV on VDD, 3.53% of 0.70 V, before the group
+reached its verdict (VSS still solving). With the partition's 0.25% the
+drop on VDD adds to 3.78% against 3%, a miss, on the grid that the flow
+still builds::
+
+   ccu_top VDD  Worstcase IR drop: 2.47e-02 V   Percentage drop: 3.53 %
+   ccu_port VDD Worstcase IR drop: 1.77e-03 V   Percentage drop: 0.25 %
+   ccu_port VSS Worstcase IR drop: 1.77e-03 V   Percentage drop: 0.25 %

@@ -83,4 +83,4 @@ run,level,stage,rtl,queues,synth_cells,placed_cells,utilization_pct,wns_ps,tns_p
 012b,ccu_port,signoff (partial; see the excerpt),66287a4 (layout of 012a),46,32480,41577,82.0,11.6,,5.9,,,6504.9,012-drain-streams-recovery-and-shift-clocks.rst
 012c,ccu_top,scripts (clocks hold buffers SLVT utilization),66287a4 (layout of 012a),46,98744,176583,39.4,,,,,,27052.2,012-drain-streams-recovery-and-shift-clocks.rst
 012d,ccu_top,flat timing,66287a4 (netlists of 012a),46,,,,-84.6,-97729.5,-63.5,,,,012-drain-streams-recovery-and-shift-clocks.rst
-012f,ccu_top,signoff (slack electrical and ir not reported at the commit; lvs killed for memory),66287a4 (layout of 012a),46,98744,176583,39.4,,,,,,27052.2,012-drain-streams-recovery-and-shift-clocks.rst
+012f,ccu_top,signoff (partial; ir solver VDD 3.53% before the verdict; slack and electrical not reported at the commit; lvs killed for memory),66287a4 (layout of 012a),46,98744,176583,39.4,,,,,,27052.2,012-drain-streams-recovery-and-shift-clocks.rst

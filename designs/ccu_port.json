@@ -89,7 +89,7 @@
       "+test=resets",
       "+test=reset_min",
       "+test=link_reuse",
-      "+test=tail_park",
+      "+test=tail_park,few_ports",
       "+test=drain_streams",
       "+test=recovery_hold"
     ]

@@ -2392,6 +2392,121 @@ module ccu_tb;
     drain_case(1);
   endtask
 
+  // few_ports: the backlogs of two to four ports spread over both streams
+  //
+  // Each loaded port parks behind one destination of its own at level 0 and
+  // then stops, so that only these few queues have runs to grant. With every
+  // level back at 15 a queue drains about 0.65 flits a cycle, so two ports
+  // must reach 1.30 flits a cycle with a walker each, three ports 1.65 with
+  // one walker carrying two backlogs, and four ports the workload run's
+  // 1.782. A stream choice that moves the ports' queues between streams
+  // together leaves one walker idle and falls well below these floors. The
+  // park phase gives each port about 450 flits, more than a queue drains in
+  // the window, and four such backlogs still fit in the buffer.
+
+  localparam int FEW_PORTS_PARK = 800;
+  localparam int FEW_PORTS_WINDOW = 500;
+  localparam int FEW_PORTS_SLICE = 25;
+
+  task automatic few_ports_case(input int count, input int ports [4], input int dests [4], input int floor);
+    string label = "ports";
+    string parked = "";
+    longint clear_cycle;
+    longint taken_before [2];
+    int slices [2][FEW_PORTS_WINDOW / FEW_PORTS_SLICE];
+    int streams [2];
+    int total;
+
+    for (int index = 0; index < count; index++) begin
+      label = {label, $sformatf(" %0d", ports[index])};
+    end
+
+    // 16 forwards empty each bucket, the rest park
+    cong_want = '1;
+    wait_core(16);
+    for (int index = 0; index < count; index++) begin
+      set_dests(ports[index], dests[index], 1, 1);
+      start_traffic(ports[index], 25, 32, -1);
+    end
+    wait_core(FEW_PORTS_PARK);
+    stop_traffic();
+    wait_core(20);
+    for (int index = 0; index < count; index++) begin
+      parked = {parked, $sformatf(" %0d", board.expected[ports[index]][dests[index]].size())};
+    end
+
+    // The window opens once the levels are back at 15 and have reached the
+    // throttles, so that the ramp does not count against the streams
+    cong_want = '0;
+    set_ready(PORTS, EXITS - 1, 100, 1);
+    clear_cycle = core_cycle;
+    for (int index = 0; index < count; index++) begin
+      while (rates.level[dests[index]] != 15) begin
+        wait_core(1);
+      end
+    end
+    wait_core(6);
+
+    taken_before[0] = taken_total[PORTS];
+    taken_before[1] = taken_total[PORTS + 1];
+    for (int slice = 0; slice < FEW_PORTS_WINDOW / FEW_PORTS_SLICE; slice++) begin
+      longint slice_before [2];
+      slice_before[0] = taken_total[PORTS];
+      slice_before[1] = taken_total[PORTS + 1];
+      wait_core(FEW_PORTS_SLICE);
+      for (int stream = 0; stream < 2; stream++) begin
+        slices[stream][slice] = taken_total[PORTS + stream] - slice_before[stream];
+      end
+    end
+    streams[0] = taken_total[PORTS] - taken_before[0];
+    streams[1] = taken_total[PORTS + 1] - taken_before[1];
+    total = streams[0] + streams[1];
+
+    $display("few_ports, %s: flits parked%s, window from %0d core cycles after the congestion cleared",
+             label, parked, core_cycle - clear_cycle - FEW_PORTS_WINDOW);
+    for (int stream = 0; stream < 2; stream++) begin
+      string text = "";
+      foreach (slices[stream][slice]) begin
+        text = {text, $sformatf(" %0d", slices[stream][slice])};
+      end
+      $display("few_ports, %s: drain%0d by %0d cycles:%s", label, stream, FEW_PORTS_SLICE, text);
+    end
+    $display("few_ports, %s: drain0 %0d, drain1 %0d, together %0d flits per 1,000 cycles (floor %0d)",
+             label, streams[0] * 1000 / FEW_PORTS_WINDOW, streams[1] * 1000 / FEW_PORTS_WINDOW,
+             total * 1000 / FEW_PORTS_WINDOW, floor);
+
+    for (int index = 0; index < count; index++) begin
+      if (board.expected[ports[index]][dests[index]].size() == 0) begin
+        fail($sformatf("few_ports, %s: port %0d ran out of parked flits within the window, so the window did not measure the drain streams",
+                       label, ports[index]));
+      end
+    end
+    if (total * 1000 / FEW_PORTS_WINDOW < floor) begin
+      fail($sformatf("few_ports, %s: the drain streams carry %0d flits per 1,000 cycles with a backlog on every loaded port, below %0d",
+                     label, total * 1000 / FEW_PORTS_WINDOW, floor));
+    end
+
+    drain_all(20000);
+  endtask
+
+  task automatic test_few_ports();
+    longint start = core_cycle;
+    reg_write(REG_CUT_FLOOR, 16'd0);
+    reg_write(REG_CUT_PERIOD, 16'd1);
+    reg_write(REG_RESTORE_PERIOD, 16'd1);
+    reg_write(REG_BUFFER_HIGH, 16'h0FFF);
+
+    few_ports_case(2, '{0, 1, 0, 0}, '{13, 21, 0, 0}, 1300);
+    few_ports_case(3, '{2, 3, 6, 0}, '{29, 37, 61, 0}, 1650);
+    few_ports_case(4, '{0, 3, 4, 7}, '{13, 37, 45, 59}, 1782);
+
+    reg_write(REG_CUT_FLOOR, 16'd2);
+    reg_write(REG_CUT_PERIOD, 16'd16);
+    reg_write(REG_RESTORE_PERIOD, 16'd32);
+    reg_write(REG_BUFFER_HIGH, 16'd1792);
+    $display("few_ports: %0d core cycles", core_cycle - start);
+  endtask
+
   // recovery_hold: unending traffic after congestion, with the buffer high
   //
   // A queue is held while it has a backlog at level 15 with the buffer high,
@@ -2674,6 +2789,7 @@ module ccu_tb;
       "link_reuse": test_link_reuse();
       "tail_park": test_tail_park();
       "drain_streams": test_drain_streams();
+      "few_ports": test_few_ports();
       "recovery_hold": test_recovery_hold();
       "xcheck": test_xcheck();
       default: fail($sformatf("no test named %s", name));

@@ -50,7 +50,7 @@ set_output_delay {*}$tx_outside -min 0 $tx_outputs
 
 # Core interface to the top
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {core_rst_n park_ret_* park_credit run_credit egress_done_* run_end0_* run_end1_* run_accept0_* run_accept1_* rate_level[*] buffer_high}]
+set core_inputs [get_ports {core_rst_n park_ret_* park_credit run_credit run_move egress_done_* run_end0_* run_end1_* run_accept0_* run_accept1_* rate_level[*] buffer_high}]
 set core_outputs [get_ports {lanes[*] flit_* link_* run_valid run_queue[*] run_head[*] run_length[*] run_stream run_tail run_tail_side[*]}]
 set_input_delay {*}$core_outside -max 500 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs

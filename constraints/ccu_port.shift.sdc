@@ -42,7 +42,7 @@ source /opt/signoff/sdc.tcl
 # The tester drives and samples every data port with 4 ns in and 4 ns out, counted from the mean
 # arrival of the tree behind the port: rx and tx ports on their trees, the rest on the core tree.
 set rx_inputs {rx_valid rx_data[*] rx_side[*] rx_lanes[*]}
-set core_inputs {core_rst_n park_ret_* park_credit run_credit egress_done_* run_end0_* run_end1_* run_accept0_* run_accept1_* rate_level[*] buffer_high scan_in[*] scan_en}
+set core_inputs {core_rst_n park_ret_* park_credit run_credit run_move egress_done_* run_end0_* run_end1_* run_accept0_* run_accept1_* rate_level[*] buffer_high scan_in[*] scan_en}
 set tx_outputs {tx_credit_valid tx_credit_count[*]}
 set core_outputs {}
 foreach port [all_outputs] {

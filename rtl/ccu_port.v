@@ -51,6 +51,7 @@ module ccu_port #(
   output wire         run_tail,
   output wire [15:0]  run_tail_side,
   input  wire         run_credit,
+  input  wire         run_move,
 
   input  wire         egress_done_valid,
   input  wire [5:0]   egress_done_queue,
@@ -120,6 +121,7 @@ module ccu_port #(
   reg         park_ret_link_q;
   reg         park_credit_q;
   reg         run_credit_q;
+  reg         run_move_q;
   reg         egress_done_valid_q;
   reg [5:0]   egress_done_queue_q;
   reg         run_end0_valid_q;
@@ -144,6 +146,7 @@ module ccu_port #(
     park_ret_link_q <= park_ret_link;
     park_credit_q <= park_credit;
     run_credit_q <= run_credit;
+    run_move_q <= run_move;
     egress_done_valid_q <= egress_done_valid;
     egress_done_queue_q <= egress_done_queue;
     run_end0_valid_q <= run_end0_valid;
@@ -323,6 +326,7 @@ module ccu_port #(
     .core_clk        (core_clk),
     .core_reset_n    (core_reset_n),
     .run_credit_q    (run_credit_q),
+    .run_move_q      (run_move_q),
     .ready_vec       (ready_vec),
     .pass_vec        (pass_vec),
     .all_located_vec (all_located_vec),

@@ -200,6 +200,7 @@ module ccu_top (
   wire [7:0]    run_tail;
   wire [127:0]  run_tail_side;
   wire [7:0]    run_credit;
+  wire [7:0]    run_move;
   wire [7:0]    egress_done_valid;
   wire [47:0]   egress_done_queue;
   wire [7:0]    run_end0_valid;
@@ -258,6 +259,7 @@ module ccu_top (
     .run_tail          (run_tail[0]),
     .run_tail_side     (run_tail_side[16 * 0 +: 16]),
     .run_credit        (run_credit[0]),
+    .run_move          (run_move[0]),
     .egress_done_valid (egress_done_valid[0]),
     .egress_done_queue (egress_done_queue[6 * 0 +: 6]),
     .run_end0_valid    (run_end0_valid[0]),
@@ -316,6 +318,7 @@ module ccu_top (
     .run_tail          (run_tail[1]),
     .run_tail_side     (run_tail_side[16 * 1 +: 16]),
     .run_credit        (run_credit[1]),
+    .run_move          (run_move[1]),
     .egress_done_valid (egress_done_valid[1]),
     .egress_done_queue (egress_done_queue[6 * 1 +: 6]),
     .run_end0_valid    (run_end0_valid[1]),
@@ -374,6 +377,7 @@ module ccu_top (
     .run_tail          (run_tail[2]),
     .run_tail_side     (run_tail_side[16 * 2 +: 16]),
     .run_credit        (run_credit[2]),
+    .run_move          (run_move[2]),
     .egress_done_valid (egress_done_valid[2]),
     .egress_done_queue (egress_done_queue[6 * 2 +: 6]),
     .run_end0_valid    (run_end0_valid[2]),
@@ -432,6 +436,7 @@ module ccu_top (
     .run_tail          (run_tail[3]),
     .run_tail_side     (run_tail_side[16 * 3 +: 16]),
     .run_credit        (run_credit[3]),
+    .run_move          (run_move[3]),
     .egress_done_valid (egress_done_valid[3]),
     .egress_done_queue (egress_done_queue[6 * 3 +: 6]),
     .run_end0_valid    (run_end0_valid[3]),
@@ -490,6 +495,7 @@ module ccu_top (
     .run_tail          (run_tail[4]),
     .run_tail_side     (run_tail_side[16 * 4 +: 16]),
     .run_credit        (run_credit[4]),
+    .run_move          (run_move[4]),
     .egress_done_valid (egress_done_valid[4]),
     .egress_done_queue (egress_done_queue[6 * 4 +: 6]),
     .run_end0_valid    (run_end0_valid[4]),
@@ -548,6 +554,7 @@ module ccu_top (
     .run_tail          (run_tail[5]),
     .run_tail_side     (run_tail_side[16 * 5 +: 16]),
     .run_credit        (run_credit[5]),
+    .run_move          (run_move[5]),
     .egress_done_valid (egress_done_valid[5]),
     .egress_done_queue (egress_done_queue[6 * 5 +: 6]),
     .run_end0_valid    (run_end0_valid[5]),
@@ -606,6 +613,7 @@ module ccu_top (
     .run_tail          (run_tail[6]),
     .run_tail_side     (run_tail_side[16 * 6 +: 16]),
     .run_credit        (run_credit[6]),
+    .run_move          (run_move[6]),
     .egress_done_valid (egress_done_valid[6]),
     .egress_done_queue (egress_done_queue[6 * 6 +: 6]),
     .run_end0_valid    (run_end0_valid[6]),
@@ -664,6 +672,7 @@ module ccu_top (
     .run_tail          (run_tail[7]),
     .run_tail_side     (run_tail_side[16 * 7 +: 16]),
     .run_credit        (run_credit[7]),
+    .run_move          (run_move[7]),
     .egress_done_valid (egress_done_valid[7]),
     .egress_done_queue (egress_done_queue[6 * 7 +: 6]),
     .run_end0_valid    (run_end0_valid[7]),
@@ -713,6 +722,7 @@ module ccu_top (
     .park_ret_link     (park_ret_link),
     .park_credit       (park_credit),
     .run_credit        (run_credit),
+    .run_move          (run_move),
     .run_end0_valid    (run_end0_valid),
     .run_end0_queue    (run_end0_queue),
     .run_end0_head     (run_end0_head),

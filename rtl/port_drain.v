@@ -2,16 +2,16 @@
 // The first stage picks a ready queue round robin. The second reads that
 // queue's state again, takes the length from the bucket, the cap of 16 and the
 // located flits, and sends the run when the mailbox credit is there. A run goes
-// on the stream of the queue's untaken runs. A run that waited long in the
-// mailbox marks its stream as busy: a queue bound to that stream then waits
-// until its runs are taken and moves to the other stream, so backlogs spread
-// over both walkers whatever the traffic. Other runs alternate.
+// on the stream of the queue's untaken runs. When the top returns the credit
+// with run_move, a queue bound to that run's stream waits until its runs are
+// taken, and the next free run goes on the other stream. Other runs alternate.
 module port_drain #(
   parameter QUEUES = 64
 ) (
   input  wire                 core_clk,
   input  wire                 core_reset_n,
   input  wire                 run_credit_q,
+  input  wire                 run_move_q,
   input  wire [QUEUES-1:0]    ready_vec,
   input  wire [QUEUES-1:0]    pass_vec,
   input  wire [QUEUES-1:0]    all_located_vec,
@@ -133,27 +133,13 @@ module port_drain #(
     end
   end
 
-  // Mailbox wait of the last run. Unloaded, the credit is back 4 cycles after
-  // the grant; a wait of SLOW_WAIT or more means the walker was busy with
-  // another run.
-  localparam SLOW_WAIT = 5'd8;
-
-  reg [4:0] mailbox_wait;
-
-  always @(posedge core_clk) begin
-    if (fire) begin
-      mailbox_wait <= 5'd0;
-    end else if (!credit && mailbox_wait != 5'd31) begin
-      mailbox_wait <= mailbox_wait + 5'd1;
-    end
-  end
-
+  // Stream move asked by the top with the credit
   always @(posedge core_clk) begin
     if (!core_reset_n) begin
       avoid_valid <= 1'b0;
       avoid_stream <= 1'b0;
     end else if (run_credit_q && !credit) begin
-      avoid_valid <= mailbox_wait >= SLOW_WAIT;
+      avoid_valid <= run_move_q;
       avoid_stream <= run_stream;
     end
   end

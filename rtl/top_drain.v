@@ -19,6 +19,7 @@ module top_drain (
   input  wire [7:0]    run_tail,
   input  wire [127:0]  run_tail_side,
   output reg  [7:0]    run_credit,
+  output reg  [7:0]    run_move,
 
   output wire [7:0]    run_end0_valid,
   output wire [47:0]   run_end0_queue,
@@ -155,6 +156,8 @@ module top_drain (
   wire [15:0]  accept_valid;
   wire [11:0]  accept_queue;
   wire [15:0]  take_by_walker;
+  wire [1:0]   walker_active;
+  wire [1:0]   walker_found;
 
   genvar k;
   generate
@@ -327,6 +330,8 @@ module top_drain (
       assign walker_index[k * 8 +: 8] = (read & ~last) ? link_next[7:0] : next_run ? picked[7:0] : pointer[7:0];
       assign hop_ok_out[k] = hop_ok;
       assign take_by_walker[k * 8 +: 8] = start ? picked_choice : 8'd0;
+      assign walker_active[k] = active;
+      assign walker_found[k] = found;
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -586,6 +591,94 @@ module top_drain (
   endgenerate
 
   assign box_take = take_by_walker[7:0] | take_by_walker[15:8];
+
+  // Stream balance
+  // A port cannot see the other ports' backlogs, so the top asks one port at
+  // a time to move, with the credit of a run that waited for its walker:
+  // when that walker has served two ports more than the other in the last
+  // 128 cycles, or the other walker has stood idle for 32. The port's count
+  // goes to the other walker at once, and no move follows until the counts
+  // are registered again, or for 48 cycles on the idle rule.
+  localparam SEEN_LIMIT = 7'd127;
+  localparam IDLE_LIMIT = 5'd31;
+  localparam IDLE_HOLD = 6'd48;
+
+  reg  [15:0] take_q;
+  reg  [6:0]  seen [0:15];
+  reg  [3:0]  served [0:1];
+  reg  [1:0]  crowded;
+  reg  [4:0]  idle [0:1];
+  reg  [5:0]  idle_hold;
+  reg         moved;
+  integer     slot;
+  integer     walker;
+  integer     counted;
+
+  wire        settling = |run_move | moved;
+  wire [1:0]  waited = walker_active & {|take_by_walker[15:8], |take_by_walker[7:0]};
+  wire [1:0]  idle_other = {idle[0] == IDLE_LIMIT, idle[1] == IDLE_LIMIT} & {2{idle_hold == 6'd0}};
+  wire [1:0]  move_from = waited & {2{~settling}} & (crowded | idle_other);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      run_move <= 8'd0;
+      take_q <= 16'd0;
+      moved <= 1'b0;
+    end else begin
+      run_move <= (take_by_walker[7:0] & {8{move_from[0]}}) | (take_by_walker[15:8] & {8{move_from[1]}});
+      take_q <= take_by_walker;
+      moved <= |run_move;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (slot = 0; slot < 16; slot = slot + 1) begin
+      if (!rst_n || (take_q[slot] && run_move[slot % 8])) begin
+        seen[slot] <= SEEN_LIMIT;
+      end else if (take_q[slot] || (take_q[slot ^ 8] && run_move[slot % 8])) begin
+        seen[slot] <= 7'd0;
+      end else if (seen[slot] != SEEN_LIMIT) begin
+        seen[slot] <= seen[slot] + 7'd1;
+      end
+    end
+  end
+
+  always @* begin
+    for (walker = 0; walker < 2; walker = walker + 1) begin
+      served[walker] = 4'd0;
+      for (counted = 0; counted < 8; counted = counted + 1) begin
+        served[walker] = served[walker] + {3'd0, seen[walker * 8 + counted] != SEEN_LIMIT};
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      crowded <= 2'b00;
+    end else begin
+      crowded <= {served[1] >= served[0] + 4'd2, served[0] >= served[1] + 4'd2};
+    end
+  end
+
+  always @(posedge clk) begin
+    for (walker = 0; walker < 2; walker = walker + 1) begin
+      if (!rst_n || walker_active[walker] || walker_found[walker]) begin
+        idle[walker] <= 5'd0;
+      end else if (idle[walker] != IDLE_LIMIT) begin
+        idle[walker] <= idle[walker] + 5'd1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      idle_hold <= 6'd0;
+    end else if (|run_move) begin
+      idle_hold <= IDLE_HOLD;
+    end else if (idle_hold != 6'd0) begin
+      idle_hold <= idle_hold - 6'd1;
+    end
+  end
 
   // Walker priority on one link SRAM
   // A walker that lost the previous meeting goes first, and a tie alternates,

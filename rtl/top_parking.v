@@ -31,6 +31,7 @@ module top_parking (
   output wire [7:0]    park_ret_link,
   output wire [7:0]    park_credit,
   output wire [7:0]    run_credit,
+  output wire [7:0]    run_move,
 
   output wire [7:0]    run_end0_valid,
   output wire [47:0]   run_end0_queue,
@@ -283,6 +284,7 @@ module top_parking (
     .run_tail          (run_tail),
     .run_tail_side     (run_tail_side),
     .run_credit        (run_credit),
+    .run_move          (run_move),
     .run_end0_valid    (run_end0_valid),
     .run_end0_queue    (run_end0_queue),
     .run_end0_head     (run_end0_head),

@@ -62,7 +62,7 @@ modes = ["func"]
 output_ns = [0.0, 0.540]           # the top's 500 ps plus its port buffer and wire
 
 [[timing.port]]
-name = ["core_rst_n", "park_ret_*", "park_credit", "run_credit", "egress_done_*", "run_end*", "run_accept*", "rate_level*", "buffer_high"]
+name = ["core_rst_n", "park_ret_*", "park_credit", "run_credit", "run_move", "egress_done_*", "run_end*", "run_accept*", "rate_level*", "buffer_high"]
 modes = ["func"]
 input_ns = [0.0, 0.500]            # from top registers; 240.7 ps stay inside, for setup and shift hold
 

@@ -43,6 +43,7 @@ module ccu_port (
   output wire         run_tail,
   output wire [15:0]  run_tail_side,
   input  wire         run_credit,
+  input  wire         run_move,
   input  wire         egress_done_valid,
   input  wire [5:0]   egress_done_queue,
   input  wire         run_end0_valid,

@@ -206,6 +206,8 @@ module ccu_tb;
   real ring_period;
   real rx_phase [PORTS];
   real tx_phase [PORTS];
+  int phase_index;
+  int dest_offset;
   bit clocks_run;
   real watchdog_ns;
 
@@ -854,6 +856,14 @@ module ccu_tb;
     traffic_on[port] = 1;
   endfunction
 
+  // The workload, drain_streams, few_ports and recovery_hold tests place
+  // their destinations through this. Every lane is up in them, so a local
+  // destination has a cap of 15 like any other, and no two destinations of
+  // one port share a queue whatever the offset.
+  function automatic int placed_dest(int dest);
+    return ((dest + dest_offset) % DESTINATIONS + DESTINATIONS) % DESTINATIONS;
+  endfunction
+
   function automatic void set_dests(int port, int first, int count, int step);
     dest_list[port].delete();
     for (int index = 0; index < count; index++) begin
@@ -1088,7 +1098,7 @@ module ccu_tb;
     cong_want = '1;
     wait_core(16);
     for (int port = 0; port < PORTS; port++) begin
-      set_dests(port, 8 * port + 3, 2, 3);
+      set_dests(port, placed_dest(8 * port + 3), 2, 3);
       start_traffic(port, 25, 32, -1);
     end
 
@@ -2337,7 +2347,7 @@ module ccu_tb;
     for (int slot = 0; slot < 4; slot++) begin
       for (int port = 0; port < PORTS; port++) begin
         if (slot < dest_count[port]) begin
-          set_dests(port, 8 * port + 5 + slot, 1, 1);
+          set_dests(port, placed_dest(8 * port + 5 + slot), 1, 1);
           start_traffic(port, 25, 32, 20);
         end
       end
@@ -2345,7 +2355,7 @@ module ccu_tb;
     end
 
     for (int port = 0; port < PORTS; port++) begin
-      set_dests(port, 8 * port + 5, dest_count[port], 1);
+      set_dests(port, placed_dest(8 * port + 5), dest_count[port], 1);
       start_traffic(port, 25, 32, -1);
     end
     cong_want = '0;
@@ -2419,6 +2429,7 @@ module ccu_tb;
 
     for (int index = 0; index < count; index++) begin
       label = {label, $sformatf(" %0d", ports[index])};
+      dests[index] = placed_dest(dests[index]);
     end
 
     // 16 forwards empty each bucket, the rest park
@@ -2568,7 +2579,7 @@ module ccu_tb;
 
     reg_write(REG_RESTORE_PERIOD, 16'd1);
     for (int port = 0; port < PORTS; port++) begin
-      set_dests(port, 8 * port + 2, 3, 7);
+      set_dests(port, placed_dest(8 * port + 2), 3, 7);
       start_traffic(port, 25, 32, -1);
     end
     cong_want = '1;
@@ -2625,7 +2636,7 @@ module ccu_tb;
 
   task automatic recovery_one_port();
     int port = 5;
-    int dest = 45;
+    int dest = placed_dest(45);
     int offered = offered_per_kcycle(1);
     longint clear_cycle;
     int forwarded_before;
@@ -2695,6 +2706,7 @@ module ccu_tb;
 
   initial begin
     real period_argument;
+    real turn;
     errors = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "forward";
@@ -2707,11 +2719,33 @@ module ccu_tb;
       core_period = period_argument;
     end
     ring_period = 10.0;
+
+    // other clock phases and destinations for the throughput tests
+    if (!$value$plusargs("phase=%d", phase_index)) begin
+      phase_index = 0;
+    end
+    if (!$value$plusargs("dest_offset=%d", dest_offset)) begin
+      dest_offset = 0;
+    end
+
+    // Above index 0 a phase is k times an irrational fraction of the period
+    // (k = 8 * index + port), so no two ports or indices share one. The
+    // collide test keeps one rx phase for every port, because it needs their
+    // parks in the same cycles.
     for (int port = 0; port < PORTS; port++) begin
       rx_period[port] = 0.9999;
       tx_period[port] = 1.0;
       rx_phase[port] = test_name == "collide" ? 0.21 : 0.07 + 0.113 * port;
       tx_phase[port] = 0.31 + 0.097 * port;
+      if (phase_index > 0) begin
+        turn = 0.6180339887 * (test_name == "collide" ? 8 * phase_index : 8 * phase_index + port);
+        rx_phase[port] = rx_period[port] * (turn - $floor(turn));
+        turn = 0.4142135624 * (8 * phase_index + port);
+        tx_phase[port] = tx_period[port] * (turn - $floor(turn));
+      end
+    end
+    if (phase_index != 0 || dest_offset != 0) begin
+      $display("clock phase index %0d, destination offset %0d", phase_index, dest_offset);
     end
     watchdog_ns = 200000.0;
 

@@ -411,15 +411,22 @@ fixes of S1 to S4, to C1 to C17, and to C20 to C22.
        queue always had an untaken run when its next run was granted, so it
        kept the stream of its first run, which was 0 in every partition.
        Walker 1 stayed idle and the block drained 1,000 flits per 1,000
-       cycles with the buffer full.
+       cycles with the buffer full. A first change let each port leave a
+       stream on which its own runs waited long. Two to four loaded ports
+       then saw the same waits at the same time and moved together, so one
+       walker was idle about half of the time (1,058, 1,228 and 1,394 flits
+       per 1,000 cycles with two, three and four ports).
      - major
-     - Change: a port whose last run got its credit back 7 cycles or more
-       after its ``run_valid`` (3 with the walker free) holds back the
-       queues bound to that stream until their runs are taken and moves them
-       to the other stream. The order rule is
-       kept. Review of the change: not yet done.
-     - drain_streams run (1,958 and 1,936 flits per 1,000 cycles with one
-       and with two to four destinations a port)
+     - Change: the top balances the walkers. A walker that serves two ports
+       more than the other, or whose partner has stood idle for 32 cycles,
+       returns the credit of a run that waited for it with ``run_move``, one
+       port at a time, and that port holds back the queues bound to the
+       stream until their runs are taken and sends its next free run on the
+       other stream. The order rule is kept. Review of the change: not yet
+       done.
+     - drain_streams run (1,934 and 1,933 flits per 1,000 cycles with one
+       and with two to four destinations a port); few_ports run (1,326, 1,604 and 1,884 with
+       two, three and four ports, against 1,300, 1,650 and 1,782)
    * - C21
      - After a congestion with traffic going on, the recovery hold let go as
        soon as the walkers took the occupancy below BUFFER_HIGH, and the

@@ -151,6 +151,7 @@ run_stream               out   core    drain stream K that must carry it
 run_tail                 out   core    the run ends with the chain's tail
 run_tail_side[15:0]      out   core    sideband of the tail flit, when run_tail is 1
 run_credit               in    core    the port's run mailbox at the top is free again
+run_move                 in    core    with run_credit: the port is asked to move to the other stream (see Runs)
 egress_done_valid        in    core    a forwarded flit of this port was taken on xbarN
 egress_done_queue[5:0]   in    core    its queue
 run_end0_valid           in    core    walker 0 finished a run of this port
@@ -221,12 +222,13 @@ mailbox at the top. A run of queue q can be granted when:
   carries only the queue.
 
 A run of a queue with no untaken run goes on the stream that the port's
-previous run did not use. Where ``run_credit`` for the port's previous run
-came 7 core cycles or more after its ``run_valid`` (3 when the walker is
-free), its walker was busy with other runs. The port's next run of a queue with no
-untaken run then goes on the other stream, and a queue whose untaken runs are
-on the busy stream is not granted until they are taken. So the backlogs of the
-eight ports spread over both walkers, whatever the destinations.
+previous run did not use. When ``run_credit`` comes with ``run_move``, the
+port is asked to leave the stream of the run just taken: its next run of a
+queue with no untaken run goes on the other stream, and a queue whose untaken
+runs are on the stream it leaves is not granted until they are taken. The
+next ``run_credit`` without ``run_move`` ends the request. The top asks one
+port at a time (see Stream balance below), so the backlogs of the ports spread
+over both walkers, whatever the destinations.
 
 The run's length is the lowest of: the flits that the bucket allows, 16, and the
 number of flits whose successor's location has come back. If every parked
@@ -279,6 +281,16 @@ tie). At the end of the run the walker reports ``run_endK`` with the next
 location, and each drained location returns to the free bitmap. The walker
 stops issuing hops when its stream's output buffer (7 entries, output register
 included) has no room for the hops in flight.
+
+Stream balance. Walker K counts the ports whose runs it has taken in the
+last 128 cycles. When it starts a run as its previous run ends, so that the
+run waited for it, the top returns that port's ``run_credit`` with
+``run_move`` if walker K counts two ports more than the other walker, or the
+other walker has had no run for 32 cycles. The moved port then counts for the
+other walker at once. After a move no other port is asked for two cycles, and
+none on the idle rule for 48 cycles. With two to four ports each holding a
+backlog for one destination, the backlogs so settle two and two, or two and
+one, on the walkers.
 
 Egress. Each port has a 4-entry egress buffer in front of ``xbarN``.
 
@@ -392,8 +404,9 @@ core_rst_n 20 ns    all core state: buckets, queue state, parking        the rx 
                                                                          output is low while core logic is in reset (see the
                                                                          end of this section); data outputs are undefined
 rx reset   20 ns    the rx side of port N's FIFO, and its core side      the core stops taking flits of port N; flits in the
-                    read pointer; credits not yet returned               FIFO are lost; pcsN_tx_credit_valid stays low until
-                                                                         the reset ends; other ports are unaffected
+                    read pointer; credits not yet returned; a recovery   FIFO are lost; pcsN_tx_credit_valid stays low until
+                    hold of the port (the held flit is lost, and the     the reset ends; other ports are unaffected
+                    queue's next flit is decided afresh)
 tx reset   20 ns    the tx credit output of port N                       pops during the reset are not credited, so the PCS
                                                                          must restart its credits with the rx reset (a link
                                                                          restart resets both)

@@ -84,3 +84,12 @@ run,level,stage,rtl,queues,synth_cells,placed_cells,utilization_pct,wns_ps,tns_p
 012c,ccu_top,scripts (clocks hold buffers SLVT utilization),66287a4 (layout of 012a),46,98744,176583,39.4,,,,,,27052.2,012-drain-streams-recovery-and-shift-clocks.rst
 012d,ccu_top,flat timing,66287a4 (netlists of 012a),46,,,,-84.6,-97729.5,-63.5,,,,012-drain-streams-recovery-and-shift-clocks.rst
 012f,ccu_top,signoff (partial; ir solver VDD 3.53% before the verdict; slack and electrical not reported at the commit; lvs killed for memory),66287a4 (layout of 012a),46,98744,176583,39.4,,,,,,27052.2,012-drain-streams-recovery-and-shift-clocks.rst
+013e,ccu_top,bench (few_ports fails before e77cf47 in all three cases and on it in the three-port case),e77cf47,46,,,,,,,,,,013-stream-balance.rst
+013a,ccu_port,final,e77cf47 (flow of 89226bb),46,32615,41687,82.1,3.4,0.0,1.8,,0,6532.6,013-stream-balance.rst
+013a,ccu_top,place,e77cf47 (flow of 89226bb),46,99465,144627,38.6,-57.8,-5780.0,,,,,013-stream-balance.rst
+013a,ccu_top,final,e77cf47 (flow of 89226bb),46,99465,174955,40.0,-175.9,-157206.5,-6.5,,0,27384.8,013-stream-balance.rst
+013b,ccu_port,signoff (whole; coverage and mutants do not measure while few_ports fails),e77cf47 (layout of 013a),46,32615,41687,82.1,11.3,,5.2,,,6532.6,013-stream-balance.rst
+013c,ccu_top,scripts (clocks hold buffers SLVT utilization),e77cf47 (layout of 013a),46,99465,174955,40.0,,,,,,27384.8,013-stream-balance.rst
+013d,ccu_top,flat timing,e77cf47 (netlists of 013a),46,,,,-184.5,-164580.0,-50.1,,,,013-stream-balance.rst
+013s,ccu_top,bench sweep (18 inputs of each workload),e77cf47,46,,,,,,,,,,013-stream-balance.rst
+013f,ccu_top,signoff (whole run under way at the commit),e77cf47 (layout of 013a),46,99465,174955,40.0,,,,,,27384.8,013-stream-balance.rst

@@ -178,8 +178,8 @@ by the partitions' own synchronisers.
 Hold buffers and clock figures
 ------------------------------
 
-These figures come from the routed layouts of run 012a, read by the
-project's clock and hold-buffer reports (run 012c). The hold-buffer area is
+These figures come from the routed layouts of run 013a, read by the
+project's clock and hold-buffer reports (run 013c). The hold-buffer area is
 one figure a level, because one netlist serves every corner. For the
 partition, latency is from its ``core_clk`` pin to its registers (the
 mean, with the latest in brackets) and skew is over its registers. For the
@@ -197,31 +197,31 @@ skew is the spread between those pins.
      - skew at partition pins
    * - ``ccu_port``
      - SS
-     - 5.94% (4,893 buffers)
-     - 175.5 ps (183.4 ps)
-     - 16.6 ps
+     - 5.78% (4,753 buffers)
+     - 191.7 ps (199.9 ps)
+     - 19.7 ps
    * - ``ccu_port``
      - TT
-     - 5.94%
-     - 127.5 ps (132.5 ps)
-     - 10.9 ps
+     - 5.78%
+     - 138.9 ps (143.9 ps)
+     - 12.1 ps
    * - ``ccu_port``
      - FF
-     - 5.94%
-     - 100.5 ps (104.5 ps)
-     - 8.5 ps
+     - 5.78%
+     - 109.3 ps (112.3 ps)
+     - 7.7 ps
    * - ``ccu_top``
      - SS
-     - 7.51% (31,481 buffers), over the limit
-     - 311.4 to 318.8 ps
-     - 7.4 ps
+     - 6.54% (26,982 buffers)
+     - 309.0 to 315.4 ps
+     - 6.4 ps
    * - ``ccu_top``
      - TT
-     - 7.51%
-     - 237.8 to 242.1 ps
-     - 4.3 ps
+     - 6.54%
+     - 235.4 to 241.5 ps
+     - 6.0 ps
    * - ``ccu_top``
      - FF
-     - 7.51%
-     - 196.6 to 199.8 ps
-     - 3.3 ps
+     - 6.54%
+     - 194.4 to 200.3 ps
+     - 5.9 ps

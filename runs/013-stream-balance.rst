@@ -174,9 +174,12 @@ under way; a later ``--only mutants`` run reads the row and calls the check
 open. The verdict is SIGNOFF FAIL.
 
 The top's whole run (run 013f, two jobs, started beside the partition's)
-had reported lock, size, structure, design, equivalence and rtl, all
-passing, and coverage in the same error as the partition's, when this
-record was written. Its other checks had not reported.
+had reported, when this record was last updated, lock, size, structure,
+design, equivalence, rtl, crossings, grid, LVS and placement, all passing
+(LVS on a current layout of the top for the first time since run 010c), bench
+open on the few_ports run, and coverage and mutants in the same error as the
+partition's. Gatesim was running; routing, slack, electrical, clocks,
+constraints, power, IR and DRC had not reported.
 
 Flat timing (run 013d, ``runs/013d-flat-timing.txt``) reads functional
 setup -184.5 ps at SS (3,798 failing ends, 153 inside the partitions),

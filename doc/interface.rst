@@ -188,7 +188,11 @@ The decision, for a flit of queue q:
   would be forwarded and the partition has no egress credit.
 * It is also held (recovery hold) if it would park only because of the
   queue's parked flits or runs not yet reported taken, the queue's rate level
-  is 15 and ``buffer_high`` is 1. Once taken, the hold lasts whatever
+  is 15, and either ``buffer_high`` is 1 or the queue is aged. A free-running
+  12-bit count of core cycles wraps every 4,096 cycles. A queue is aged from
+  the second wrap after its level came back to 15 with such flits, for as
+  long as it keeps them at level 15, so the hold starts 4,096 to 8,192 cycles
+  after the level came back. Once taken, the hold lasts whatever
   ``buffer_high`` does, until the queue has no parked flit and no run not yet
   reported taken, or until its level leaves 15. The queue then drains at the
   walkers' rate, and the port forwards again once the queue is empty and its

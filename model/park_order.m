@@ -288,9 +288,10 @@ begin
   pcs_credits := pcs_credits + 1;
 end;
 
--- Decision at the FIFO head. The bucket and the queue's rate level are free
--- choices, so every outcome the buckets can give is explored.
-ruleset bucket_allows: boolean; level_unlimited: boolean do
+-- Decision at the FIFO head. The bucket, the queue's rate level and its age
+-- are free choices, so every outcome the buckets and the age count can give
+-- is explored.
+ruleset bucket_allows: boolean; level_unlimited: boolean; queue_aged: boolean do
   rule "partition decides"
     fifo_count > 0 & bus_count < BUS_DEPTH
   ==>
@@ -307,7 +308,7 @@ ruleset bucket_allows: boolean; level_unlimited: boolean do
       -- recovery hold, kept until the queue is clear or its level drops
       if !blocked | !level_unlimited then
         v.held := false;
-      elsif occupancy() >= BUFFER_HIGH then
+      elsif occupancy() >= BUFFER_HIGH | queue_aged then
         v.held := true;
       endif;
       if v.held then

@@ -2,7 +2,8 @@
 // The flit is decided in its first cycle at the output. Parked flits or untaken
 // runs of its queue, or an empty bucket, make it park. It is held without a
 // credit for its exit, and is then decided again in the next cycle. A recovery
-// hold starts while the buffer is high and lasts until the queue is empty.
+// hold starts while the buffer is high, or once a queue has kept a backlog at
+// level 15 for a whole age period, and lasts until the queue is empty.
 module port_decide #(
   parameter QUEUES = 64
 ) (
@@ -62,6 +63,32 @@ module port_decide #(
   wire unlimited = unlimited_vec[index];
   wire link = link_vec[index];
 
+  // Backlog age
+  // With many queues parked the walkers' share of each can stay just under
+  // its arrivals with the buffer far below BUFFER_HIGH, and then no queue
+  // ever empties. So a queue that has had a backlog at level 15 without a
+  // break since the age tick before last is held as if the buffer were
+  // high. The hold starts 4,096 to 8,192 cycles after its level came back.
+  localparam AGE_BITS = 12;
+
+  reg  [AGE_BITS-1:0] age_count;
+  reg  [QUEUES-1:0]   age_first;
+  reg  [QUEUES-1:0]   aged;
+  wire [QUEUES-1:0]   trailing = pending_vec & unlimited_vec;
+  wire                age_tick = age_count == {AGE_BITS{1'b0}};
+
+  always @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      age_count <= {AGE_BITS{1'b0}};
+      age_first <= {QUEUES{1'b0}};
+      aged <= {QUEUES{1'b0}};
+    end else begin
+      age_count <= age_count + {{(AGE_BITS-1){1'b0}}, 1'b1};
+      age_first <= trailing & (age_tick ? {QUEUES{1'b1}} : age_first);
+      aged <= trailing & (age_tick ? age_first : aged);
+    end
+  end
+
   // With level 15 the bucket never limits, so a recovery hold is a park that
   // pending flits alone would cause. Once taken it stays until the queue has
   // nothing parked or untaken, because the walkers take the buffer below the
@@ -69,7 +96,7 @@ module port_decide #(
   // ever emptying.
   reg  recovering;
   wire would_park = pending || !pass;
-  wire recovery = pending && unlimited && (buffer_high_q || recovering);
+  wire recovery = pending && unlimited && (buffer_high_q || recovering || aged[index]);
   wire deciding = head_valid && core_reset_n;
   wire park_free = park_credits != 3'd0;
   wire egress_free = egress_credits != 3'd0;

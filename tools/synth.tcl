@@ -32,7 +32,9 @@ set_design_rules -same_polarity
 # Constraints may source the sign-off helper from its installed folder
 read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+# High effort: at medium the top's estimate missed the clock by 101 ps, at
+# high by 43 ps, in five times the time (under five minutes)
+synthesize -effort high -stages $out/stages
 report_results
 report_cell_usage > $out/cells.rpt
 report_design_area > $out/area.rpt

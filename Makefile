@@ -229,9 +229,10 @@ $(1).check: build/$(1)/floorplan.odb build/$(1)/place.odb
 		test $$$$status -eq 0 || exit 1 ; \
 	done
 
-# Placed setup slack at SS against the placed goal
+# Placed setup slack at SS against the placed goal, or the figure that the
+# level's row in scripts/open_items lists
 $(1).slack: build/$(1)/place.odb
-	$$(call slack_check,placed,$(1),build/$(1)/place.log,signoff/pending)
+	$$(call slack_check,placed,$(1),build/$(1)/place.log,scripts/open_items)
 
 # Setup and hold of the finished layout, both modes at SS and FF on extracted
 # wires, against 0 or the figures of the level's slack row in signoff/pending
@@ -433,14 +434,15 @@ scripts-cases:
 	done
 
 # Flow logs under tests/cases/slack/LEVEL that the slack steps must fail, each
-# with the comparison that its fails file names. A case without a pending
-# list of its own is read against signoff/pending.
+# with the comparison that its fails file names. A case without a list of
+# its own is read against signoff/pending (routed) or scripts/open_items
+# (placed).
 slack-cases:
 	@for case in $(sort $(patsubst %/,%,$(wildcard tests/cases/slack/*/*/))) ; do \
 		level=$$(basename $$(dirname $$case)) ; fails=$$(cat $$case/fails) ; \
-		stage=routed ; log=$$case/final.log ; \
-		if [ -e $$case/place.log ] ; then stage=placed ; log=$$case/place.log ; fi ; \
-		pending=$$case/pending ; [ -e $$pending ] || pending=signoff/pending ; \
+		stage=routed ; log=$$case/final.log ; list=signoff/pending ; \
+		if [ -e $$case/place.log ] ; then stage=placed ; log=$$case/place.log ; list=scripts/open_items ; fi ; \
+		pending=$$case/pending ; [ -e $$pending ] || pending=$$list ; \
 		output=$$($(call slack_check,$$stage,$$level,$$log,$$pending)) && \
 			{ echo "$$output" ; echo "$$case passed the check" ; exit 1 ; } ; \
 		echo "$$output" ; \

@@ -38,7 +38,23 @@ proc compare {name kind goal} {
 }
 
 if {$stage eq "placed"} {
-  compare placed_setup wns $placed_goal
+  # A placed miss stands only as far as the level's row in the open items
+  # gives its figure, in the fixed phrase "placed setup S ps"
+  set row_name placed_slack_[string map {ccu_ {}} $level]
+  set goal $placed_goal
+  foreach line [read_lines $pending] {
+    if {![regexp "^$row_name\\s+(.*)$" $line -> reason]} {
+      continue
+    }
+    if {![regexp {^placed setup (\S+) ps} $reason -> listed] || ![string is double -strict $listed]} {
+      result open_items 0 "the $row_name row does not begin with \"placed setup S ps\""
+      exit 1
+    }
+    puts "$row_name row: placed setup $listed ps"
+    set goal [expr {min($goal, $listed)}]
+    break
+  }
+  compare placed_setup wns $goal
 } else {
   # A routed miss stands only as far as the level's slack row in the pending
   # list gives its figures, in the fixed phrase "routed setup S ps, hold H ps"

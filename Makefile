@@ -111,6 +111,12 @@ stamp = @mkdir -p $(@D) && { sha256sum $(1) | cut -d' ' -f1; echo '$(strip $(2))
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl)) $(sort $(wildcard tools/hooks/*.tcl))
 
+# Procedures of a level that its clock tree and ECO stages source
+CTS_PROCS_ccu_port :=
+CTS_PROCS_ccu_top := flow/ccu_top/scan_clock.tcl flow/ccu_top/clock_gates.tcl
+ECO_PROCS_ccu_port :=
+ECO_PROCS_ccu_top := $(CTS_PROCS_ccu_top) flow/ccu_top/hold_cells.tcl
+
 # Environment of a layout session for level $(1), stage $(2)
 layout_env = LEVEL=$(1) BUILD_DIR=build/$(1) STAGE=$(2) THREADS=$(THREADS) \
 	SDC_FUNC=$(SDC_FUNC_$(1)) SDC_SHIFT=$(SDC_SHIFT_$(1)) MACRO_LEFS='$(MACRO_LEFS_$(1))' MACRO_LIBS='$(MACRO_LIBS_$(1))' \
@@ -159,7 +165,7 @@ SDC_$(1) := $$(SDC_FUNC_$(1)) $$(SDC_SHIFT_$(1)) $$(SDC_COMMON_$(1))
 
 build/$(1)/cts.stamp: build/$(1)/place.odb FORCE
 	$$(call stamp,build/$(1)/place.odb $$(SDC_$(1)) $$(FLOW_COMMON) \
-		flow/$(1)/setup.tcl flow/$(1)/cts.tcl $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)))
+		flow/$(1)/setup.tcl flow/$(1)/cts.tcl $$(CTS_PROCS_$(1)) $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)))
 
 build/$(1)/cts.odb: build/$(1)/cts.stamp
 	CORNERS='$$(REPAIR_CORNERS)' $$(call layout_env,$(1),cts) $$(call layout_cmd,flow/$(1)/cts.tcl,build/$(1)/cts.log)
@@ -175,7 +181,7 @@ build/$(1)/route.odb: build/$(1)/route.stamp
 
 build/$(1)/eco.stamp: build/$(1)/route.odb FORCE
 	$$(call stamp,build/$(1)/route.odb $$(SDC_$(1)) $$(FLOW_COMMON) \
-		flow/$(1)/setup.tcl $$(wildcard flow/$(1)/eco.tcl) $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)))
+		flow/$(1)/setup.tcl $$(wildcard flow/$(1)/eco.tcl) $$(ECO_PROCS_$(1)) $$(MACRO_LEFS_$(1)) $$(MACRO_LIBS_$(1)))
 
 build/$(1)/eco.odb: build/$(1)/eco.stamp
 	CORNERS='$$(REPAIR_CORNERS)' $$(call layout_env,$(1),eco) $$(call layout_cmd,$$(call stage_script,$(1),eco),build/$(1)/eco.log)

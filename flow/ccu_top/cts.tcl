@@ -43,60 +43,24 @@ if {$scan_net eq {}} {
 clock_tree_synthesis -clk_nets $scan_net -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_slew 60
 
-# scan_clk at the partitions' clock pins. Behind the multiplexers it reaches
-# a partition's rx_clk and tx_clk pins over the small rx and tx trees, and
-# its core_clk pin over the whole core tree, up to 161.6 ps later at SS (run
-# 008e), while the partition's shift paths between its trees want the three
-# within 30 ps. Buffers go in front of the scan input of each rx and tx
-# multiplexer until its pin is within 10 ps of the partition's core_clk pin.
+# scan_clk at the partitions' clock pins: the core_clk pin comes up to
+# 161.6 ps after the rx and tx pins at SS (run 008e). Buffers go in front of
+# the scan input of each rx and tx multiplexer until its pin is within 10 ps
+# of the partition's core_clk pin on placement estimates. On the routed
+# wires they stood up to 36 ps apart again (run 014), so the ECO evens them
+# out once more on extracted wires.
+source [file join [file dirname [info script]] scan_clock.tcl]
 estimate_parasitics -placement
-set scan_delay_cell BUFx4_ASAP7_75t_L
-proc rise_arrival {pin} {
-  set time [get_property $pin arrival_max_rise]
-  if {![string is double -strict $time] || abs($time) > 1e9} {
-    return ""
-  }
-  return $time
-}
-set scan_inputs {}
-foreach inst [$block getInsts] {
-  if {![regexp {u_(rx|tx)_clock_mux_(\d)/} [$inst getName] -> side port]
-      || ![string match OA222* [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL"} {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && [string match *$scan_net* [[$driver getInst] getName]]} {
-        dict set scan_inputs $side$port [$inst getName]/[[$iterm getMTerm] getName]
-      }
-    }
-  }
-}
-if {[dict size $scan_inputs] != 16} {
-  error "found the scan_clk inputs of [dict size $scan_inputs] of the 16 rx and tx clock multiplexers"
-}
+set scan_inputs [scan_mux_inputs]
+report_scan_gaps $scan_inputs ""
 set scan_delay_buffers 0
 for {set round 0} {$round < 10} {incr round} {
   set added 0
-  dict for {key input} $scan_inputs {
-    regexp {(rx|tx)(\d)} $key -> side port
-    set core [rise_arrival [get_pins u_port_$port/core_clk]]
-    set own [rise_arrival [get_pins u_port_$port/${side}_clk]]
-    if {$core eq "" || $own eq ""} {
-      error "no clock edge at the clock pins of u_port_$port in shift"
-    }
-    set gap [expr {$core - $own}]
-    if {$round == 0} {
-      puts [format "u_port_%s %s_clk %.1f ps ahead of core_clk in shift" $port $side $gap]
-    }
+  dict for {key gap} [scan_clock_gaps $scan_inputs] {
     if {$gap > 10.0} {
       set count [expr {$round == 0 ? max(1, int(($gap - 10.0) / 30.0)) : 1}]
       for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell $scan_delay_cell -load_pins [get_pins $input] \
+        insert_buffer -buffer_cell $scan_delay_cell -load_pins [get_pins [dict get $scan_inputs $key]] \
           -buffer_name scan_clock_delay -net_name scan_clock_delay_net
       }
       incr added $count
@@ -109,11 +73,7 @@ for {set round 0} {$round < 10} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
-dict for {key input} $scan_inputs {
-  regexp {(rx|tx)(\d)} $key -> side port
-  puts [format "u_port_%s %s_clk %.1f ps ahead of core_clk in shift after the delay" $port $side \
-    [expr {[rise_arrival [get_pins u_port_$port/core_clk]] - [rise_arrival [get_pins u_port_$port/${side}_clk]]}]]
-}
+report_scan_gaps $scan_inputs " after the delay"
 puts "scan_clk delay buffers: $scan_delay_buffers"
 
 # The chains, stitched by location before the tree, hung 33,069 of their
@@ -135,7 +95,15 @@ set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =
 report_checks -path_delay min_max -to $sram_pins -group_path_count 5 -format full_clock_expanded \
   -digits 1 > $build_dir/cts_sram.rpt
 repair_design
-repair_timing -setup -hold -hold_margin 5 -max_buffer_percent 30
+repair_timing -setup
+source [file join [file dirname [info script]] clock_gates.tcl]
+swap_late_clock_gates
+
+# Hold is repaired after setup, asking for 60 ps of setup in hand. Delay
+# cells still land on the park queues' paths into the data SRAMs here, two
+# or three in a row, where the routed wires do not need them (runs 013a and
+# 014), and the ECO takes those out again.
+repair_timing -hold -hold_margin 5 -setup_margin 60 -max_buffer_percent 30
 detailed_placement
 
 estimate_parasitics -placement

@@ -91,6 +91,29 @@ foreach bterm [$block getBTerms] {
 }
 puts "north port buffers moved under the band: $moved"
 
+# The cong_vec registers go to the rows of the centre column beside their
+# pins' buffers. Their loads have over 400 ps in hand, while timing-driven
+# placement drew them up to 120 um west and 120 um down, and their input
+# paths missed setup by 128 ps (run 013a).
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^cong_vec\[(\d+)\]$} [$bterm getName] -> bit]} {
+    continue
+  }
+  set register [$block findInst "u_backpressure.cong_input\[$bit\]\$_DFF_P_"]
+  set buffer ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+  }
+  if {$register eq "NULL" || $buffer eq ""} {
+    error "no register or buffer behind cong_vec\[$bit\]"
+  }
+  $register setLocation {*}[$buffer getLocation]
+  $register setPlacementStatus PLACED
+  incr moved
+}
+puts "cong_vec registers moved beside their pins: $moved"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -237,7 +237,7 @@
       "+test=workload",
       "+test=forward,ppm",
       "+test=congestion",
-      "+test=ring,lanes",
+      "+test=recovery_late,ring,lanes",
       "+test=order",
       "+test=collide",
       "+test=resets",

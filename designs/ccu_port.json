@@ -83,7 +83,7 @@
       "+test=workload",
       "+test=forward,ppm",
       "+test=congestion",
-      "+test=ring,lanes",
+      "+test=recovery_late,ring,lanes",
       "+test=order",
       "+test=collide",
       "+test=resets",

@@ -2406,19 +2406,30 @@ module ccu_tb;
   //
   // Each loaded port parks behind one destination of its own at level 0 and
   // then stops, so that only these few queues have runs to grant. With every
-  // level back at 15 a queue drains about 0.65 flits a cycle, so two ports
-  // must reach 1.30 flits a cycle with a walker each, three ports 1.65 with
-  // one walker carrying two backlogs, and four ports the workload run's
-  // 1.782. A stream choice that moves the ports' queues between streams
-  // together leaves one walker idle and falls well below these floors. The
-  // park phase gives each port about 450 flits, more than a queue drains in
-  // the window, and four such backlogs still fit in the buffer.
+  // level back at 15 a backlog drains about 0.65 flits a cycle and a walker
+  // takes at most one flit a cycle. The two walkers meet on one link SRAM
+  // about one cycle in eight, so each of these rates is taken at 7/8, which
+  // gives 569 flits per 1,000 cycles for a backlog and 875 for a walker with
+  // two. The backlogs must settle on both walkers: two ports give each
+  // stream at least 569 (1,138 together), three ports give the smaller
+  // stream 569 and the larger 875 (1,444), and four ports give each stream
+  // 875 (1,750). A stream choice that moves the ports' queues between
+  // streams together leaves one walker idle and falls well below these
+  // floors. The last case loads neighbouring ports 0 to 3, whose windows of
+  // banks overlap most. The park phase gives each port up to about 450
+  // flits, more than a queue drains in the window. Ports 0 to 3 share banks
+  // 0 to 5 and park fewer, port 0 about 300.
 
   localparam int FEW_PORTS_PARK = 800;
   localparam int FEW_PORTS_WINDOW = 500;
   localparam int FEW_PORTS_SLICE = 25;
 
-  task automatic few_ports_case(input int count, input int ports [4], input int dests [4], input int floor);
+  // stream floors, flits per 1,000 cycles
+  localparam int BACKLOG_FLOOR = 569;
+  localparam int WALKER_FLOOR = 875;
+
+  task automatic few_ports_case(input int count, input int ports [4], input int dests [4], input int smaller_floor,
+                                input int larger_floor);
     string label = "ports";
     string parked = "";
     longint clear_cycle;
@@ -2426,6 +2437,8 @@ module ccu_tb;
     int slices [2][FEW_PORTS_WINDOW / FEW_PORTS_SLICE];
     int streams [2];
     int total;
+    int floor = smaller_floor + larger_floor;
+    int smaller;
 
     for (int index = 0; index < count; index++) begin
       label = {label, $sformatf(" %0d", ports[index])};
@@ -2482,9 +2495,9 @@ module ccu_tb;
       end
       $display("few_ports, %s: drain%0d by %0d cycles:%s", label, stream, FEW_PORTS_SLICE, text);
     end
-    $display("few_ports, %s: drain0 %0d, drain1 %0d, together %0d flits per 1,000 cycles (floor %0d)",
+    $display("few_ports, %s: drain0 %0d, drain1 %0d, together %0d flits per 1,000 cycles (floors %0d and %0d a stream, %0d together)",
              label, streams[0] * 1000 / FEW_PORTS_WINDOW, streams[1] * 1000 / FEW_PORTS_WINDOW,
-             total * 1000 / FEW_PORTS_WINDOW, floor);
+             total * 1000 / FEW_PORTS_WINDOW, smaller_floor, larger_floor, floor);
 
     for (int index = 0; index < count; index++) begin
       if (board.expected[ports[index]][dests[index]].size() == 0) begin
@@ -2497,6 +2510,18 @@ module ccu_tb;
                      label, total * 1000 / FEW_PORTS_WINDOW, floor));
     end
 
+    // the smaller stream gets the smaller floor
+    smaller = streams[1] < streams[0] ? 1 : 0;
+    for (int stream = 0; stream < 2; stream++) begin
+      int stream_floor = stream == smaller ? smaller_floor : larger_floor;
+      string role = smaller_floor == larger_floor ? "either stream" : stream == smaller ? "the smaller stream" : "the larger stream";
+      if (streams[stream] * 1000 / FEW_PORTS_WINDOW < stream_floor) begin
+        fail($sformatf("few_ports, %s: drain%0d carries %0d flits per 1,000 cycles, below %0d for %s (drain%0d carries %0d)",
+                       label, stream, streams[stream] * 1000 / FEW_PORTS_WINDOW, stream_floor, role, 1 - stream,
+                       streams[1 - stream] * 1000 / FEW_PORTS_WINDOW));
+      end
+    end
+
     drain_all(20000);
   endtask
 
@@ -2507,9 +2532,10 @@ module ccu_tb;
     reg_write(REG_RESTORE_PERIOD, 16'd1);
     reg_write(REG_BUFFER_HIGH, 16'h0FFF);
 
-    few_ports_case(2, '{0, 1, 0, 0}, '{13, 21, 0, 0}, 1300);
-    few_ports_case(3, '{2, 3, 6, 0}, '{29, 37, 61, 0}, 1650);
-    few_ports_case(4, '{0, 3, 4, 7}, '{13, 37, 45, 59}, 1782);
+    few_ports_case(2, '{0, 1, 0, 0}, '{13, 21, 0, 0}, BACKLOG_FLOOR, BACKLOG_FLOOR);
+    few_ports_case(3, '{2, 3, 6, 0}, '{29, 37, 61, 0}, BACKLOG_FLOOR, WALKER_FLOOR);
+    few_ports_case(4, '{0, 3, 4, 7}, '{13, 37, 45, 59}, WALKER_FLOOR, WALKER_FLOOR);
+    few_ports_case(4, '{0, 1, 2, 3}, '{13, 21, 29, 37}, WALKER_FLOOR, WALKER_FLOOR);
 
     reg_write(REG_CUT_FLOOR, 16'd2);
     reg_write(REG_CUT_PERIOD, 16'd16);
@@ -2693,6 +2719,99 @@ module ccu_tb;
     recovery_one_port();
   endtask
 
+  // recovery_late: every queue back to forwarding, straight after power-on
+  //
+  // The eight ports send at line rate to three destinations each from a
+  // second set and run on to 20,000 cycles after the congestion. A queue
+  // holds at most its port's window of 1,280 locations and gains about 0.07
+  // flits a cycle on line-rate arrivals, so every queue that parked has
+  // emptied by about 18,300 cycles. From 18,000 to 20,000 cycles the ports
+  // must then forward at least 98% of the offered flits with no drained
+  // flit, and OCCUPANCY must read 0 at 20,000 cycles.
+  //
+  // The test must be the first of its run, because it starts from power-on
+  // with no core reset before it. A run that starts with it takes clock
+  // phase index 7 unless +phase gives another, and the tests after it in
+  // that run (ring and lanes in the bench's list) keep those phases. Whether
+  // the queues lock up depends on the rx and tx phases alone, not on the
+  // destinations. From power-on the present RTL locks up at index 7 and
+  // recovers at 0 to 6, so at the bench's usual index 0 the check would
+  // miss the fault.
+
+  localparam int RECOVERY_LATE_PHASE = 7;
+
+  // first destination of each port, before the offset
+  localparam int RECOVERY_FIRST_DESTS [PORTS] = '{18, 61, 35, 37, 18, 52, 47, 10};
+  localparam int RECOVERY_CLEAR_WINDOWS = 10;
+
+  task automatic recovery_every_queue();
+    string label = "recovery_late, eight ports";
+    int offered = offered_per_kcycle(PORTS);
+    longint forwards_before;
+    longint drains_before;
+    int forwarded;
+    int drained;
+    int last_drains;
+    longint clear_cycle;
+    longint read_cycle;
+    bit [15:0] value;
+
+    reg_write(REG_RESTORE_PERIOD, 16'd1);
+    for (int port = 0; port < PORTS; port++) begin
+      set_dests(port, placed_dest(RECOVERY_FIRST_DESTS[port]), 3, 7);
+      start_traffic(port, 25, 32, -1);
+    end
+    cong_want = '1;
+    wait_core(1500);
+    cong_want = '0;
+    clear_cycle = core_cycle;
+
+    occupancy_watch = 1;
+    fork
+      watch_occupancy();
+    join_none
+    for (int window = 1; window <= RECOVERY_CLEAR_WINDOWS; window++) begin
+      forwards_before = forwards_total;
+      drains_before = drains_total;
+      occupancy_low = BUFFER_ENTRIES;
+      occupancy_high = 0;
+      wait_core(RECOVERY_WINDOW);
+      forwarded = (forwards_total - forwards_before) * 1000 / RECOVERY_WINDOW;
+      drained = (drains_total - drains_before) * 1000 / RECOVERY_WINDOW;
+      last_drains = drains_total - drains_before;
+      $display("%s: cycles %0d to %0d after the congestion: forwarded %0d, drained %0d, carried %0d of %0d offered per 1,000 cycles, OCCUPANCY %0d to %0d",
+               label, (window - 1) * RECOVERY_WINDOW, window * RECOVERY_WINDOW, forwarded, drained,
+               forwarded + drained, offered, occupancy_low, occupancy_high);
+    end
+    occupancy_watch = 0;
+    reg_read(REG_OCCUPANCY, value);
+    read_cycle = core_cycle - clear_cycle;
+    $display("%s: OCCUPANCY reads %0d at %0d cycles after the congestion", label, value, read_cycle);
+
+    // the last window is 18,000 to 20,000 cycles after the congestion
+    if (forwarded * 100 < offered * ALONE_MIN_PCT) begin
+      fail($sformatf("%s: %0d to %0d cycles after the congestion the ports forward %0d of %0d offered flits per 1,000 cycles (%0d%%), below %0d%%",
+                     label, (RECOVERY_CLEAR_WINDOWS - 1) * RECOVERY_WINDOW, RECOVERY_CLEAR_WINDOWS * RECOVERY_WINDOW,
+                     forwarded, offered, forwarded * 100 / offered, ALONE_MIN_PCT));
+    end
+    if (last_drains != 0) begin
+      fail($sformatf("%s: %0d to %0d cycles after the congestion %0d flits are still drained, expected none",
+                     label, (RECOVERY_CLEAR_WINDOWS - 1) * RECOVERY_WINDOW, RECOVERY_CLEAR_WINDOWS * RECOVERY_WINDOW,
+                     last_drains));
+    end
+    if (value != 0) begin
+      fail($sformatf("%s: OCCUPANCY reads %0d at %0d cycles after the congestion, expected 0",
+                     label, value, read_cycle));
+    end
+
+    drain_all(20000);
+    reg_write(REG_RESTORE_PERIOD, 16'd32);
+  endtask
+
+  task automatic test_recovery_late();
+    recovery_every_queue();
+  endtask
+
   // xcheck: a short run for the four-state simulation from unknown state
 
   task automatic test_xcheck();
@@ -2707,6 +2826,7 @@ module ccu_tb;
   initial begin
     real period_argument;
     real turn;
+    string phase_choice;
     errors = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "forward";
@@ -2721,8 +2841,13 @@ module ccu_tb;
     ring_period = 10.0;
 
     // other clock phases and destinations for the throughput tests
+    phase_choice = "";
     if (!$value$plusargs("phase=%d", phase_index)) begin
       phase_index = 0;
+      if (first_test(test_name) == "recovery_late") begin
+        phase_index = RECOVERY_LATE_PHASE;
+        phase_choice = " (recovery_late's own, as the run's first test)";
+      end
     end
     if (!$value$plusargs("dest_offset=%d", dest_offset)) begin
       dest_offset = 0;
@@ -2731,7 +2856,8 @@ module ccu_tb;
     // Above index 0 a phase is k times an irrational fraction of the period
     // (k = 8 * index + port), so no two ports or indices share one. The
     // collide test keeps one rx phase for every port, because it needs their
-    // parks in the same cycles.
+    // parks in the same cycles. A run whose first test is recovery_late
+    // takes index 7 for all its tests unless +phase is given.
     for (int port = 0; port < PORTS; port++) begin
       rx_period[port] = 0.9999;
       tx_period[port] = 1.0;
@@ -2745,7 +2871,7 @@ module ccu_tb;
       end
     end
     if (phase_index != 0 || dest_offset != 0) begin
-      $display("clock phase index %0d, destination offset %0d", phase_index, dest_offset);
+      $display("clock phase index %0d%s, destination offset %0d", phase_index, phase_choice, dest_offset);
     end
     watchdog_ns = 200000.0;
 
@@ -2825,10 +2951,20 @@ module ccu_tb;
       "drain_streams": test_drain_streams();
       "few_ports": test_few_ports();
       "recovery_hold": test_recovery_hold();
+      "recovery_late": test_recovery_late();
       "xcheck": test_xcheck();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
+
+  function automatic string first_test(input string names);
+    for (int index = 0; index < names.len(); index++) begin
+      if (names[index] == ",") begin
+        return names.substr(0, index - 1);
+      end
+    end
+    return names;
+  endfunction
 
   // A run may name several tests, separated by commas. Each test after the
   // first starts from a core reset, once the one before has drained.

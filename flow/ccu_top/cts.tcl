@@ -52,6 +52,7 @@ clock_tree_synthesis -clk_nets $scan_net -root_buf BUFx12f_ASAP7_75t_L \
 source [file join [file dirname [info script]] scan_clock.tcl]
 estimate_parasitics -placement
 set scan_inputs [scan_mux_inputs]
+join_scan_mux_inputs $scan_inputs
 report_scan_gaps $scan_inputs ""
 set scan_delay_buffers 0
 for {set round 0} {$round < 10} {incr round} {

@@ -1494,6 +1494,83 @@ module ccu_tb;
     drain_all(5000);
   endtask
 
+  // Every queue number gets a second run while its first is still untaken.
+  // Both drain streams are held low, so a run of a few flits ends in its
+  // walker's output buffer, and the queue's later runs must join it on that
+  // stream. Each port takes destinations 8k + port in turn, from a bucket
+  // emptied at level 0, so the two walkers only ever hold one queue's runs.
+  // A run on the wrong stream would overtake once the readies return,
+  // whether both return in one cycle or the other stream goes first.
+  int queues_shown;
+
+  function automatic bit oldest_at(int exit_id, int port, int dest);
+    if (board.expected[port][dest].size() == 0 || exit_valid[exit_id] !== 1'b1) begin
+      return 0;
+    end
+    return exit_data[exit_id][34:32] == port && exit_data[exit_id][31:0] == board.expected[port][dest][0].seq;
+  endfunction
+
+  task automatic held_runs(input int port, input int dest, input bit other_first);
+    longint start;
+    cong_want[dest] = 1'b0;
+    wait_core(60);
+    start_traffic(port, 1, 1, 2);
+    wait_traffic();
+    wait_core(60);
+    @(negedge core_clk);
+    if (oldest_at(PORTS, port, dest) || oldest_at(PORTS + 1, port, dest)) begin
+      queues_shown++;
+    end
+
+    // release
+    if (other_first) begin
+      int first = oldest_at(PORTS, port, dest) ? PORTS + 1 : PORTS;
+      set_ready(first, first, 100, 1);
+      wait_core(10);
+    end
+    set_ready(PORTS, EXITS - 1, 100, 1);
+    start = core_cycle;
+    while (board.expected[port][dest].size() != 0 && core_cycle - start < 400) begin
+      wait_core(4);
+    end
+    if (board.expected[port][dest].size() != 0) begin
+      fail($sformatf("port %0d destination %0d still holds %0d flits 400 cycles after the drain streams returned",
+                     port, dest, board.expected[port][dest].size()));
+    end
+    set_ready(PORTS, EXITS - 1, 0, 1);
+  endtask
+
+  task automatic second_runs();
+    reg_write(REG_CUT_FLOOR, 16'd0);
+    reg_write(REG_CUT_PERIOD, 16'd1);
+    reg_write(REG_RESTORE_PERIOD, 16'd1);
+    drain_all(5000);
+    wait_core(40);
+    queues_shown = 0;
+    for (int round = 0; round < DESTINATIONS / PORTS; round++) begin
+      set_ready(PORTS, EXITS - 1, 0, 1);
+      for (int port = 0; port < PORTS; port++) begin
+        cong_want[8 * round + port] = 1'b1;
+      end
+      wait_core(12);
+
+      // 16 forwards empty the bucket, and three flits park
+      for (int port = 0; port < PORTS; port++) begin
+        set_dests(port, 8 * round + port, 1, 1);
+        start_traffic(port, 1, 1, 19);
+      end
+      wait_traffic();
+      wait_core(20);
+
+      for (int port = 0; port < PORTS; port++) begin
+        held_runs(port, 8 * round + port, (round + port) % 2);
+      end
+    end
+    set_ready(0, EXITS - 1, 100, 1);
+    $display("second runs: %0d of %0d queues showed their oldest flit on a held drain stream", queues_shown,
+             DESTINATIONS);
+  endtask
+
   task automatic test_order();
     int pool [6];
     sweep_queues();
@@ -1527,6 +1604,7 @@ module ccu_tb;
       wait_core(150 + random.below(300));
     end
     cong_want = '0;
+    second_runs();
   endtask
 
   // collide: requests meeting on one queue, one bank and the whole buffer

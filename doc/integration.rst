@@ -178,8 +178,8 @@ by the partitions' own synchronisers.
 Hold buffers and clock figures
 ------------------------------
 
-These figures come from the routed layouts of run 013a, read by the
-project's clock and hold-buffer reports (run 013c). The hold-buffer area is
+These figures come from the routed layouts of runs 014a (partition) and
+014g (top), read by the project's clock and hold-buffer reports (run 014i). The hold-buffer area is
 one figure a level, because one netlist serves every corner. For the
 partition, latency is from its ``core_clk`` pin to its registers (the
 mean, with the latest in brackets) and skew is over its registers. For the
@@ -197,31 +197,31 @@ skew is the spread between those pins.
      - skew at partition pins
    * - ``ccu_port``
      - SS
-     - 5.78% (4,753 buffers)
-     - 191.7 ps (199.9 ps)
-     - 19.7 ps
+     - 5.46% (4,577 buffers)
+     - 183.8 ps (191.3 ps)
+     - 17.9 ps
    * - ``ccu_port``
      - TT
-     - 5.78%
-     - 138.9 ps (143.9 ps)
-     - 12.1 ps
+     - 5.46%
+     - 134.2 ps (138.7 ps)
+     - 9.6 ps
    * - ``ccu_port``
      - FF
-     - 5.78%
-     - 109.3 ps (112.3 ps)
-     - 7.7 ps
+     - 5.46%
+     - 106.6 ps (110.2 ps)
+     - 6.6 ps
    * - ``ccu_top``
      - SS
-     - 6.54% (26,982 buffers)
-     - 309.0 to 315.4 ps
-     - 6.4 ps
+     - 5.19% (20,371 buffers)
+     - 300.8 to 328.4 ps
+     - 27.6 ps
    * - ``ccu_top``
      - TT
-     - 6.54%
-     - 235.4 to 241.5 ps
-     - 6.0 ps
+     - 5.19%
+     - 227.3 to 247.1 ps
+     - 19.8 ps
    * - ``ccu_top``
      - FF
-     - 6.54%
-     - 194.4 to 200.3 ps
-     - 5.9 ps
+     - 5.19%
+     - 185.1 to 202.0 ps
+     - 16.9 ps

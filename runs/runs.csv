@@ -93,3 +93,15 @@ run,level,stage,rtl,queues,synth_cells,placed_cells,utilization_pct,wns_ps,tns_p
 013d,ccu_top,flat timing,e77cf47 (netlists of 013a),46,,,,-184.5,-164580.0,-50.1,,,,013-stream-balance.rst
 013s,ccu_top,bench sweep (18 inputs of each workload),e77cf47,46,,,,,,,,,,013-stream-balance.rst
 013f,ccu_top,signoff (whole run under way at the commit),e77cf47 (layout of 013a),46,99465,174955,40.0,,,,,,27384.8,013-stream-balance.rst
+014a,ccu_port,final,c243e3b (flow of d8e5c20),46,32140,40961,82.1,6.6,0.0,1.1,,0,6557.1,014-aged-recovery-and-top-timing.rst
+014a,ccu_top,place,c243e3b (flow of d8e5c20),46,98683,143203,38.0,-18.4,-371.3,,,,,014-aged-recovery-and-top-timing.rst
+014a,ccu_top,final,c243e3b (flow of d8e5c20),46,98683,168595,39.0,-120.1,-125400.0,-6.8,,0,27016.0,014-aged-recovery-and-top-timing.rst
+014b,ccu_port,signoff (whole; every check passes but record),c243e3b (layout of 014a),46,32140,40961,82.1,13.3,,5.2,,,6513.5,014-aged-recovery-and-top-timing.rst
+014c,ccu_top,scripts (clocks hold buffers SLVT utilization),c243e3b (layout of 014a),46,98683,168595,39.0,,,,,,27016.0,014-aged-recovery-and-top-timing.rst
+014d,ccu_top,flat timing,c243e3b (netlists of 014a),46,,,,-120.1,-124076.5,-83.0,,,,014-aged-recovery-and-top-timing.rst
+014e,ccu_top,bench (recovery_late fails before c243e3b and passes on it),c243e3b,46,,,,,,,,,,014-aged-recovery-and-top-timing.rst
+014g,ccu_top,final,c243e3b (flow of 7029cec),46,98683,166781,38.8,-121.4,-72445.1,-9.2,,0,26741.1,014-aged-recovery-and-top-timing.rst
+014i,ccu_top,scripts (clocks hold buffers SLVT utilization),c243e3b (layout of 014g),46,98683,166781,38.8,,,,,,26741.1,014-aged-recovery-and-top-timing.rst
+014j,ccu_top,flat timing,c243e3b (netlists of 014g),46,,,,-121.4,-65512.5,-8.2,,,,014-aged-recovery-and-top-timing.rst
+014s,ccu_top,bench sweep (18 inputs of each workload),c243e3b,46,,,,,,,,,,014-aged-recovery-and-top-timing.rst
+014t,ccu_top,bench scratch copy (other drain placements and ports 0 to 2),c243e3b,46,,,,,,,,,,014-aged-recovery-and-top-timing.rst

@@ -6,16 +6,16 @@ ccu_port,bench_park_per_kcycle,4189
 ccu_port,bench_throttled_per_kcycle,62
 ccu_port,bench_window_end_ns,1223
 ccu_port,bench_window_start_ns,903
-ccu_port,cell_area_um2,6435.57
-ccu_port,core_area_um2,7928.84
-ccu_port,die_area_um2,8138.91
+ccu_port,cell_area_um2,6513.48
+ccu_port,core_area_um2,7986.92
+ccu_port,die_area_um2,8197.46
 ccu_port,excepted_endpoints,648
 ccu_port,exceptions,16
-ccu_port,hold_slack_ns,0.006143
+ccu_port,hold_slack_ns,0.00524
 ccu_port,max_delays_ns,0.7407
 ccu_port,period_ns,0.7407
-ccu_port,power_mw,16.2593
-ccu_port,setup_slack_ns,0.012643
-ccu_port,synth_cells,32020
-ccu_port,timed_endpoints,37610
-ccu_port,wire_length_um,293640
+ccu_port,power_mw,16.59
+ccu_port,setup_slack_ns,0.013314
+ccu_port,synth_cells,32140
+ccu_port,timed_endpoints,38058
+ccu_port,wire_length_um,300766.79

@@ -1925,6 +1925,47 @@ module ccu_tb;
     clear_ring_frames();
   endtask
 
+  // A LEVEL read whose request reaches the core in one of the first cycles
+  // after a core reset. The release is swept in half core periods around the
+  // edge at which the request, raised one ring edge after the frame's last
+  // byte, comes through its synchroniser, so that one step lands the read in
+  // the first cycle of the top logic. No congestion is set, so every read
+  // must give the reset level 15.
+  localparam int LEVEL_SWEEP_STEPS = 12;
+
+  task automatic level_after_core_reset(input int dest);
+    for (int step = 0; step < LEVEL_SWEEP_STEPS; step++) begin
+      bit [31:0] reply;
+      longint limit;
+      real release_at = 5.0 * ring_period - 8.0 * core_period + 0.5 * core_period * step;
+      @(posedge ring_clk);
+      #(OFF_EDGE);
+      drive_core_reset(1'b0);
+      clear_ring_frames();
+      ring_send.push_back({1'b1, OP_READ, 6'd0});
+      ring_send.push_back({1'b1, REG_LEVEL + dest[7:0]});
+      ring_send.push_back({1'b1, 8'h00});
+      ring_send.push_back({1'b1, 8'h00});
+      #(release_at - OFF_EDGE);
+      drive_core_reset(1'b1);
+      limit = ring_cycle + 60;
+      while (ring_frames.size() == 0 && ring_cycle < limit) begin
+        @(posedge ring_clk);
+      end
+      if (ring_frames.size() == 0) begin
+        fail($sformatf("no answer to a LEVEL read across the end of a core reset (step %0d)", step));
+      end else begin
+        reply = ring_frames.pop_front();
+        if (reply[15:0] !== 16'd15) begin
+          fail($sformatf("LEVEL of destination %0d read across the end of a core reset gives %0d, expected the reset level 15 (step %0d, release %0.3f ns after the frame's first edge)",
+                         dest, reply[15:0], step, release_at));
+        end
+      end
+      clear_ring_frames();
+      wait_core_out_of_reset();
+    end
+  endtask
+
   task automatic test_resets();
     bit [15:0] value;
     bit [3:0] level;
@@ -2027,6 +2068,11 @@ module ccu_tb;
     wait_core(400);
     cong_want = '0;
     stop_traffic();
+
+    // core reset ending as a LEVEL read arrives
+    wait_core(200);
+    level_after_core_reset(40);
+    wait_core(400);
     for (int port = 0; port < PORTS; port++) begin
       junk_in_reset[port] = 0;
     end

@@ -44,7 +44,8 @@ result                                          FAIL             PASS
 
 On the RTL before, the run passes at +phase=0 to 6; on c243e3b it passes at
 every index, and over the eighteen inputs of run 014s (below) the ports
-forward everything offered from 2,000 to 8,000 cycles after the congestion.
+forward everything offered from a 2,000-cycle window between 2,000 and
+8,000 cycles after the congestion on.
 
 few_ports floors
 ----------------
@@ -185,3 +186,85 @@ The link loop reads -72 ps after the clock tree and loses about 50 ps to
 the routed wires between the centre column and the band; the data SRAMs'
 write inputs now miss by up to 76.1 ps, and their clock pins lead their
 bank registers by up to 90 ps.
+
+Measurements (runs 014c and 014i)
+---------------------------------
+
+``make scripts`` on run 014a's partition and run 014g's top
+(``runs/014i-scripts.txt``; run 014c read run 014a's top the same way):
+
+============================================= ================ ================ ================
+figure                                        013c             014c (014a)      014i (014g)
+============================================= ================ ================ ================
+top core_clk skew across the hierarchy, SS    152.4 ps         140.7 ps         137.2 ps
+same, TT and FF                               97.5, 75.9 ps    91.7, 64.7 ps    92.7, 68.6 ps
+top SRAM clock lead over bank registers, SS   117.8 ps         91.6 ps          90.0 ps
+scan_clk at a partition's three pins, SS      49.0 ps          22.3 ps          20.6 ps
+same, TT and FF                               18.3, 18.1 ps    18.1, 18.7 ps    18.8, 15.0 ps
+top hold buffers, share of cell area          6.54%            5.78%            5.19%
+partition hold buffers                        5.78%            5.46%            5.46%
+============================================= ================ ================ ================
+
+Sign-off
+--------
+
+The partition's whole sign-off on run 014a's layout (run 014b,
+``runs/014b-signoff-ccu_port.txt``) passed 26 checks, among them slack
+(setup +13.3 ps at SS, hold +5.2 ps at FF), electrical, routing, DRC, LVS,
+IR (0.33%, 2.31 mV), bench, gatesim (24 of 24), coverage (lines and
+branches 100%) and mutants (96.7% and 95%), and failed the record of
+figures alone: power and wire length moved by more than 2% from the
+figures recorded after run 013b. ``runs/signoff.csv`` now holds run 014b's
+figures. A second whole run, to be compared with them and on the bench of
+3ce951f, was stopped to give the top's run memory.
+
+The top's whole run on run 014g's layout (run 014h, three jobs, started
+beside the partition's and a CI run) passed lock, design, size, structure,
+equivalence, rtl and bench, and then the machine ran out of memory and the
+kernel stopped its main process, at 15.5 GB. Its layout and timing checks
+then ran on their own (run 014m, four jobs,
+``runs/014m-signoff-ccu_top.txt``): crossings, placement and grid pass, and routing, DRC, LVS, IR, slack, electrical, clocks and the constraint checks had not reported when this commit was made. Gatesim did not run at the
+top on this layout.
+
+CI on commit 6b4a5f4 ran the mutant and coverage checks at both levels:
+lines and branches 100% at both, and mutants 96.7% and 95% at the
+partition, 96.7% and 80% at the top. The partition's control survivor 101
+(queue 39 records the opposite of its run's stream) survived there too;
+the order run of 3ce951f, which gives every queue number a second run
+while its first is untaken, catches that change made by hand, with this
+first error::
+
+   ERROR at 4111.626 ns: drain1: port 7 destination 39 gave seq 1148 side fb27, expected seq 1145 side 2627
+
+At the top, CI's run left five survivors. 109 changes a case that the
+coverage exclusion of ``port_voq`` shows unreachable, and 6 the branch of a
+compare that can never pick it at 46 queues. 99 keeps bank 0's read-valid
+register out of core reset; it copies a register that the reset clears,
+and the reset lasts at least 27 core cycles (reasoned, not simulated). 103
+resets a level cap to 11, which lasts one cycle after the reset; the
+resets run of 4326bd8 reads LEVEL across the end of a core reset and fails
+on that change made by hand::
+
+   ERROR at 5306.300 ns: LEVEL of destination 40 read across the end of a core reset gives 11, expected the reset level 15 (step 6, release 46.296 ns after the frame's first edge)
+
+94, walker 1's round-robin turn moving in cycles without a start, shows
+only with three or more ports waiting on walker 1 at once, and has no test
+yet.
+
+On the bench of 4326bd8 (run 014n, a clean clone, the sign-off's checks
+one at a time) bench and coverage pass at both levels (lines and branches
+100%), and the partition's mutant check catches 29 of 30 mutants and 20 of
+20 control mutants: 101 is caught, and 10 (the clock of rx FIFO entry 9's
+gate inverted) survives as before. The top's mutant check was stopped to
+free memory for the top's sign-off.
+
+Not done
+--------
+
+The top's setup is not closed (-121.4 ps, the link loop), nor its hold at
+the finish (-9.2 ps), and the finished and flat setup figures are not back
+at run 012a's. scan_clk at FF (15.0 ps) is not back at run 012a's 6.6 ps.
+The top has no whole sign-off verdict on this layout and no gatesim run.
+The top's mutant check has not run on the benches of 3ce951f and later. The
+hand-off views were rebuilt on runs 014a and 014g by ``make handoff``; they
+were not checked beyond the build.

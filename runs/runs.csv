@@ -105,3 +105,6 @@ run,level,stage,rtl,queues,synth_cells,placed_cells,utilization_pct,wns_ps,tns_p
 014j,ccu_top,flat timing,c243e3b (netlists of 014g),46,,,,-121.4,-65512.5,-8.2,,,,014-aged-recovery-and-top-timing.rst
 014s,ccu_top,bench sweep (18 inputs of each workload),c243e3b,46,,,,,,,,,,014-aged-recovery-and-top-timing.rst
 014t,ccu_top,bench scratch copy (other drain placements and ports 0 to 2),c243e3b,46,,,,,,,,,,014-aged-recovery-and-top-timing.rst
+014n,ccu_port,signoff --only bench coverage mutants (bench of 4326bd8; top: bench and coverage),c243e3b,46,,,,,,,,,,014-aged-recovery-and-top-timing.rst
+014h,ccu_top,signoff (whole run stopped by the machine's memory limit after seven checks passed),c243e3b (layout of 014g),46,98683,166781,38.8,,,,,,26741.1,014-aged-recovery-and-top-timing.rst
+014m,ccu_top,signoff (layout and timing checks only; under way at the commit),c243e3b (layout of 014g),46,98683,166781,38.8,,,,,,26741.1,014-aged-recovery-and-top-timing.rst
